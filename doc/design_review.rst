@@ -1,0 +1,139 @@
+Design review
+=============
+
+The plan was reviewed against the statement of work before design work began,
+and a second set of cases was raised later from the plan and the requirements.
+Each finding below names the case that failed, the fix that the specification
+now carries, and the test or run that covers it. Where a test is listed as a
+bench run, it is a run of the top-level testbench (``+test=NAME``).
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Many lane counts from 24 to 56 miss the result latency bound. At 38
+       lanes, five passes of 508 cycles take 2,540 cycles against 2,526.
+     - high
+     - Only 24, 25, 27 to 29, 32 to 35, 40 to 43 and 54 to 56 are allowed,
+       and elaboration stops for any other value.
+     - Elaboration with a refused value, seen to fail once; the result latency
+       figure of the workload run against 2,400 × 40 / ``LANES``.
+   * - R2
+     - A register on the code chain at each lane-group boundary shifts later
+       groups by two samples, so some lags are never computed and a path is
+       reported early.
+     - medium
+     - The code chain is a delay line of ``LANES`` + 1 samples shifting two
+       positions a cycle, and any added stage has the same depth for every
+       group.
+     - Bench run ``boundary``: single paths on every likely group boundary and
+       at the last tap, checked tap by tap against the model.
+   * - R3
+     - Lanes without a holding register must unload before the next pass, which
+       adds ``LANES`` cycles a pass and misses the bound at 56 lanes.
+     - medium
+     - Each lane has a 48-bit holding register that unloads during the next
+       pass.
+     - The result latency figure of every bench run with fragments.
+   * - R4
+     - With N = 16 a pass of 8 cycles ends before the 40 taps of the previous
+       pass are unloaded.
+     - medium
+     - A pass takes max(N / 2, ``LANES``) cycles.
+     - Bench run ``short`` (K = 8, R = 2, S = 1), every tap checked.
+   * - R5
+     - A record of 65 bits needs two entries, and the record RAM then wraps
+       after 64 fragments.
+     - low
+     - One 64-bit record, identical in the RAM, the AHB window and word 0.
+     - Bench run ``records``: 130 markers, all 128 records read back and
+       compared with the result port.
+   * - R6
+     - A reset of the sending side clears held handshake data while the other
+       side captures it.
+     - high
+     - Payloads sit in transfer registers without reset that nothing writes
+       while the request or acknowledge is high.
+     - Bench runs ``reset_core`` and ``reset_fabric``: each reset alone inside
+       an arm handshake and a record read, at several offsets.
+   * - R7
+     - A synchronizer on ``hresetn`` loses an AHB access in the first cycle
+       after release.
+     - medium
+     - The AHB slave takes ``hresetn`` directly as a synchronous reset.
+     - Bench run ``reset_fabric``: a write and a read in the first cycle after
+       the release.
+   * - R8
+     - The tap and record RAMs (63.6 um with halo) do not fit in the northern
+       half of the east edge.
+     - medium
+     - Both RAMs are stacked from the north-east corner down, and the stream
+       and result pins take the east edge below them.
+     - The floorplan check of the CI flow (macro places, orientation, pin
+       edges).
+   * - R9
+     - Registers cloned after stitching stay out of the scan chains.
+     - medium
+     - Cloning runs after global placement and before stitching.
+     - The scan check of the CI flow (chain flops against all flops).
+   * - R10
+     - The locked size ceiling of 100,000 cells is twice the estimate.
+     - medium
+     - No change. The ceiling guards against runaway synthesis, and the size
+       target is met by the choice of ``LANES``.
+     - The placed cell count in the README's target table.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - ``rst_n`` asserted asynchronously reaches near and far flops of the
+       core on different edges, so the result port can send a word from logic
+       that is partly in reset. ``hresetn`` had the same fault.
+     - high
+     - ``rst_n`` passes through two flops and a reset register, so assertion
+       and release both reach the core on a ``clk`` edge, four edges after
+       the change. ``hresetn`` is specified synchronous to ``hclk`` on both
+       edges and is timed as an input.
+     - Bench run ``reset_core`` checks the edge count at the stream and result
+       ports; static timing of the reset register's fan-out.
+   * - S2
+     - After an ignored marker the next fragment loads a phase predicted for
+       one spacing, so the tracker sees a false error.
+     - high
+     - Each ignored marker adds f × T to the predicted phase, and the next
+       fragment skips the frequency update.
+     - Bench run ``backpressure``: a marker ignored during a stall under a
+       carrier offset, with phase continuity checked against the model.
+   * - S3
+     - No rule existed for a fragment with every tap below the noise
+       threshold.
+     - medium
+     - The record carries a path-found bit. Without a path the tracker makes no
+       correction, reports no slip and advances by one spacing.
+     - Bench run ``events``: a fragment below the threshold.
+   * - S4
+     - It was not defined whether one arm covers a fragment or a train.
+     - medium
+     - One arm starts a train, seeds the tracker and clears the record index.
+       The core stays armed until abort, 128 records or a fabric reset, and
+       finishes the current fragment in each case.
+     - Bench runs ``abort``, ``records`` and ``reset_fabric``.

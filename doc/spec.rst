@@ -1,0 +1,469 @@
+Odiham-CPT specification
+========================
+
+The block ``cpt`` is the carrier-phase ranging receiver of an IEEE 802.15.4ab
+handset UWB chip. The chip places three copies, one for each receive antenna.
+Each copy takes one front end's samples through a narrowband-assisted train of
+ranging fragments, derotates them with a per-fragment NCO, accumulates each
+fragment's code symbols coherently, correlates the accumulated symbol with the
+programmed ternary code over a 160-tap window, finds the first path, measures
+its carrier phase and predicts the phase and frequency of the next fragment, so
+that the carrier phase stays continuous from fragment to fragment.
+
+The block is a flat hard macro in ASAP7. The core clock ``clk`` runs at
+1.1232 GHz (890 ps) and the fabric clock ``hclk`` at 400 MHz, asynchronous to
+``clk``. Ports and registers are listed in the interface description
+(Odiham-CPT interface, all sections). The reference model in ``model/``
+computes every output of this specification bit for bit.
+
+Normal operation
+----------------
+
+You program the code, the fragment geometry and the tracker settings over the
+AHB-Lite slave, then write ``CTRL.ARM``. The settings cross to the core as one
+held set. From then on the core is armed and accepts fragment markers on
+``rx_frag``. One arm starts a train: it seeds the tracker with the narrowband
+frequency estimate (``FREQ_SEED``), clears the record index and the event
+counts, and holds until you abort, until 128 records are written, or until the
+core sees a fabric reset. In the last three cases the core finishes the
+fragment that it is processing and then disarms.
+
+For each accepted fragment the core
+
+1. loads the NCO with the predicted phase and frequency at the marker sample,
+2. derotates every sample and sends it on the stream port at a fixed latency,
+3. accumulates the fragment's S symbols of N samples into one symbol,
+4. correlates the accumulated symbol with the code at 160 lags,
+5. converts every tap to a 16-bit phase and stores it in the tap RAM,
+6. finds the first path, updates the tracker and writes a 64-bit record,
+7. sends the record, the next NCO values and the 160 taps on the result port.
+
+Samples, fragments and symbols
+------------------------------
+
+Samples arrive at 998.4 Msps, one per ``clk`` cycle with ``rx_valid``
+(8 of 9 cycles on average). ``rx_frag`` marks the first sample of a fragment
+and is read only in a cycle with ``rx_valid`` high.
+
+The code has K chips (8 to 127), each spanning R samples (R even, 2 to 8).
+Chip k applies to the first P samples of its slot (P from 1 to R) and the other
+R − P samples of the slot get zero. The symbol length is N = K × R samples, at
+most 1,016. A fragment holds S symbols (1 to 64). Samples are counted, not
+cycles, so gaps in ``rx_valid`` only stretch a fragment.
+
+Sample s of a fragment (s = 0 at the marker) belongs to symbol s / N at
+position n = s mod N. The first S × N samples are accumulated, and later
+samples up to the next marker are passed on the stream port only.
+
+The expanded code is
+
+.. math::
+
+   c(n) = \begin{cases} \mathrm{chip}_{\lfloor n/R \rfloor} & n \bmod R < P \\ 0 & \text{otherwise} \end{cases}
+
+with each chip in {−1, 0, +1}.
+
+Derotator
+---------
+
+The NCO is a 32-bit phase register θ in units of 2^-32 turn that steps by the
+32-bit frequency word F in every ``clk`` cycle, with or without a sample. When
+an accepted marker sample is taken at the input, θ for that sample is the
+predicted phase and F becomes the predicted frequency. In every other cycle
+θ(n) = θ(n − 1) + F mod 2^32. After reset θ = 0 and F = 0. Between trains the
+NCO keeps running with the last values.
+
+The quarter-wave table holds 256 unsigned 11-bit amplitudes
+
+.. math::
+
+   A[k] = \mathrm{round}\left(2047 \sin\left(2\pi \frac{k + 0.5}{1024}\right)\right), \quad k = 0 \ldots 255
+
+(``round`` to nearest, A[0] = 6, A[255] = 2047). With the quadrant
+q = θ[31:30] and the index i = θ[29:22], the sine and cosine are
+
+=====  ============  ============
+q      sin           cos
+=====  ============  ============
+0      +A[i]         +A[255 − i]
+1      +A[255 − i]   −A[i]
+2      −A[i]         −A[255 − i]
+3      −A[255 − i]   +A[i]
+=====  ============  ============
+
+The sample (I, Q) is multiplied by exp(−j 2π θ):
+
+.. math::
+
+   u = I \cdot \cos + Q \cdot \sin, \qquad v = Q \cdot \cos - I \cdot \sin
+
+and each of u and v is divided by 512, rounded to nearest with ties away from
+zero, and saturated to the 10-bit range −512 to 511:
+
+.. math::
+
+   r(x) = \mathrm{sign}(x) \left\lfloor \frac{|x| + 256}{512} \right\rfloor
+
+The stream output is (``str_i``, ``str_q``) = (sat(r(u)), sat(r(v))).
+
+The stream latency is 6 ``clk`` cycles at every setting: a sample taken by the
+rising edge e at the ``rx_*`` inputs is taken by the consumer at rising edge
+e + 6 at the ``str_*`` outputs. The stages are the input register at the west
+pins, the table lookup, the four products, the two sums, round and saturate,
+and the output register at the east pins. ``str_valid`` and ``str_frag`` are
+``rx_valid`` and ``rx_valid`` AND ``rx_frag`` delayed by the same 6 cycles.
+``str_frag`` marks every marker, accepted or not. The NCO phase for a sample is
+computed one cycle ahead of the table lookup, outside the sample path.
+
+Symbol accumulator
+------------------
+
+The accumulator adds the derotated stream samples, sign-extended to 16 bits,
+position by position over the fragment's S symbols:
+
+.. math::
+
+   a(n) = \sum_{m=0}^{S-1} x(mN + n), \qquad n = 0 \ldots N-1
+
+The first symbol is written and later symbols are added by read-modify-write.
+With |x| ≤ 512 and S ≤ 64 the sum cannot overflow 16 bits. Samples 2w and
+2w + 1 form word w, which lies in symbol RAM w / 128 at address w mod 128:
+
+=========  =============
+Bits       Field
+=========  =============
+15:0       I of 2w
+31:16      Q of 2w
+47:32      I of 2w + 1
+63:48      Q of 2w + 1
+=========  =============
+
+Correlator
+----------
+
+Tap t of the window (t = 0 to 159) is the circular correlation of the
+accumulated symbol with the code at lag L(t) = (``WINDOW_OFFSET`` + t) mod N:
+
+.. math::
+
+   C(t) = \sum_{n=0}^{N-1} a(n) \; c((n - L(t)) \bmod N)
+
+computed separately for I and Q in 26-bit accumulators (|C| ≤ 1016 × 32768 <
+2^25) and rounded to 24 bits as (C + 2) >> 2, with an arithmetic shift. The
+rounded value fits 24 bits for every input.
+
+The correlator has ``LANES`` lag lanes. Pass p computes taps
+p × ``LANES`` to p × ``LANES`` + ``LANES`` − 1, and taps of 160 and more are
+dropped. There are ceil(160 / ``LANES``) passes, each reading the N / 2 words
+of the accumulated symbol in order, one per cycle. Every lane takes the same
+word in the same cycle. A pass takes max(N / 2, ``LANES``) cycles. At the end
+of a pass each lane copies its rounded taps into its holding register and
+starts the next pass at once, and the holding registers unload one tap per
+cycle during the next pass.
+
+``LANES`` is a parameter of ``cpt``. Only values that meet the result latency
+bound with a 160-cycle tail are allowed: 24, 25, 27 to 29, 32 to 35, 40 to 43
+and 54 to 56. Elaboration stops with an error for any other value.
+
+Tap conversion
+--------------
+
+Every tap is converted as it is unloaded. The CORDIC gives its 16-bit phase in
+units of 2^-16 turn, and the tap RAM stores the tap at address t:
+
+=========  ==================
+Bits       Field
+=========  ==================
+63:40      I (24 bits)
+39:16      Q (24 bits)
+15:0       phase
+=========  ==================
+
+The CORDIC works in vectoring mode on 27-bit x and y, where no overflow can
+occur. If I < 0, it starts from (x, y, z) = (−I, −Q, 32768), else from
+(I, Q, 0). Stages i = 0 to 15 then compute, with arithmetic shifts:
+
+==========  ========================  ========================  ===============
+Condition   x                         y                         z
+==========  ========================  ========================  ===============
+y < 0       x − (y >> i)              y + (x >> i)              z − atan[i]
+y ≥ 0       x + (y >> i)              y − (x >> i)              z + atan[i]
+==========  ========================  ========================  ===============
+
+with atan[0 .. 15] = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5,
+3, 1, 1, 0 (round(atan(2^-i) / 2π × 65536)). The phase is z mod 2^16.
+
+The detector's magnitude of a tap is m = max(|I|, |Q|) + (min(|I|, |Q|) >> 1),
+25 bits unsigned, computed at unload for the peak search and again on every
+search-back read.
+
+First-path detector
+-------------------
+
+The peak is the tap with the largest magnitude Mp, the lowest index ip among
+equal magnitudes. A tap j qualifies when m(j) > ``NOISE_THRESHOLD`` and
+m(j) ≥ (Mp × ``PEAK_RATIO``) >> 8. The first path is the lowest qualifying
+index in max(0, ip − ``SEARCH_BACK``) to ip. A path is found when
+Mp > ``NOISE_THRESHOLD``. When no path is found, the record describes the peak
+tap and its path-found bit is 0.
+
+Record
+------
+
+The record is one 64-bit word, identical in the record RAM, the AHB record
+window and the first result word of the fragment:
+
+=========  =====================================================
+Bits       Field
+=========  =====================================================
+63         path found
+62         cycle slip
+61:54      tap index j
+53:38      phase of tap j
+37:19      I of tap j rounded to 19 bits, (I + 16) >> 5
+18:0       Q of tap j rounded to 19 bits, (Q + 16) >> 5
+=========  =====================================================
+
+The shift is arithmetic, and the rounded value cannot overflow 19 bits. Record
+r of a train is written at record RAM address r (0 to 127).
+
+Phase tracker
+-------------
+
+The tracker keeps the phase φ and frequency f in units of 2^-32 turn and
+2^-32 turn per cycle. Fragment k of a train was derotated from φ_pred(k), the
+phase that the NCO loaded at its marker. For the first fragment of a train
+φ_pred(0) = 0 and f = ``FREQ_SEED``.
+
+For each fragment with a found path, the measured phase ψ(k) is the phase of
+tap j. The first fragment of the train with a found path sets the reference
+ψ_ref = ψ(k) and has error e = 0. For later fragments
+e = ψ(k) − ψ_ref mod 2^16, read as a signed 16-bit number, which unwraps the
+phase to within half a turn of the reference. A cycle slip is flagged when
+|e| > ``SLIP_THRESHOLD``. The error used is e_used = 0 for a slip, for a
+fragment without a found path and for the reference fragment, and e otherwise.
+Then
+
+.. math::
+
+   \varphi(k) = \varphi_{pred}(k) + e_{used} \cdot G_\varphi \cdot 2^8 \bmod 2^{32}
+
+   f(k) = f(k-1) + \left\lfloor \frac{e_{used} \cdot G_f}{2^{s_f}} \right\rfloor \bmod 2^{32}
+
+   \varphi_{pred}(k+1) = \varphi(k) + (f(k) \cdot T \bmod 2^{32}) \bmod 2^{32}
+
+where G_φ = ``GAINS.PHASE``, G_f = ``GAINS.FREQ``, s_f = ``GAINS.SHIFT``,
+T = ``SPACING`` and the product f(k) × T is unsigned. The frequency update is
+skipped (f(k) = f(k − 1)) when any marker was ignored between fragment k − 1
+and fragment k, because the phase error then spans more than one spacing. A
+fragment without a found path is not corrected and reports no slip, and the
+prediction advances by one spacing.
+
+Each marker that is ignored while the core is armed adds f(k) × T mod 2^32 to
+the predicted phase once the prediction is known, so that the phase loaded at
+the next accepted marker matches the time that has passed. The second result
+word carries φ_pred(k + 1) for one spacing, without these additions.
+
+Fragment control
+----------------
+
+A marker is accepted when the core is armed, no fragment is being accumulated
+or correlated, and the previous fragment's tracker update, record and all its
+result words are done. A marker that arrives while the core is armed but not
+ready is ignored and counted as an overrun. A marker that arrives while the
+core is disarmed is ignored and not counted.
+
+The spacing of accepted markers is checked against ``SPACING`` (T, at least
+17). A cycle counter runs from 0 to T − 1 and restarts at 0 at every accepted
+marker. At the next accepted marker of the same train its value D must satisfy
+D ≤ 8 or D ≥ T − 8, else a spacing error is counted. The fragment is processed
+normally either way.
+
+The core disarms after the 128th record of a train. Counts (overrun, spacing
+error, slip) saturate at 255 and clear at arm.
+
+Result port
+-----------
+
+Each fragment sends 162 words of 64 bits on ``res_data`` with ``res_valid``
+and ``res_ready``. A word is transferred in a cycle where both are high, and
+``res_valid`` stays high with the word unchanged until then.
+
+=======  ====================================================
+Word     Content
+=======  ====================================================
+0        record
+1        φ_pred(k + 1) in bits 63:32, f(k) in bits 31:0
+2–161    taps 0 to 159 in tap RAM format, ``res_last`` on 161
+=======  ====================================================
+
+Result latency
+--------------
+
+The result latency is counted from the cycle in which a fragment's last
+accumulated sample is presented at ``rx_*`` to the first cycle in which its
+word 0 is valid on ``res_data``. It must not exceed 2,400 × 40 / ``LANES``
+cycles. Correlation takes ceil(160 / ``LANES``) × max(N / 2, ``LANES``)
+cycles, and every other step fits in a tail of 160 cycles. At 56 lanes the tail
+is the last sample through the derotator and the read-modify-write (6), the
+last unload (56), the CORDIC (16), the search-back reads (at most 33), the
+tracker with its prediction multiply (at most 24) and the result port (4),
+which is 139 cycles. At 40 lanes and N = 1,016 the latency is at most
+4 × 508 + 160 = 2,192 cycles against the bound of 2,400.
+
+The smallest spacing that avoids an overrun with a consumer that never stalls
+is the fragment's own length plus the result latency plus 162 cycles for the
+result words plus 8 cycles of margin.
+
+Clocks, resets and modes
+------------------------
+
+=============  ==========================================  ============
+Clock          Drives                                      Period
+=============  ==========================================  ============
+``clk``        every unit but the AHB side, all six SRAMs  890 ps
+``hclk``       AHB slave, register file, fabric side       2.5 ns
+=============  ==========================================  ============
+
+``rst_n`` is asynchronous. It passes through a two-flop synchronizer on
+``clk`` and one reset register, and every core flop is reset synchronously
+from that register, so that assertion and release both reach the core on a
+``clk`` edge. When ``rst_n`` falls between two edges, the core's flops are in
+reset from the fourth rising edge after the fall, and ``str_valid`` and
+``res_valid`` are low from that edge on. When ``rst_n`` rises between two
+edges, the input register takes its first sample at the fourth rising edge
+after the rise. ``rst_n`` must stay low for at least 20 ns.
+
+``hresetn`` is synchronous to ``hclk`` on both edges, as the fabric's reset
+controller drives it, and is timed as an input. The AHB slave and the register
+file use it directly as a synchronous reset, so that an access in the first
+cycle after its release is served. The core sees it through a two-flop
+synchronizer. ``hresetn`` must stay low for at least two ``hclk`` cycles.
+
+A reset of one domain alone returns that domain to its reset state and leaves
+the other running. The outcomes are listed in the interface description
+(Odiham-CPT interface, resets).
+
+``test_mode`` forces every reset synchronizer's output inactive, so that the
+tester controls capture. In the shift mode (``scan_en`` and ``test_mode``
+high) both clocks come from the tester at 200 MHz.
+
+Crossings
+---------
+
+Three four-phase handshakes cross between the domains. Every payload sits in
+transfer registers that have no reset and that nothing writes while the
+request or the acknowledge is high, so a reset on either side cannot change
+data that the other side is capturing. Only the requests, acknowledges and
+state machines are reset.
+
+=========  ==========  ==========================================================
+Channel    Direction   Payload
+=========  ==========  ==========================================================
+command    to core     arm with the full settings set, or abort
+status     to fabric   armed, record count and the three event counts
+record     both        record index to the core, 64-bit record back to the fabric
+=========  ==========  ==========================================================
+
+The core executes an abort at once. It executes an arm when it is disarmed and
+idle, and holds the acknowledge until then. An arm that reaches the core while
+it is armed is acknowledged and ignored. The status handshake repeats without
+pause. A record read and a tracker write that meet on the record RAM in one
+cycle are ordered write first, and the read waits one cycle.
+
+Units
+-----
+
+==========================  ====================================================
+Module                      Function
+==========================  ====================================================
+``cpt``                     top, wrappers of the six SRAMs
+``cpt_derotator``           NCO, quarter-wave table, complex multiply, rounding
+``cpt_symbol_accumulator``  sample pairing, read-modify-write of the symbol RAMs
+``cpt_code_sequencer``      core copy of the code, expansion, code chain
+``cpt_correlator``          feed register, broadcast tree, lanes, unload chain
+``cpt_lag_lane``            two 26-bit accumulators and a 48-bit holding register
+``cpt_fragment_ctrl``       arming, marker acceptance, counts, passes
+``cpt_cordic``              16-stage vectoring CORDIC
+``cpt_first_path``          magnitude, peak and search-back
+``cpt_phase_tracker``       error, slip, update, prediction, records
+``cpt_result_port``         162-word result sequence
+``cpt_ahb_slave``           AHB-Lite slave
+``cpt_regs``                register file and settings checks
+``cpt_cdc``                 the three handshakes
+``cpt_sync``                two-flop synchronizer
+``cpt_reset_sync``          core reset synchronizer and reset register
+``cpt_clock_gate``          latch-based clock gate of the kit
+``cpt_sram_*``              SRAM wrappers
+==========================  ====================================================
+
+Memories
+--------
+
+==================  ==========================  ==========  ===========================
+Instance            Macro                       Size (um)   Contents
+==================  ==========================  ==========  ===========================
+``u_sym_ram0..3``   fakeregfile_128x64 (1R1W)   8.36×33.6   accumulated symbol
+``u_tap_ram``       fakeram_256x64              16.72×42.0  160 taps
+``u_rec_ram``       fakeram7_128x64             16.72×21.6  128 records
+==================  ==========================  ==========  ===========================
+
+Every read is synchronous, and the read data is registered in the next flop
+stage with no logic before it but the four-way select of the symbol RAMs. Read
+data leaves a macro 218 ps after the clock edge in the typical view, about
+240 ps with the 10% derate. This figure rests on the abstract model and is an
+estimate.
+
+Floorplan
+---------
+
+The core is a rectangle 1.3 times as wide, west to east, as it is tall. Its
+area is the synthesized cell area plus the macro area, divided by the starting
+utilization of 0.54. The floorplan script derives both from the netlist.
+
+The derotator sits along the west edge, next to the sample pins. The four
+symbol RAMs form a 2 × 2 cluster just east of it at mid-height. Their pins are
+on one long edge, so the west column is mirrored (MY) and the east column is
+not (R0), and both pin edges face a shared vertical channel that holds the
+accumulate adders, the read select and the feed register. The lane array fills
+the centre and the east, with the broadcast tree and the code chain running
+through it in lane order. The tap RAM and the record RAM are stacked against
+the east edge from the north-east corner down, pins facing west, next to the
+CORDIC, the detector and the tracker. The stream and result pins take the east
+edge below the stack, the AHB pins the north edge, and clocks, resets and scan
+the south edge. The stream path runs west to east clear of every macro.
+
+Signal routing uses M1 to M7. The supply pins are straps above M7.
+
+Timing plan
+-----------
+
+The symbol word is registered beside the symbol RAMs and fanned out through a
+registered tree in which no register drives more than 16 loads. Lane enables
+and clears are registered per group of lanes, and the code chain reaches each
+group through stages of the same depth as the data word. Registers that still
+drive more than 16 loads after global placement are cloned before the scan
+chains are stitched, and a clone record lists each one with its fanout and its
+worst slack before and after.
+
+Cells are LVT. SLVT is used only where slack needs it, at most 28% of cells.
+The SRAM read data is the earliest arrival to watch, at about 240 ps after the
+clock with derate, followed by a register and no logic.
+
+The port budgets leave 570 ps inside the block for the sample inputs, 490 ps
+for the stream outputs, 445 ps for the result port and 1.25 ns on the AHB
+side. Every input goes straight into a register and every output comes
+straight from one, except the marker accept path from ``rx_valid`` and
+``rx_frag`` into the NCO phase register.
+
+Design for test
+---------------
+
+The design has full scan in 8 chains of balanced length, stitched by location
+after global placement and after cloning. A chain stays within one clock
+domain, or has a lockup latch where it changes domain. The flops of the
+synchronizers (``cpt_sync``) and of the core reset synchronizer
+(``cpt_reset_sync``) are neither scanned nor gated, so no chain starts or ends
+on a synchronizer stage. Every other flop is in a chain. Clock gates are the
+kit's latch-based cells behind ``cpt_clock_gate``, with their test enable on
+``scan_en``.
