@@ -65,8 +65,9 @@ AHB-Lite slave
 --------------
 
 The slave takes 32-bit word transfers. Register reads and writes have no wait
-state. A read of the record window inserts wait states until the record
-arrives from the core, typically 10 to 20 ``hclk`` cycles. ``ahb_hreadyout``
+state, except a write of ``CTRL``, which has one because its write data
+decides the response. A read of the record window inserts wait states until
+the record arrives from the core, typically 6 to 10 ``hclk`` cycles. ``ahb_hreadyout``
 is high during reset.
 
 These transfers end with a two-cycle ERROR response and change nothing:
@@ -113,7 +114,8 @@ Offset   Name                 Kind  Fields
 =======  ===================  ====  ======================================================
 
 Unused bits read as 0 and are ignored on writes. A chip is coded 00 for 0,
-01 for +1 and 11 for −1; 10 reads as 0. The code registers reset to 0. Chips
+01 for +1 and 11 for −1. A chip coded 10 counts as 0 and reads back as
+written. The code registers reset to 0. Chips
 from K on are not used.
 
 The settings are checked when you write ``CTRL.ARM``, and the core uses the
@@ -157,13 +159,15 @@ Event                             Outcome
 core reset, arm in flight         the arm is lost, ``STATUS.ARMED`` stays 0
 core reset, record read waiting   the read ends with ERROR
 core reset, record already back   the read ends with OKAY and the record
-core reset, register access       served as usual; the register file keeps its contents
+core reset, register access       served as usual; the register file keeps its contents;
+                                  ``STATUS`` and ``EVENTS`` show the core's reset state
 ``hresetn`` low                   slave, register file and fabric handshakes in reset;
                                   settings return to their reset values
 fabric reset, core armed          the core finishes its fragment, sends its results, disarms
 fabric reset, arm in flight       the core ignores a request that it sees during a fabric
                                   reset; an arm already taken disarms as above
-``hresetn`` rises                 an access in the first cycle after the rise is served
+``hresetn`` rises                 an access in the first cycle after the rise is served;
+                                  the first snapshot is compared with counts of zero
 ================================  ===========================================================
 
 A reset never changes the SRAMs' contents.

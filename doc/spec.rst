@@ -259,8 +259,9 @@ and fragment k, because the phase error then spans more than one spacing. A
 fragment without a found path is not corrected and reports no slip, and the
 prediction advances by one spacing.
 
-Each marker that is ignored while the core is armed adds f(k) × T mod 2^32 to
-the predicted phase once the prediction is known, so that the phase loaded at
+Each marker that is ignored while the core is armed after the marker of
+fragment k adds f(k) × T mod 2^32 to the predicted phase once the prediction is
+known, with f(k) after the update of fragment k, so that the phase loaded at
 the next accepted marker matches the time that has passed. The second result
 word carries φ_pred(k + 1) for one spacing, without these additions.
 
@@ -275,9 +276,11 @@ core is disarmed is ignored and not counted.
 
 The spacing of accepted markers is checked against ``SPACING`` (T, at least
 17). A cycle counter runs from 0 to T − 1 and restarts at 0 at every accepted
-marker. At the next accepted marker of the same train its value D must satisfy
-D ≤ 8 or D ≥ T − 8, else a spacing error is counted. The fragment is processed
-normally either way.
+marker, so at the next accepted marker of the same train it holds the
+distance between the two markers mod T. That value D must satisfy D ≤ 8 or
+D ≥ T − 8, else a spacing error is counted. The fragment is processed normally
+either way. The sample of an ignored marker is an ordinary sample of the
+fragment in progress.
 
 The core disarms after the 128th record of a train. Counts (overrun, spacing
 error, slip) saturate at 255 and clear at arm.
@@ -344,17 +347,19 @@ A reset of one domain alone returns that domain to its reset state and leaves
 the other running. The outcomes are listed in the interface description
 (Odiham-CPT interface, resets).
 
-``test_mode`` forces every reset synchronizer's output inactive, so that the
-tester controls capture. In the shift mode (``scan_en`` and ``test_mode``
+``test_mode`` forces the core reset synchronizer's output inactive, so that
+the tester controls capture. The tester drives ``hresetn`` directly. In the shift mode (``scan_en`` and ``test_mode``
 high) both clocks come from the tester at 200 MHz.
 
 Crossings
 ---------
 
 Three four-phase handshakes cross between the domains. Every payload sits in
-transfer registers that have no reset and that nothing writes while the
-request or the acknowledge is high, so a reset on either side cannot change
-data that the other side is capturing. Only the requests, acknowledges and
+transfer registers that have no reset. The sender writes a payload only while
+its request and the acknowledge are low, and the record that returns to the
+fabric is written only while the acknowledge is low and taken only once the
+fabric sees the acknowledge. So a reset on either side cannot change data that
+the other side is capturing. Only the requests, acknowledges and
 state machines are reset.
 
 =========  ==========  ==========================================================
