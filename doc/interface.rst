@@ -141,7 +141,8 @@ marker while accumulating or correlating      ignored, ``OVERRUN_COUNT`` + 1
 marker before the previous window is sent     ignored, ``OVERRUN_COUNT`` + 1
 marker while disarmed                         ignored, not counted
 arm while a fragment is finishing             the arm waits until the core is idle
-ABORT during a fragment                       the fragment finishes, its results are sent
+ABORT during a fragment                       ``ARMED`` falls at once, the fragment finishes
+                                              and its results are sent
 two record reads                              the second waits until the first is done
 ============================================  ===============================================
 
@@ -163,7 +164,8 @@ core reset, register access       served as usual; the register file keeps its c
                                   ``STATUS`` and ``EVENTS`` show the core's reset state
 ``hresetn`` low                   slave, register file and fabric handshakes in reset;
                                   settings return to their reset values
-fabric reset, core armed          the core finishes its fragment, sends its results, disarms
+fabric reset, core armed          the core disarms at once, finishes its fragment
+                                  and sends its results
 fabric reset, arm in flight       the core ignores a request that it sees during a fabric
                                   reset; an arm already taken disarms as above
 ``hresetn`` rises                 an access in the first cycle after the rise is served;

@@ -25,8 +25,9 @@ held set. From then on the core is armed and accepts fragment markers on
 ``rx_frag``. One arm starts a train: it seeds the tracker with the narrowband
 frequency estimate (``FREQ_SEED``), clears the record index and the event
 counts, and holds until you abort, until 128 records are written, or until the
-core sees a fabric reset. In the last three cases the core finishes the
-fragment that it is processing and then disarms.
+core sees a fabric reset. In the last three cases the core disarms at once,
+so that no later marker is accepted or counted, and the fragment that it is
+processing runs to its end, results included.
 
 For each accepted fragment the core
 

@@ -50,7 +50,6 @@ module cpt_fragment_ctrl #(
   logic [23:0] spacing_low;
   logic        marker_at_pins;
   logic        marker_ready;
-  logic        stop_requested;
   logic        stopping;
   logic        armed_next;
   logic        busy;
@@ -93,23 +92,22 @@ module cpt_fragment_ctrl #(
   assign marker_accept = marker_at_pins & marker_ready;
 
   // Arm and disarm
-  assign stopping = stop_requested | abort | record_full | fabric_reset;
-  assign armed_next = arm | (armed & ~(stopping & ~busy & back_ready));
+  // A stop disarms at once, so later markers are not counted, while the fragment in progress runs to its end.
+  assign stopping = abort | record_full | fabric_reset;
+  assign armed_next = arm | (armed & ~stopping);
   assign busy_next = marker_accept | (busy & ~(correlating & ~correlating_next));
 
   always_ff @(posedge clk) begin
     if (reset) begin
       armed <= 1'b0;
-      stop_requested <= 1'b0;
       busy <= 1'b0;
       marker_ready <= 1'b0;
       core_idle <= 1'b0;
       first_pending <= 1'b0;
     end else begin
       armed <= armed_next;
-      stop_requested <= ~arm & armed_next & (stop_requested | abort);
       busy <= busy_next;
-      marker_ready <= armed_next & ~(stopping & ~arm) & ~busy_next & back_ready;
+      marker_ready <= armed_next & ~busy_next & back_ready;
       core_idle <= ~armed_next & ~busy_next & back_ready;
       first_pending <= arm | (first_pending & ~marker_accept);
     end

@@ -49,7 +49,7 @@ module cpt_symbol_accumulator (
 
   // Share the read port
   // The passes start after the last update read, so the two never request the port together.
-  assert property (@(posedge clk) disable iff (reset) !(correlate_read && update_read));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(correlate_read && update_read));
 
   always_comb begin
     sym_read_enable = '0;
