@@ -1,0 +1,166 @@
+# Odiham-CPT build
+
+include tools/tools.mk
+
+# Run settings
+LANES ?= 41
+THREADS := 4
+SYNTH_THREADS := 8
+SYNTH_BLACKBOXES ?=
+ECO ?= $(if $(wildcard flow/eco.tcl),1,0)
+CHECK_STAGE ?= global_place
+export FLOW_HOME ?= /opt/orfs/flow
+
+BUILD := build/cpt
+SYNTH_DIR := $(BUILD)/synth
+RESULTS := $(BUILD)/results
+LOGS := $(BUILD)/logs
+STAMPS := $(BUILD)/stamps
+FINAL := $(BUILD)/final
+VIEWS := $(BUILD)/views
+
+# Environment of the stage scripts
+export DESIGN_NAME := cpt
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+export SYNTH_NETLIST_FILES := $(SYNTH_DIR)/cpt.v
+export SDC_FILE := constraints/cpt.sdc
+export SDC_MODE := flow
+export RESULTS_DIR := $(RESULTS)
+export REPORTS_DIR := $(BUILD)/reports
+export NUM_CORES := $(THREADS)
+export HOOK_DIR := tools/hooks
+
+SHELL := bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+# Sources
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC_FILES := $(wildcard constraints/*.sdc)
+STAGES := floorplan pdn scan_swap global_place clone stitch detail_place cts global_route detail_route finish
+FLOW_SHARED := $(filter-out $(foreach stage,$(STAGES) eco views,flow/$(stage).tcl),$(wildcard flow/*.tcl flow/*.py))
+ROUTER_HOOKS := $(ROUTER_HOOK) $(wildcard $(HOOK_DIR)/*.tcl)
+LAST := $(if $(filter 1,$(ECO)),eco,finish)
+
+.PHONY: all synth $(STAGES) eco gds views equiv early check ci signoff clean FORCE
+all: gds
+
+# Rewrite a stamp only when the hash of its inputs changes, so that dates never trigger a rebuild
+define hash_inputs
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo "$(2)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $(basename $@)): inputs changed"; fi
+endef
+
+# Synthesis
+$(STAMPS)/synth.sha256: FORCE
+	$(call hash_inputs,design.json $(RTL_FILES) $(SDC_FILES) tools/synth.tcl,$(SYNTH_RUN) LANES=$(LANES) SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_BLACKBOXES=$(SYNTH_BLACKBOXES) $$($(SYNTH_VERSION)))
+
+$(SYNTH_DIR)/cpt.v: $(STAMPS)/synth.sha256
+	@mkdir -p $(SYNTH_DIR) $(LOGS)
+	@echo "synthesis: LANES=$(LANES), $(SYNTH_THREADS) threads"
+	LANES=$(LANES) SYNTH_DIR=$(SYNTH_DIR) RTL_FILES="$(RTL_FILES)" SYNTH_THREADS=$(SYNTH_THREADS) \
+	  SYNTH_BLACKBOXES="$(SYNTH_BLACKBOXES)" $(SYNTH_RUN) 2>&1 | tee $(LOGS)/synth.log
+
+synth: $(SYNTH_DIR)/cpt.v
+
+# Physical stages, each a checkpoint read by the next
+# $(1) is the stage, $(2) the file it starts from.
+define stage_rules
+$(STAMPS)/$(1).sha256: $(2) FORCE
+	$$(call hash_inputs,flow/$(1).tcl $(FLOW_SHARED) $(SDC_FILES) $(ROUTER_HOOKS) $(2),$$(call router_run,RECORD,HOOK) $$$$($(ROUTER_VERSION)))
+
+$(RESULTS)/$(1).odb: $(STAMPS)/$(1).sha256
+	@mkdir -p $(RESULTS) $(REPORTS_DIR) $(LOGS)
+	@rm -f $(RESULTS)/$(1).def $(RESULTS)/$(1).v $(RESULTS)/$(1).gds
+	@echo "stage $(1): from $(2)"
+	STAGE=$(1) IN_DB=$(filter %.odb,$(2)) OUT_DB=$$@ \
+	  $$(call router_run,$(LOGS)/$(1).json,$(ROUTER_HOOK)) 2>&1 | tee $(LOGS)/$(1).log
+	@test -s $$@ || { echo "stage $(1): no $$@ written"; exit 1; }
+
+$(1): $(RESULTS)/$(1).odb
+endef
+
+$(eval $(call stage_rules,floorplan,$(SYNTH_DIR)/cpt.v))
+$(foreach index,$(wordlist 2,$(words $(STAGES)),$(shell seq $(words $(STAGES)))), \
+  $(eval $(call stage_rules,$(word $(index),$(STAGES)),$(RESULTS)/$(word $(shell expr $(index) - 1),$(STAGES)).odb)))
+
+# Scripted ECO on the routed and filled database
+$(eval $(call stage_rules,eco,$(RESULTS)/finish.odb))
+
+# Final database, DEF, GDS and netlist: the ECO's where there is one
+$(STAMPS)/final.sha256: $(RESULTS)/$(LAST).odb FORCE
+	$(call hash_inputs,$(addprefix $(RESULTS)/$(LAST),.odb .def .gds .v),LAST=$(LAST))
+
+$(FINAL)/cpt.gds: $(STAMPS)/final.sha256
+	@mkdir -p $(FINAL)
+	@echo "final: from stage $(LAST)"
+	for suffix in odb def v gds; do cp $(RESULTS)/$(LAST).$$suffix $(FINAL)/cpt.$$suffix; done
+
+gds: $(FINAL)/cpt.gds
+
+# Hand-off views
+views: $(FINAL)/cpt.gds
+	@mkdir -p $(VIEWS) $(LOGS)
+	STAGE=views STAGE_SCRIPT=flow/views.tcl IN_DB=$(FINAL)/cpt.odb VIEWS_DIR=$(VIEWS) \
+	  $(call router_run,$(LOGS)/views.json,$(ROUTER_HOOK)) 2>&1 | tee $(LOGS)/views.log
+	cp $(FINAL)/cpt.gds $(VIEWS)/cpt.gds
+	@echo "views: $$(ls $(VIEWS) | tr '\n' ' ')"
+
+# Equivalence of the placed netlist with the RTL
+EQUIV_NETLIST ?= $(RESULTS)/global_place.v
+equiv: $(RESULTS)/global_place.odb
+	@mkdir -p $(LOGS)
+	EQUIV_DIR=$(BUILD)/equiv NETLIST=$(EQUIV_NETLIST) RTL_FILES="$(RTL_FILES)" LANES=$(LANES) \
+	  STAGES_DIR=$(SYNTH_DIR)/stages EQUIV_THREADS=$(THREADS) $(EQUIV_RUN) 2>&1 | tee $(LOGS)/equiv.log
+
+# Constraints and taps of the placed design
+early: $(RESULTS)/global_place.odb
+	signoff run signoff/cpt.toml --early $(RESULTS)/global_place.def --out $(BUILD)/early -j $(THREADS)
+
+# Floorplan and scan checks of the project
+CHECK_DB := $(if $(filter final,$(CHECK_STAGE)),$(FINAL)/cpt.odb,$(RESULTS)/$(CHECK_STAGE).odb)
+check: $(CHECK_DB)
+	@mkdir -p $(LOGS)
+	@checks="$(wildcard flow/checks/*.tcl flow/checks/*.py)"; \
+	if [ -z "$$checks" ]; then echo "check: no scripts in flow/checks"; exit 1; fi; \
+	failed=0; \
+	for script in $$checks; do \
+	  name=$$(basename $$script); \
+	  echo "check $$name on $(CHECK_STAGE)"; \
+	  if [ $${script##*.} = py ]; then \
+	    command="python3 $$script"; \
+	  else \
+	    command="$(call router_check_run,$(LOGS)/check_$$name.json,$(ROUTER_HOOK))"; \
+	  fi; \
+	  if STAGE=check STAGE_SCRIPT=$$script CHECK_STAGE=$(CHECK_STAGE) IN_DB=$(CHECK_DB) \
+	      $$command > $(LOGS)/check_$$name.log 2>&1; then \
+	    echo "check $$name: pass"; \
+	    grep -h 'SKIPPED:' $(LOGS)/check_$$name.log | sed "s/^/check $$name: /" || true; \
+	  else \
+	    echo "check $$name: FAIL (see $(LOGS)/check_$$name.log)"; tail -20 $(LOGS)/check_$$name.log; failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
+
+# Continuous integration
+ci:
+	signoff run signoff/cpt.toml --only lock,design,bench,mutants -j $(THREADS)
+	$(MAKE) ROUTER_STRICT=1 global_place
+	$(MAKE) ROUTER_STRICT=1 equiv
+	$(MAKE) ROUTER_STRICT=1 early
+	$(MAKE) ROUTER_STRICT=1 CHECK_STAGE=global_place check
+	@echo "ci: all steps passed"
+
+# Sign-off from a clean checkout to GDS
+# The project's own checks run also where the sign-off fails, whose exit status is kept for the end.
+signoff:
+	$(MAKE) gds
+	@mkdir -p $(LOGS)
+	status=0; signoff run signoff/cpt.toml -j $(THREADS) || status=$$?; echo $$status > $(LOGS)/signoff.status
+	$(MAKE) CHECK_STAGE=final check
+	@test "$$(cat $(LOGS)/signoff.status)" = 0 || { echo "signoff: the sign-off run failed"; exit 1; }
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,19 @@
+# Layout picture
+
+source [file dirname [info script]]/settings.tcl
+
+# Read a saved stage as DEF
+# The picture is drawn from the DEF, which every place-and-route tool writes alike.
+set stage [env_or PICTURE_STAGE final]
+set picture_file [env_or PICTURE_FILE $reports_dir/$stage.png]
+read_lef $tech_lef
+foreach lef $cell_lefs {
+  read_lef $lef
+}
+read_def $results_dir/$stage.def
+puts "read $results_dir/$stage.def"
+
+# Save the picture without the supply mesh
+# Display settings go with save_image, since the other display commands need the GUI.
+save_image -width 1600 -display_option {{Nets/Power} false} -display_option {{Nets/Ground} false} $picture_file
+puts "wrote $picture_file"
