@@ -31,3 +31,6 @@ SIMULATOR_VERSION = poppy --version
 
 # Versions of the four tools
 TOOL_VERSIONS = $(SYNTH_VERSION); $(ROUTER_VERSION); $(EQUIV_VERSION); $(SIMULATOR_VERSION)
+
+# Simulation
+SIMULATOR_RUN = bash tools/simulate.sh
