@@ -43,7 +43,7 @@ FLOW_SHARED := $(filter-out $(foreach stage,$(STAGES) eco views,flow/$(stage).tc
 ROUTER_HOOKS := $(ROUTER_HOOK) $(wildcard $(HOOK_DIR)/*.tcl)
 LAST := $(if $(filter 1,$(ECO)),eco,finish)
 
-.PHONY: all synth $(STAGES) eco gds views equiv early check ci signoff clean FORCE
+.PHONY: all synth $(STAGES) eco gds views equiv early check scan-sim xcheck xcheck-netlist ci signoff clean FORCE
 all: gds
 
 # Rewrite a stamp only when the hash of its inputs changes, so that dates never trigger a rebuild
@@ -144,6 +144,25 @@ check: $(CHECK_DB)
 	done; \
 	exit $$failed
 
+# Scan shift through every chain of a netlist
+SCAN_NETLIST ?= $(FINAL)/cpt.v
+scan-sim:
+	@mkdir -p $(LOGS)
+	SIMULATOR_RUN="$(SIMULATOR_RUN)" SIMULATOR_THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) \
+	  python3 tests/scan_shift/run.py --netlist $(SCAN_NETLIST) --work build/dft 2>&1 | tee $(LOGS)/scan_sim.log
+
+# Control outputs known after reset, on the RTL and on a netlist
+XCHECK_NETLIST ?= $(FINAL)/cpt.v
+xcheck:
+	@mkdir -p $(LOGS)
+	SIMULATOR_RUN="$(SIMULATOR_RUN)" SIMULATOR_THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) \
+	  python3 tests/xcheck/run.py --work build/xcheck/rtl 2>&1 | tee $(LOGS)/xcheck.log
+
+xcheck-netlist:
+	@mkdir -p $(LOGS)
+	SIMULATOR_RUN="$(SIMULATOR_RUN)" SIMULATOR_THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) \
+	  python3 tests/xcheck/run.py --netlist $(XCHECK_NETLIST) --work build/xcheck/netlist 2>&1 | tee $(LOGS)/xcheck_netlist.log
+
 # Continuous integration
 ci:
 	signoff run signoff/cpt.toml --only lock,design,bench,mutants -j $(THREADS)
@@ -151,6 +170,7 @@ ci:
 	$(MAKE) ROUTER_STRICT=1 equiv
 	$(MAKE) ROUTER_STRICT=1 early
 	$(MAKE) ROUTER_STRICT=1 CHECK_STAGE=global_place check
+	$(MAKE) xcheck
 	@echo "ci: all steps passed"
 
 # Sign-off from a clean checkout to GDS
@@ -160,6 +180,8 @@ signoff:
 	@mkdir -p $(LOGS)
 	status=0; signoff run signoff/cpt.toml -j $(THREADS) || status=$$?; echo $$status > $(LOGS)/signoff.status
 	$(MAKE) CHECK_STAGE=final check
+	$(MAKE) scan-sim
+	$(MAKE) xcheck xcheck-netlist
 	@test "$$(cat $(LOGS)/signoff.status)" = 0 || { echo "signoff: the sign-off run failed"; exit 1; }
 
 clean:
