@@ -101,11 +101,19 @@ $(FINAL)/cpt.gds: $(STAMPS)/final.sha256
 gds: $(FINAL)/cpt.gds
 
 # Hand-off views
+# The layout views come first, then each corner's timing view in a session of its own, from their parasitics.
+VIEW_CORNERS := slow typical fast
 views: $(FINAL)/cpt.gds
 	@mkdir -p $(VIEWS) $(LOGS)
+	rm -f $(VIEWS)/*
 	STAGE=views STAGE_SCRIPT=flow/views.tcl IN_DB=$(FINAL)/cpt.odb VIEWS_DIR=$(VIEWS) \
 	  $(call router_run,$(LOGS)/views.json,$(ROUTER_HOOK)) 2>&1 | tee $(LOGS)/views.log
+	for corner in $(VIEW_CORNERS); do \
+	  STAGE=views STAGE_SCRIPT=flow/views.tcl IN_DB=$(FINAL)/cpt.odb VIEWS_DIR=$(VIEWS) VIEWS_CORNER=$$corner \
+	    $(call router_run,$(LOGS)/views_$$corner.json,$(ROUTER_HOOK)) 2>&1 | tee $(LOGS)/views_$$corner.log; \
+	done
 	cp $(FINAL)/cpt.gds $(VIEWS)/cpt.gds
+	cp $(REPORTS_DIR)/clone_record.csv $(VIEWS)/clone_record.csv
 	@echo "views: $$(ls $(VIEWS) | tr '\n' ' ')"
 
 # Equivalence of the placed netlist with the RTL
