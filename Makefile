@@ -3,7 +3,7 @@
 include tools/tools.mk
 
 # Run settings
-LANES ?= 41
+LANES ?= 35
 THREADS := 4
 SYNTH_THREADS := 8
 SYNTH_BLACKBOXES ?=
@@ -39,11 +39,13 @@ SHELL := bash
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_FILES := $(wildcard constraints/*.sdc)
 STAGES := floorplan pdn scan_swap global_place clone stitch detail_place cts global_route detail_route finish
-FLOW_SHARED := $(filter-out $(foreach stage,$(STAGES) eco views,flow/$(stage).tcl),$(wildcard flow/*.tcl flow/*.py))
+FLOW_SHARED := $(filter-out $(foreach stage,$(STAGES) eco views picture,flow/$(stage).tcl),$(wildcard flow/*.tcl))
+STAGE_EXTRA_finish := flow/stream_gds.py
+STAGE_EXTRA_eco := flow/stream_gds.py
 ROUTER_HOOKS := $(ROUTER_HOOK) $(wildcard $(HOOK_DIR)/*.tcl)
 LAST := $(if $(filter 1,$(ECO)),eco,finish)
 
-.PHONY: all synth $(STAGES) eco gds views equiv early check scan-sim xcheck xcheck-netlist ci signoff clean FORCE
+.PHONY: all synth $(STAGES) eco gds picture views equiv early check scan-sim xcheck xcheck-netlist ci signoff clean FORCE
 all: gds
 
 # Rewrite a stamp only when the hash of its inputs changes, so that dates never trigger a rebuild
@@ -69,7 +71,7 @@ synth: $(SYNTH_DIR)/cpt.v
 # $(1) is the stage, $(2) the file it starts from.
 define stage_rules
 $(STAMPS)/$(1).sha256: $(2) FORCE
-	$$(call hash_inputs,flow/$(1).tcl $(FLOW_SHARED) $(SDC_FILES) $(ROUTER_HOOKS) $(2),$$(call router_run,RECORD,HOOK) $$$$($(ROUTER_VERSION)))
+	$$(call hash_inputs,flow/$(1).tcl $(FLOW_SHARED) $(STAGE_EXTRA_$(1)) $(SDC_FILES) $(ROUTER_HOOKS) $(2),$$(call router_run,RECORD,HOOK) $$$$($(ROUTER_VERSION)))
 
 $(RESULTS)/$(1).odb: $(STAMPS)/$(1).sha256
 	@mkdir -p $(RESULTS) $(REPORTS_DIR) $(LOGS)
@@ -115,6 +117,14 @@ views: $(FINAL)/cpt.gds
 	cp $(FINAL)/cpt.gds $(VIEWS)/cpt.gds
 	cp $(REPORTS_DIR)/clone_record.csv $(VIEWS)/clone_record.csv
 	@echo "views: $$(ls $(VIEWS) | tr '\n' ' ')"
+
+# Layout picture of the final DEF
+picture: $(FINAL)/cpt.gds
+	@mkdir -p $(LOGS)
+	QT_QPA_PLATFORM=offscreen RESULTS_DIR=$(FINAL) PICTURE_STAGE=cpt PICTURE_FILE=$(REPORTS_DIR)/final.png \
+	  openroad -no_splash -exit flow/picture.tcl 2>&1 | tee $(LOGS)/picture.log
+	QT_QPA_PLATFORM=offscreen RESULTS_DIR=$(FINAL) PICTURE_STAGE=cpt PICTURE_FILE=runs/layout.png PICTURE_WIDTH=640 \
+	  openroad -no_splash -exit flow/picture.tcl 2>&1 | tee -a $(LOGS)/picture.log
 
 # Equivalence of the placed netlist with the RTL
 EQUIV_NETLIST ?= $(RESULTS)/global_place.v
@@ -173,7 +183,7 @@ xcheck-netlist:
 
 # Continuous integration
 ci:
-	signoff run signoff/cpt.toml --only lock,design,bench,mutants -j $(THREADS)
+	signoff run signoff/cpt.toml --only lock,design,bench,coverage,mutants -j $(THREADS)
 	$(MAKE) ROUTER_STRICT=1 global_place
 	$(MAKE) ROUTER_STRICT=1 equiv
 	$(MAKE) ROUTER_STRICT=1 early

@@ -420,6 +420,22 @@ data leaves a macro 218 ps after the clock edge in the typical view, about
 240 ps with the 10% derate. This figure rests on the abstract model and is an
 estimate.
 
+Lane count and sizes
+--------------------
+
+The lane count sets the size of the block. The first synthesis at 40 lanes
+gave 44,787 cells. A layout at 41 lanes placed 52,533 cells and one at 35
+lanes 50,524 (standard cells and macros, without taps, fill and decap), so
+``LANES`` is 35, the allowed value nearest 50,000 placed cells. At 35 lanes a
+fragment takes 5 passes, and the result latency bound is
+2,400 × 40 / 35 = 2,743 cycles, against 5 × 508 + 160 = 2,700 at N = 1,016.
+
+At 35 lanes synthesis gives 42,281 cells with 8,682 um2 of cells and macros.
+Divided by the starting utilization of 0.54 this is a core of 16,179 um2,
+which at 1.3:1 is 145.8 um wide and 111.0 um tall. With a margin of 2.16 um for
+the supply ring the die is 150.1 × 115.3 um. These figures come from the
+layout run recorded in the runs folder (run 03).
+
 Floorplan
 ---------
 

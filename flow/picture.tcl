@@ -15,5 +15,5 @@ puts "read $results_dir/$stage.def"
 
 # Save the picture without the supply mesh
 # Display settings go with save_image, since the other display commands need the GUI.
-save_image -width 1600 -display_option {{Nets/Power} false} -display_option {{Nets/Ground} false} $picture_file
+save_image -width [env_or PICTURE_WIDTH 1600] -display_option {{Nets/Power} false} -display_option {{Nets/Ground} false} $picture_file
 puts "wrote $picture_file"

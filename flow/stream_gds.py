@@ -21,9 +21,12 @@ arguments = parser.parse_args()
 # Cells come in as their LEF abstracts and are replaced below.
 technology = db.Technology()
 technology.load(arguments.tech)
+# The reader's configuration is a copy, so it is set and then given back.
 options = technology.load_layout_options
-options.lefdef_config.lef_files = arguments.lef
-options.lefdef_config.macro_resolution_mode = 1
+config = options.lefdef_config
+config.lef_files = arguments.lef
+config.macro_resolution_mode = 1
+options.lefdef_config = config
 layout = db.Layout()
 layout.read(arguments.def_file, options)
 top = layout.top_cell()
@@ -37,6 +40,10 @@ for path in arguments.cells:
     libraries.append(library)
     print(f"stream: read {path}")
 
+# Keep the outline of a cell without layout
+# The kit's layer map draws the outline on DIEAREA, 235/0.
+boundary_layers = {"DIEAREA", "235/0", "DIEAREA (235/0)"}
+
 # Replace each cell's abstract by its layout
 # The reader names the DEF's vias VIA_*; they are drawn already.
 replaced = 0
@@ -49,12 +56,17 @@ for cell in list(layout.each_cell()):
         cell.clear()
         cell.copy_tree(source)
         replaced += 1
-    elif not cell.name.startswith(arguments.allow_empty):
+    elif cell.name.startswith(arguments.allow_empty):
+        for layer in layout.layer_indexes():
+            if layout.get_info(layer).to_s() not in boundary_layers:
+                cell.shapes(layer).clear()
+    else:
         missing.append(cell.name)
 print(f"stream: {replaced} cells replaced by their layout")
 
 # Stop on cells without layout
-# The SRAM macros have none in the kit and stay as abstracts.
+# The SRAM macros have none in the kit and stay empty, as black boxes taken as their LEF pins. Drawn from their
+# abstracts, each signal pin on M4 would stand 24 nm from a supply pin of the same macro, which the deck flags.
 if missing:
     print(f"stream: no layout for {len(missing)} cells: {' '.join(sorted(missing)[:20])}", file=sys.stderr)
     sys.exit(1)

@@ -1,7 +1,7 @@
 // Carrier-phase ranging receiver
 
 module cpt #(
-  parameter int LANES = 41
+  parameter int LANES = 35
 ) (
   input  logic        clk,
   input  logic        hclk,
