@@ -59,6 +59,14 @@ Ports               Input (ps)  Output (ps)
 
 The front end must abut the west edge so that the sample wires stay short.
 
+The timing views carry no path exceptions that end on a pin or a clock, so
+they are tighter than the macro's own constraints. In them ``rst_n`` has a
+setup and a hold check against ``clk``, and ``hresetn`` checks against both
+clocks. Restate in the chip's constraints what the macro's SDC says of them:
+``rst_n`` is asynchronous and bounded to its synchronizer, and ``hresetn``
+reaches the core only through a synchronizer, so its check against ``clk`` is
+not a real path.
+
 Power
 -----
 

@@ -478,6 +478,14 @@ side. Every input goes straight into a register and every output comes
 straight from one, except the marker accept path from ``rx_valid`` and
 ``rx_frag`` into the NCO phase register.
 
+Levels and freeze
+-----------------
+
+The block is implemented flat, as the single level ``cpt``, so the sign-off
+run times it whole and no flat timing across a hierarchy is needed. The RTL is
+frozen at commit 925cf9c, with ``LANES`` = 35. A later change to the RTL needs
+a reason from a report, a review or a failing test.
+
 Design for test
 ---------------
 

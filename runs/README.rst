@@ -1,0 +1,22 @@
+Runs
+====
+
+Each run that decided something has a record in this folder. Slack is the
+sign-off command's where the run reached it (``sign-off``), else the router's
+at the slow corner with OCV and uncertainty. Area is the standard-cell area
+without fill. DRC counts the markers of the sign-off deck beyond a stock
+block's, else the router's own violations.
+
+=====  =====  ===========  ==========  =====  ==========  ========  =======  ==========
+Run    Lanes  Reached      WNS (ps)    TNS    Hold (ps)   Overflow  DRC      Area (um2)
+=====  =====  ===========  ==========  =====  ==========  ========  =======  ==========
+01     40     synthesis    0 (est.)    0      n/a         n/a       n/a      6,976
+02     40     GDS          +27.9       0      +9.8        0         0        n/a
+03     41     sign-off     +21.0       0      +9.7        0         14       8,411
+04     35     sign-off     +33.3       0      +9.2        0         48       8,112
+05     35     sign-off     +33.3       0      +9.2        0         0        8,112
+=====  =====  ===========  ==========  =====  ==========  ========  =======  ==========
+
+``signoff.csv`` holds the main figures of the last recorded sign-off run, which
+the sign-off command compares with each new run. ``layout.png`` is the final
+layout, drawn by ``make picture``.

@@ -1,0 +1,95 @@
+# Odiham-CPT
+
+`cpt` is the carrier-phase ranging receiver of an IEEE 802.15.4ab handset UWB
+chip, built as a hard macro in ASAP7 at 1.1232 GHz. The chip places it three
+times, once per receive antenna. Each copy derotates one front end's samples
+with a per-fragment NCO, accumulates each ranging fragment's code symbols in
+four SRAMs, correlates the symbol with the programmed ternary code over a
+160-tap window with 35 lag lanes, finds the first path, measures its carrier
+phase with a CORDIC and predicts the phase and frequency of the next fragment,
+so that the carrier phase stays continuous over a train of fragments. Settings
+and records are reached over an AHB-Lite slave on the 400 MHz fabric clock.
+
+![Layout of cpt](runs/layout.png)
+
+The picture is the final layout of run 05 (150.1 × 115.3 um), drawn by
+`make picture`.
+
+## Targets and results
+
+Figures are from run 05, the sign-off run on the layout of commit 925cf9c
+(`runs/r05_signoff_pass.rst`, main figures in `runs/signoff.csv`), unless the
+row names another run. Slacks on paths through the SRAMs, the power and the IR
+drop rest on the SRAMs' typical-only abstract views and are estimates.
+
+| Target | Specification | Measured | Source |
+|---|---|---|---|
+| Core clock | 890 ps, setup at SS with 5% OCV and 27 ps uncertainty | +33.3 ps at SS (+153 ps at TT) | sign-off slack |
+| Hold | 8 ps uncertainty, SS and FF | +9.2 ps at FF, +20.3 ps at SS | sign-off slack |
+| Fabric and scan clocks | 2.5 ns; 5 ns in shift | met | sign-off slack |
+| Size | about 50,000 placed cells | 50,518 placed cells (42,275 synthesized) | sign-off placement |
+| Lane count | 24 to 56, allowed set | 35 | runs 01, 03 |
+| Stream latency | fixed, at most 8 cycles | 6, spread 0 | bench, RTL and netlists |
+| Result latency | 2,400 cycles at 40 lanes | 2,641 cycles at 35 lanes, 2,311 scaled to 40 | bench |
+| Outline | rectangle, 1.3:1, 54% at the start | 1.3:1, 54.0% | floorplan check |
+| Pin edges | samples W, stream and results E, AHB N, clocks S | as specified | floorplan check |
+| Routing layers | M1 to M7 | M1 to M7 | sign-off routing |
+| SLVT share | at most 28% of cells | 13.6% | SLVT check |
+| Static IR drop | within 2% per rail | 0.56% (3.9 mV) | sign-off ir |
+| Fanout after placement | at most 16 in feed, sequencer, control | 0 over 16 | fanout check |
+| Scan | 8 chains, full scan, clock gating | 8 chains of 1,202 or 1,203 flops, 29 clock gates | scan check, scan shift simulation |
+| DRC and LVS | no class of error beyond a stock block's | 0 markers beyond a stock block's; LVS clean | sign-off drc, lvs |
+
+## Status
+
+The design is signed off: run 05 gave `SIGNOFF PASS` at its only level
+(29 checks passed, 5 not applicable), and the project's own checks passed but
+one. The RTL is frozen at commit 925cf9c; a later RTL change needs a reason
+from a report, a review or a failing test.
+
+Closed:
+
+- every check of the sign-off command, both modes, slow, typical and fast
+  corners, with extracted parasitics and 5% OCV;
+- stream latency 6 cycles at every setting, on the RTL and on the final
+  netlist (the bench under gate simulation);
+- fanout limit after placement, SLVT share, floorplan, pin edges, routing
+  layers, scan chains and the scan shift simulation, the four-state reset
+  check;
+- coverage 100% of lines and branches; mutants 29 of 30 and 20 of 20 in
+  control logic.
+
+Open, listed in `signoff/pending`:
+
+- the project's own bound of 30 ps between an SRAM clock pin and the register
+  mean is missed by 1.3 ps at two symbol RAMs (run 05).
+
+Known limits, written down in the records:
+
+- the DRC deck checks 39 of the die's 192 windows in each sign-off run;
+- one mutant survives, a clock-gate enable of the result port stuck high,
+  which no test at the ports can see (`tb/README.rst`);
+- the hand-off Liberty views leave out the block's exceptions on `rst_n`,
+  `hresetn` and the crossings, so the chip's constraints must restate them
+  (`doc/integration.rst`).
+
+## Using the repository
+
+You need the installed EDA tools of the team's machine (see `tools/README.rst`
+for the synthesis tool, the router, the simulator and the equivalence checker,
+their versions and which step each runs), Verilator, OpenROAD, KLayout, the
+ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, and the sign-off
+command `signoff`, which is the project's sign-off. Only `SIGNOFF PASS` is
+signed off.
+
+| Command | What it does |
+|---|---|
+| `make ci` | the test command: bench, coverage and mutants; the flow through global placement; equivalence; the early constraint check; the floorplan and scan checks; the four-state reset check |
+| `make gds` | synthesis to GDS, one script per stage in `flow/` with a checkpoint after each |
+| `make signoff` | everything from a clean checkout to GDS, the whole sign-off run and the project's own checks |
+| `make views` | hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC, clone record |
+| `make check`, `make scan-sim`, `make xcheck` | the project's own checks |
+
+Documents are in `doc/`: the specification, the interface, the integration
+notes and the design review. `runs/` holds the record of each run that decided
+something.
