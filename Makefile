@@ -45,7 +45,7 @@ STAGE_EXTRA_eco := flow/stream_gds.py
 ROUTER_HOOKS := $(ROUTER_HOOK) $(wildcard $(HOOK_DIR)/*.tcl)
 LAST := $(if $(filter 1,$(ECO)),eco,finish)
 
-.PHONY: all synth $(STAGES) eco gds picture views equiv early check scan-sim xcheck xcheck-netlist ci signoff clean FORCE
+.PHONY: all synth $(STAGES) eco gds picture views equiv early check bench-sim scan-sim xcheck xcheck-netlist ci signoff clean FORCE
 all: gds
 
 # Rewrite a stamp only when the hash of its inputs changes, so that dates never trigger a rebuild
@@ -162,6 +162,12 @@ check: $(CHECK_DB)
 	done; \
 	exit $$failed
 
+# Testbench runs in the four-state simulator
+bench-sim:
+	@mkdir -p $(LOGS)
+	SIMULATOR_RUN="$(SIMULATOR_RUN)" SIMULATOR_THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) \
+	  python3 tests/bench_sim/run.py --work build/bench_sim 2>&1 | tee $(LOGS)/bench_sim.log
+
 # Scan shift through every chain of a netlist
 SCAN_NETLIST ?= $(FINAL)/cpt.v
 scan-sim:
@@ -188,7 +194,7 @@ ci:
 	$(MAKE) ROUTER_STRICT=1 equiv
 	$(MAKE) ROUTER_STRICT=1 early
 	$(MAKE) ROUTER_STRICT=1 CHECK_STAGE=global_place check
-	$(MAKE) xcheck
+	$(MAKE) xcheck bench-sim
 	@echo "ci: all steps passed"
 
 # Sign-off from a clean checkout to GDS
