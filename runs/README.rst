@@ -15,6 +15,7 @@ Run    Lanes  Reached      WNS (ps)    TNS    Hold (ps)   Overflow  DRC      Are
 03     41     sign-off     +21.0       0      +9.7        0         14       8,411
 04     35     sign-off     +33.3       0      +9.2        0         48       8,112
 05     35     sign-off     +33.3       0      +9.2        0         0        8,112
+06     35     GDS          +16.9       0      +9.7        0         1        n/a
 =====  =====  ===========  ==========  =====  ==========  ========  =======  ==========
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off run, which

@@ -57,12 +57,14 @@ Closed:
   layers, scan chains and the scan shift simulation, the four-state reset
   check;
 - coverage 100% of lines and branches; mutants 29 of 30 and 20 of 20 in
-  control logic.
+  control logic; every bench run passes in Verilator and in the four-state
+  simulator (`make bench-sim`).
 
 Open, listed in `signoff/pending`:
 
 - the project's own bound of 30 ps between an SRAM clock pin and the register
-  mean is missed by 1.3 ps at two symbol RAMs (run 05).
+  mean is missed by 1.3 ps at two symbol RAMs (run 05); a faster SRAM clock
+  buffer met it but left a router violation, and was not kept (run 06).
 
 Known limits, written down in the records:
 
