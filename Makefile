@@ -203,10 +203,13 @@ signoff:
 	$(MAKE) gds
 	@mkdir -p $(LOGS)
 	status=0; signoff run signoff/cpt.toml -j $(THREADS) || status=$$?; echo $$status > $(LOGS)/signoff.status
-	$(MAKE) CHECK_STAGE=final check
-	$(MAKE) scan-sim
-	$(MAKE) xcheck xcheck-netlist
+	failed=""; \
+	$(MAKE) CHECK_STAGE=final check || failed="$$failed check"; \
+	$(MAKE) scan-sim || failed="$$failed scan-sim"; \
+	$(MAKE) xcheck xcheck-netlist || failed="$$failed xcheck"; \
+	echo "$$failed" > $(LOGS)/own_checks.status
 	@test "$$(cat $(LOGS)/signoff.status)" = 0 || { echo "signoff: the sign-off run failed"; exit 1; }
+	@test -z "$$(cat $(LOGS)/own_checks.status)" || { echo "signoff: own checks failed:$$(cat $(LOGS)/own_checks.status)"; exit 1; }
 
 clean:
 	rm -rf $(BUILD)
