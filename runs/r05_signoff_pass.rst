@@ -85,3 +85,16 @@ leaves one load for the scan chain (at most 59, in the correlator feed and
 broadcast tree), each split in two by location. After
 placement no register in the correlator, the code sequencer or the fragment
 controller drives more than 16 loads.
+
+Rebuild from a clean checkout
+-----------------------------
+
+``make signoff`` in a fresh clone of commit b7ad55e, after ``make ci`` there,
+rebuilt the level from synthesis to GDS and ran the whole sign-off at 4 threads
+in 24 minutes. It gave the same verdict, and the record check found every main
+figure equal to ``signoff.csv``::
+
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS cpt: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The own checks that followed gave the same clock report miss as above.
