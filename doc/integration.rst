@@ -20,6 +20,7 @@ File                   Contents
 ``cpt.v``              final netlist with scan
 ``cpt.spef``           parasitics of the final layout
 ``cpt.sdc``            constraints of the functional mode
+``cpt_pins.csv``       pin order: edge, place along it, layer and position
 ``clone_record.csv``   registers cloned for the fanout limit
 =====================  ==========================================================
 

@@ -40,6 +40,40 @@ if {$corner eq ""} {
   write_abstract_lef -bloat_occupied_layers $views_dir/$design_name.lef
   puts "wrote $views_dir/$design_name.lef"
 
+  # Write the pin order
+  # Each edge lists its pins in order, west and east from south to north, north and south from west to east.
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set pin_lines {}
+  foreach term [$block getBTerms] {
+    if {[$term getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach pin [$term getBPins] {
+      set box [$pin getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set distances [list W [expr {$x - [$die xMin]}] E [expr {[$die xMax] - $x}] S [expr {$y - [$die yMin]}] N [expr {[$die yMax] - $y}]]
+      set edge [lindex [lsort -integer -stride 2 -index 1 $distances] 0]
+      set along [expr {$edge in {W E} ? $y : $x}]
+      set layer [[lindex [[lindex [$pin getBoxes] 0] getTechLayer] 0] getName]
+      lappend pin_lines [list $edge $along [$term getName] $layer]
+    }
+  }
+  set pin_file [open $views_dir/${design_name}_pins.csv w]
+  puts $pin_file "edge,order,pin,layer,position_um"
+  set units [$block getDbUnitsPerMicron]
+  foreach edge {W E N S} {
+    set order 0
+    foreach line [lsort -integer -index 1 [lsearch -all -inline -index 0 $pin_lines $edge]] {
+      lassign $line side along name layer
+      puts $pin_file [format "%s,%d,%s,%s,%.3f" $edge $order $name $layer [expr {double($along) / $units}]]
+      incr order
+    }
+  }
+  close $pin_file
+  puts "wrote $views_dir/${design_name}_pins.csv with [llength $pin_lines] pins"
+
   # Write the netlist
   write_verilog $views_dir/$design_name.v
   puts "wrote $views_dir/$design_name.v"
