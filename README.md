@@ -86,11 +86,12 @@ signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants; the flow through global placement; equivalence; the early constraint check; the floorplan and scan checks; the four-state reset check |
+| `make ci` | the test command (what CI runs): bench, coverage and mutants; the flow through global placement; equivalence; the early constraint check; the floorplan and scan checks; the four-state reset check; the bench in the four-state simulator |
 | `make gds` | synthesis to GDS, one script per stage in `flow/` with a checkpoint after each |
 | `make signoff` | everything from a clean checkout to GDS, the whole sign-off run and the project's own checks |
-| `make views` | hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC, clone record |
-| `make check`, `make scan-sim`, `make xcheck` | the project's own checks |
+| `make views` | hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC, pin order, clone record |
+| `make check`, `make scan-sim`, `make xcheck`, `make bench-sim` | the project's own checks, and the testbench in the four-state simulator |
+| `make picture` | the layout picture above |
 
 Documents are in `doc/`: the specification, the interface, the integration
 notes and the design review. `runs/` holds the record of each run that decided
