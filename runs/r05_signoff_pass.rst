@@ -98,3 +98,21 @@ figure equal to ``signoff.csv``::
     SIGNOFF PASS cpt: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 The own checks that followed gave the same clock report miss as above.
+
+Checks seen to fail
+-------------------
+
+Each of the project's own checks was run once on a deliberately broken input,
+in scratch copies that were not kept, and failed as it should:
+
+- floorplan check: an overlapping, an off-grid and a wrongly mirrored SRAM;
+- scan check: a broken chain; scan shift simulation: a flop skipped in its
+  chain, one scan enable tied low, the lockup latch bypassed;
+- fanout check: a register driving 22 loads; SLVT check: 54% SLVT;
+- clock report: the SRAM clocks hung on the clock root;
+- stream slack: a stream stage bypassed;
+- four-state check: the reset of ``ahb_hreadyout`` and of the result port's
+  buffer count removed from copies of the RTL;
+- testbench: each of 30 checks fed a wrong expectation; in the simulator, one
+  expected result word of the short case zeroed;
+- reference model: one tap off by one against the brute-force correlation.
