@@ -125,7 +125,7 @@ foreach {iterm root_net} $sram_clocks {
   }
   set name "[[$iterm getInst] getName]_[[$iterm getMTerm] getName]"
   set parent_net [[$best findITerm A] getNet]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] "${name}_buffer"]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] "${name}_buffer"]
   set buffer_net [odb::dbNet_create $block $name]
   $buffer_net setSigType CLOCK
   [$buffer findITerm A] connect $parent_net

@@ -148,11 +148,13 @@ set max_utilization 85
 # Clock tree
 set clock_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
+set sram_clock_buffer BUFx12f_ASAP7_75t_L
 set clock_sink_cluster_size 24
 set clock_sink_cluster_diameter 40
 set clock_max_skew 20
 set clock_ndr_name clock_trunk
-set clock_trunk_widths {M4 0.12 M5 0.12 M6 0.16 M7 0.16}
+# M7 keeps its default width, since a wide M7 trunk tapered at a pin left a spacing violation.
+set clock_trunk_widths {M4 0.12 M5 0.12 M6 0.16 M7 0.032}
 set clock_leaf_tolerance 10
 
 # Global route
