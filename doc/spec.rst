@@ -424,17 +424,38 @@ Lane count and sizes
 --------------------
 
 The lane count sets the size of the block. The first synthesis at 40 lanes
-gave 44,787 cells. A layout at 41 lanes placed 52,533 cells and one at 35
-lanes 50,524 (standard cells and macros, without taps, fill and decap), so
-``LANES`` is 35, the allowed value nearest 50,000 placed cells. At 35 lanes a
-fragment takes 5 passes, and the result latency bound is
-2,400 × 40 / 35 = 2,743 cycles, against 5 × 508 + 160 = 2,700 at N = 1,016.
+gave 44,787 cells. A layout at 41 lanes placed 52,527 standard cells (run 03)
+and one at 35 lanes 50,518 (run 05), both counted as the sign-off run counts
+them, without macros, taps, fill and decap. ``LANES`` is therefore 35, the
+allowed value nearest 50,000 placed cells. At 35 lanes a fragment takes 5
+passes, and the result latency bound is 2,400 × 40 / 35 = 2,743 cycles,
+against 5 × 508 + 160 = 2,700 at N = 1,016.
 
-At 35 lanes synthesis gives 42,281 cells with 8,682 um2 of cells and macros.
-Divided by the starting utilization of 0.54 this is a core of 16,179 um2,
-which at 1.3:1 is 145.8 um wide and 111.0 um tall. With a margin of 2.16 um for
-the supply ring the die is 150.1 × 115.3 um. These figures come from the
-layout run recorded in the runs folder (run 03).
+At 35 lanes synthesis gives 42,281 instances: 42,275 standard cells and the
+six SRAMs.
+
+Outline
+-------
+
+The floorplan script derives the outline from the frozen netlist. It reads
+6,549.3 um2 of standard cells and 2,187.0 um2 of macros, 8,736.3 um2 in all.
+Divided by the starting utilization of 0.54 this is a core of 16,178 um2. The
+die, with a margin of 2.16 um on each side for the supply ring, is 1.3 times
+as wide as tall, which gives a core height of 111.06 um. The height snaps to
+411 rows of 0.270 um (110.970 um), and the width, the core area over that
+height, snaps to 2,700 sites of 0.054 um (145.800 um).
+
+==================  ======================  ===========
+Item                Size                    Area (um2)
+==================  ======================  ===========
+core                145.800 × 110.970 um    16,179.4
+die                 150.120 × 115.290 um    17,307.3
+==================  ======================  ===========
+
+The die is 1.302:1 and the utilization at the start is 54.0%. The limits
+hold the die area within 1% of this figure, from 17,130 to 17,480 um2, so a
+change of the netlist that moves the outline by more than 1% is seen at
+sign-off. These figures come from the floorplan of run 05.
 
 Floorplan
 ---------
@@ -477,6 +498,27 @@ for the stream outputs, 445 ps for the result port and 1.25 ns on the AHB
 side. Every input goes straight into a register and every output comes
 straight from one, except the marker accept path from ``rx_valid`` and
 ``rx_frag`` into the NCO phase register.
+
+Clock tree
+----------
+
+Each clock has one tree for its registers and clock gates, built from BUFx12
+down to BUFx4 buffers on M4 to M7 with a skew bound of 20 ps. Trunk nets, which
+drive no register, gate or SRAM, are routed with double spacing and, on M4 to
+M6, wide wires. M7 keeps its default width, because the router could not
+taper a wide M7 wire at a pin without a spacing error.
+
+The SRAM clock pins are taken off the clock net before the tree is built, since
+the tree builder would otherwise give the SRAMs a tree of their own, clocked
+far from their flops. Each pin is then driven by a BUFx12f placed beside it,
+whose input is taken from the input of the nearest leaf buffer that sees the
+usual arrival (within 10 ps of the median of the leaves). An SRAM is therefore
+clocked with the flops around it. The skew bound of 20 ps and the leaf
+tolerance of 10 ps together give the bound of 30 ps that the clock report
+holds between each SRAM clock pin and the mean clock arrival of the
+registers, late at the slow corner and early at the fast corner. A late SRAM
+clock costs hold buffers at the SRAM inputs and setup on the read path, whose
+data leaves about 240 ps after the clock, and an early one the reverse.
 
 Levels and freeze
 -----------------

@@ -43,12 +43,12 @@ Figure                 Value       Note
 setup slack            +20.95 ps   func, SS
 hold slack             +9.66 ps    func, FF
 clock skew             22.6 ps
-placed cells           52,527      standard cells and macros, no taps or fill
+placed cells           52,527      standard cells, no macros, taps or fill
 synthesized cells      45,062
 utilization            62.5%       after the tree, repair and hold buffers
 IR drop                0.56%       3.9 mV, limit 2%
 power                  49.0 mW     workload run, TT
-result latency         2,134       scaled to 40 lanes: 2,204, limit 2,400
+result latency         2,150       worst run (workload 2,134); at 40 lanes: 2,204
 stream latency         6           spread 0
 mutants                96.7%       control 100%
 router violations      0
@@ -56,5 +56,5 @@ DRC markers            14          rule M4.S.2, 39 of 192 windows checked
 =====================  ==========  =============================================
 
 The placed count of 52,527 at 41 lanes is 2,527 over 50,000. A second layout at
-35 lanes, the next allowed value below 40, placed 50,524 cells (counted from
-its final DEF in the same way), so ``LANES`` moved to 35 for the next run.
+35 lanes, the next allowed value below 40, placed 50,518 standard cells and the
+six macros (counted from its final DEF), so ``LANES`` moved to 35 for the next run.

@@ -29,13 +29,13 @@ setup slack            +33.3 ps    func, SS
 hold slack             +9.2 ps     func and shift, FF
 shift setup slack      +1,645 ps   SS
 clock skew             20.2 ps     latency 237 ps
-placed cells           50,518      standard cells and macros, no taps or fill
+placed cells           50,518      standard cells, no macros, taps or fill
 synthesized cells      42,275
 core                   145.8 × 111.0 um, die 150.1 × 115.3 um
 utilization            64.1%       after the tree, repair and hold buffers
 IR drop                0.56%       3.9 mV, limit 2%
 power                  49.5 mW     workload run, TT
-result latency         2,641       worst run; scaled to 40 lanes: 2,311
+result latency         2,641       worst run (workload 2,625); at 40 lanes: 2,311
 coverage               100%        lines and branches
 mutants                96.7%       control 100%
 router violations      0

@@ -25,12 +25,12 @@ hold slack             +9.2 ps     func and shift, FF; +20.3 ps at SS
 shift setup slack      +1,645 ps   SS
 clock skew             20.2 ps     latency 237 ps, slew 25.4 ps at TT
 port skew              8.8 ps
-placed cells           50,518      standard cells and macros, no taps or fill
+placed cells           50,518      standard cells, no macros, taps or fill
 registers              9,583
 cell area              8,112 um2   utilization 64.1% after tree and repair
 IR drop                0.56%       3.9 mV of 700 mV, limit 2%
 power                  49.5 mW     workload run at TT; SRAM power from views
-result latency         2,641       worst run; scaled to 40 lanes: 2,311
+result latency         2,641       worst run (workload 2,625); at 40 lanes: 2,311
 coverage               100%        lines and branches
 mutants                96.7%       control 100%
 router violations      0
