@@ -118,12 +118,15 @@ views: $(FINAL)/cpt.gds
 	cp $(REPORTS_DIR)/clone_record.csv $(VIEWS)/clone_record.csv
 	@echo "views: $$(ls $(VIEWS) | tr '\n' ' ')"
 
-# Layout picture of the final DEF
-picture: $(FINAL)/cpt.gds
+# Layout picture of a DEF, the final one unless given
+PICTURE_DEF ?= $(FINAL)/cpt.def
+$(FINAL)/cpt.def: $(FINAL)/cpt.gds ;
+
+picture: $(PICTURE_DEF)
 	@mkdir -p $(LOGS)
-	QT_QPA_PLATFORM=offscreen RESULTS_DIR=$(FINAL) PICTURE_STAGE=cpt PICTURE_FILE=$(REPORTS_DIR)/final.png \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PICTURE_DEF) PICTURE_FILE=$(REPORTS_DIR)/final.png \
 	  openroad -no_splash -exit flow/picture.tcl 2>&1 | tee $(LOGS)/picture.log
-	QT_QPA_PLATFORM=offscreen RESULTS_DIR=$(FINAL) PICTURE_STAGE=cpt PICTURE_FILE=runs/layout.png PICTURE_WIDTH=640 \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PICTURE_DEF) PICTURE_FILE=runs/layout.png PICTURE_WIDTH=640 \
 	  openroad -no_splash -exit flow/picture.tcl 2>&1 | tee -a $(LOGS)/picture.log
 
 # Equivalence of the placed netlist with the RTL

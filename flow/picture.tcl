@@ -5,13 +5,14 @@ source [file dirname [info script]]/settings.tcl
 # Read a saved stage as DEF
 # The picture is drawn from the DEF, which every place-and-route tool writes alike.
 set stage [env_or PICTURE_STAGE final]
+set def_file [env_or PICTURE_DEF $results_dir/$stage.def]
 set picture_file [env_or PICTURE_FILE $reports_dir/$stage.png]
 read_lef $tech_lef
 foreach lef $cell_lefs {
   read_lef $lef
 }
-read_def $results_dir/$stage.def
-puts "read $results_dir/$stage.def"
+read_def $def_file
+puts "read $def_file"
 
 # Save the picture without the supply mesh
 # Display settings go with save_image, since the other display commands need the GUI.
