@@ -464,17 +464,28 @@ The core is a rectangle 1.3 times as wide, west to east, as it is tall. Its
 area is the synthesized cell area plus the macro area, divided by the starting
 utilization of 0.54. The floorplan script derives both from the netlist.
 
-The derotator sits along the west edge, next to the sample pins. The four
-symbol RAMs form a 2 × 2 cluster just east of it at mid-height. Their pins are
-on one long edge, so the west column is mirrored (MY) and the east column is
-not (R0), and both pin edges face a shared vertical channel that holds the
-accumulate adders, the read select and the feed register. The lane array fills
-the centre and the east, with the broadcast tree and the code chain running
-through it in lane order. The tap RAM and the record RAM are stacked against
-the east edge from the north-east corner down, pins facing west, next to the
-CORDIC, the detector and the tracker. The stream and result pins take the east
-edge below the stack, the AHB pins the north edge, and clocks, resets and scan
-the south edge. The stream path runs west to east clear of every macro.
+The four symbol RAMs form a 2 × 2 cluster in the west half at mid-height.
+Their pins are on one long edge, so the west column is mirrored (MY) and the
+east column is not (R0), and both pin edges face a shared vertical channel
+that holds the accumulate adders, the read select and the feed register. The
+tap RAM and the record RAM are stacked against the east edge from the
+north-east corner down, pins facing west, next to the CORDIC, the detector
+and the tracker. The sample pins take the west edge, the stream and result
+pins the east edge below the stack, the AHB pins the north edge, and clocks,
+resets and scan the south edge.
+
+The script places the macros and the pins. Standard cells are not fenced:
+the placer arranges them by their connections. The cluster stands clear of
+the west edge by a band sized for the derotator (its register area at 55%
+density), but the placer put the derotator in the north-west corner beside
+``rx_i`` and ``rx_q``, above the cluster, and lanes of the correlator in the
+band. The lane array wraps round the cluster and fills the southern half,
+the CORDIC and first-path detector take the south-east, and the tracker, the
+fragment control and the result port lie round the tap and record RAMs. The
+stream path crosses the die from the derotator to the stream pins on the east
+edge, and its slack stage by stage is in the run records.
+The picture of the placed cells by unit (``make picture``) shows this
+arrangement for the final layout.
 
 Signal routing uses M1 to M7. The supply pins are straps above M7.
 
