@@ -45,7 +45,7 @@ STAGE_EXTRA_eco := flow/stream_gds.py
 ROUTER_HOOKS := $(ROUTER_HOOK) $(wildcard $(HOOK_DIR)/*.tcl)
 LAST := $(if $(filter 1,$(ECO)),eco,finish)
 
-.PHONY: all synth $(STAGES) eco gds picture views equiv early check bench-sim scan-sim xcheck xcheck-netlist ci signoff clean FORCE
+.PHONY: all synth $(STAGES) eco gds picture views views-check equiv early check bench-sim scan-sim xcheck xcheck-netlist ci signoff clean FORCE
 all: gds
 
 # Rewrite a stamp only when the hash of its inputs changes, so that dates never trigger a rebuild
@@ -117,6 +117,13 @@ views: $(FINAL)/cpt.gds
 	cp $(FINAL)/cpt.gds $(VIEWS)/cpt.gds
 	cp $(REPORTS_DIR)/clone_record.csv $(VIEWS)/clone_record.csv
 	@echo "views: $$(ls $(VIEWS) | tr '\n' ' ')"
+
+# Load the hand-off views together and check that they agree
+# The check reads whatever views make views last wrote and rebuilds none of them.
+views-check:
+	@mkdir -p $(LOGS)
+	ROUTER_RUN="$(call router_check_run,RECORD,$(ROUTER_HOOK))" \
+	  python3 tests/views/run.py --views $(VIEWS) --def $(FINAL)/cpt.def --work build/views_check 2>&1 | tee $(LOGS)/views_check.log
 
 # Layout picture of the final DEF
 picture: $(FINAL)/cpt.gds
