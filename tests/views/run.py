@@ -27,7 +27,7 @@ INPUT_GROUPS = (("sample", r"rx_"), ("result", r"res_"), ("AHB", r"ahb_"))
 OUTPUT_GROUPS = (("stream", r"str_"), ("result", r"res_"), ("AHB", r"ahb_|irq$"))
 ARCS = (("setup", "input", 0), ("hold", "input", 1), ("clock to output, late", "output", 0),
         ("clock to output, early", "output", 1))
-LEFT_OUT = "clocks, resets and scan ports (their exceptions are left out of the views by design)"
+LEFT_OUT = "clocks, resets and scan ports"
 
 # Commands that a plain SDC file may hold
 SDC_COMMANDS = {"create_clock", "create_generated_clock", "current_design", "current_instance", "group_path",
