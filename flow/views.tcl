@@ -84,10 +84,12 @@ if {$corner eq ""} {
   puts "wrote $spef_file"
 
   # Write the functional constraints
-  # The port delays count from the mean clock arrival, so the wires are read first.
+  # The port delays count from the mean clock arrival, so the wires are read first. Drivers are left
+  # out, since write_sdc names the slow library in each set_driving_cell, which no other corner loads.
   foreach flow_corner $flow_corners {
     read_spef -corner $flow_corner $spef_file
   }
+  set ::env(SDC_NO_DRIVERS) 1
   read_sdc $sdc_file
   write_sdc $views_dir/$design_name.sdc
   puts "wrote $views_dir/$design_name.sdc"
