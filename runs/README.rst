@@ -16,8 +16,10 @@ Run    Lanes  Reached      WNS (ps)    TNS    Hold (ps)   Overflow  DRC      Are
 04     35     sign-off     +33.3       0      +9.2        0         48       8,112
 05     35     sign-off     +33.3       0      +9.2        0         0        8,112
 06     35     GDS          +16.9       0      +9.7        0         1        n/a
+07     35     sign-off     +18.0       0      +9.1        0         0        8,114
 =====  =====  ===========  ==========  =====  ==========  ========  =======  ==========
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off run, which
 the sign-off command compares with each new run. ``layout.png`` is the final
-layout, drawn by ``make picture``.
+layout with every wire, and ``units.png`` the placed cells coloured by unit,
+both drawn by ``make picture``.

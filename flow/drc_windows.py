@@ -1,0 +1,66 @@
+#!/usr/bin/env python3
+"""DRC window coverage of sign-off runs"""
+
+import argparse
+import glob
+import os
+import re
+import sys
+
+import klayout.db as db
+
+# Layers whose shapes the window clip keeps, tried in order
+CLIPPED_LAYERS = [(25, 0), (21, 0), (19, 0), (18, 0), (17, 0), (88, 0)]
+
+
+def window_cell(path, columns, rows, width, height):
+    layout = db.Layout()
+    layout.read(path)
+    top = layout.top_cell()
+    for layer, datatype in CLIPPED_LAYERS:
+        index = layout.find_layer(layer, datatype)
+        if index is None:
+            continue
+        region = db.Region(top.begin_shapes_rec(index))
+        if region.is_empty():
+            continue
+        box = region.bbox().to_dtype(layout.dbu)
+        column = int(box.center().x / (width / columns))
+        row = int(box.center().y / (height / rows))
+        return column, row
+    raise RuntimeError(f"{path}: no clipped shapes to place the window")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("runs", nargs="+", help="drc folders of sign-off runs")
+    parser.add_argument("--columns", type=int, default=16)
+    parser.add_argument("--rows", type=int, default=12)
+    parser.add_argument("--width", type=float, default=150.12)
+    parser.add_argument("--height", type=float, default=115.29)
+    arguments = parser.parse_args()
+
+    # Place every window of every run on the grid
+    covered = {}
+    for folder in arguments.runs:
+        paths = glob.glob(os.path.join(folder, "window*.gds"))
+        if not paths:
+            sys.exit(f"{folder}: no window layouts")
+        cells = set()
+        for path in sorted(paths, key=lambda name: int(re.search(r"window(\d+)", name).group(1))):
+            cells.add(window_cell(path, arguments.columns, arguments.rows, arguments.width, arguments.height))
+        new = cells - set(covered)
+        for cell in cells:
+            covered.setdefault(cell, folder)
+        print(f"{folder}: {len(cells)} windows, {len(new)} new, {len(covered)} of "
+              f"{arguments.columns * arguments.rows} covered")
+
+    # Draw the grid, north up
+    for row in reversed(range(arguments.rows)):
+        print("".join("#" if (column, row) in covered else "." for column in range(arguments.columns)))
+    missing = arguments.columns * arguments.rows - len(covered)
+    print(f"windows not drawn: {missing}")
+
+
+if __name__ == "__main__":
+    main()
