@@ -40,6 +40,19 @@ if {[stage_reached $stage scan_swap]} {
   check_skipped "scan flops" $stage scan_swap
 }
 
+# Check the chain count against the ports and the settings
+# The specification asks for 8 chains. The ports exist from synthesis on, so this item needs no stitched stage.
+set specified_chains 8
+set port_counts {scan_in 0 scan_out 0}
+foreach bterm [$block getBTerms] {
+  if {[regexp {^(scan_in|scan_out)\[[0-9]+\]$} [$bterm getName] -> kind]} {
+    dict incr port_counts $kind
+  }
+}
+set counts [list [dict get $port_counts scan_in] [dict get $port_counts scan_out] $scan_chain_count]
+check_item "scan chain count" [expr {$counts eq [lrepeat 3 $specified_chains]}] \
+  "[lindex $counts 0] scan inputs, [lindex $counts 1] scan outputs, $scan_chain_count chains in the settings, $specified_chains specified"
+
 # Find the next scan cell behind a net
 # The walk passes buffers and inverters that repair may have put into the chain, and counts the inversions.
 proc next_in_chain {net inversions_name} {
@@ -84,7 +97,8 @@ if {[stage_reached $stage stitch]} {
   }
   set seen {}
   set lengths {}
-  for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+  set traced_chains [tcl::mathfunc::max $scan_chain_count [dict get $port_counts scan_in]]
+  for {set chain 0} {$chain < $traced_chains} {incr chain} {
     set port [$block findBTerm "scan_in\[$chain\]"]
     set net [expr {$port eq "NULL" ? "NULL" : [$port getNet]}]
     set length 0
