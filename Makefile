@@ -8,7 +8,7 @@ THREADS := 4
 SYNTH_THREADS := 8
 SYNTH_BLACKBOXES ?=
 ECO ?= $(if $(wildcard flow/eco.tcl),1,0)
-CHECK_STAGE ?= global_place
+CHECK_STAGE ?= stitch
 export FLOW_HOME ?= /opt/orfs/flow
 
 BUILD := build/cpt
@@ -137,27 +137,58 @@ equiv: $(RESULTS)/global_place.odb
 early: $(RESULTS)/global_place.odb
 	signoff run signoff/cpt.toml --early $(RESULTS)/global_place.def --out $(BUILD)/early -j $(THREADS)
 
-# Floorplan and scan checks of the project
+# Project checks of one stage
+# A check passes on exit 0 with its closing line, at least one item and no failed item. An item may print
+# SKIPPED only where CHECK_SKIPS names it, since a skipped item has judged nothing. At stitch, the stage that
+# CI checks, the clock tree is not built yet (cts) and no signal wire is drawn (global routing); every later
+# stage must show every item.
+STITCH_SKIPS := clock tree,signal wire layers
+CHECK_SKIPS ?= $(if $(filter stitch,$(CHECK_STAGE)),$(STITCH_SKIPS))
 CHECK_DB := $(if $(filter final,$(CHECK_STAGE)),$(FINAL)/cpt.odb,$(RESULTS)/$(CHECK_STAGE).odb)
 check: $(CHECK_DB)
 	@mkdir -p $(LOGS)
 	@checks="$(wildcard flow/checks/*.tcl flow/checks/*.py)"; \
 	if [ -z "$$checks" ]; then echo "check: no scripts in flow/checks"; exit 1; fi; \
+	echo "check: stage $(CHECK_STAGE), skips allowed: $(or $(CHECK_SKIPS),none)"; \
 	failed=0; \
 	for script in $$checks; do \
 	  name=$$(basename $$script); \
+	  log=$(LOGS)/check_$$name.log; \
 	  echo "check $$name on $(CHECK_STAGE)"; \
 	  if [ $${script##*.} = py ]; then \
 	    command="python3 $$script"; \
 	  else \
 	    command="$(call router_check_run,$(LOGS)/check_$$name.json,$(ROUTER_HOOK))"; \
 	  fi; \
-	  if STAGE=check STAGE_SCRIPT=$$script CHECK_STAGE=$(CHECK_STAGE) IN_DB=$(CHECK_DB) \
-	      $$command > $(LOGS)/check_$$name.log 2>&1; then \
-	    echo "check $$name: pass"; \
-	    grep -h 'SKIPPED:' $(LOGS)/check_$$name.log | sed "s/^/check $$name: /" || true; \
+	  status=0; \
+	  STAGE=check STAGE_SCRIPT=$$script CHECK_STAGE=$(CHECK_STAGE) IN_DB=$(CHECK_DB) \
+	    $$command > $$log 2>&1 || status=$$?; \
+	  verdict=pass; \
+	  if [ $$status -ne 0 ]; then \
+	    verdict="FAIL, exit status $$status"; \
+	  elif grep -q '^FAIL:' $$log; then \
+	    verdict="FAIL, a failed item with exit status 0"; \
+	  elif ! grep -Eq '^[A-Za-z ]+: passed$$' $$log; then \
+	    verdict="FAIL, no closing line"; \
+	  elif ! grep -Eq '^(PASS|SKIPPED):' $$log; then \
+	    verdict="FAIL, no item judged"; \
+	  fi; \
+	  while IFS= read -r line; do \
+	    item=$${line#SKIPPED: }; \
+	    item=$${item%%: *}; \
+	    if [[ ",$(CHECK_SKIPS)," == *",$$item,"* ]]; then \
+	      echo "check $$name: $$line (allowed at $(CHECK_STAGE))"; \
+	    else \
+	      echo "check $$name: $$line (required, not allowed)"; \
+	      verdict="FAIL, a required item skipped"; \
+	    fi; \
+	  done < <(grep '^SKIPPED:' $$log || true); \
+	  if [ "$$verdict" = pass ]; then \
+	    echo "check $$name: pass, $$(grep -c '^PASS:' $$log || true) items passed, $$(grep -c '^SKIPPED:' $$log || true) skipped"; \
 	  else \
-	    echo "check $$name: FAIL (see $(LOGS)/check_$$name.log)"; tail -20 $(LOGS)/check_$$name.log; failed=1; \
+	    echo "check $$name: $$verdict (see $$log)"; \
+	    grep -E '^(FAIL|SKIPPED):' $$log || tail -20 $$log; \
+	    failed=1; \
 	  fi; \
 	done; \
 	exit $$failed
@@ -188,12 +219,13 @@ xcheck-netlist:
 	  python3 tests/xcheck/run.py --netlist $(XCHECK_NETLIST) --work build/xcheck/netlist 2>&1 | tee $(LOGS)/xcheck_netlist.log
 
 # Continuous integration
+# The flow runs through the stitch stage, so that the checks see the cloned registers and the scan chains.
 ci:
-	signoff run signoff/cpt.toml --only lock,design,bench,coverage,mutants -j $(THREADS)
-	$(MAKE) ROUTER_STRICT=1 global_place
+	signoff run signoff/cpt.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff_ci
+	$(MAKE) ROUTER_STRICT=1 stitch
 	$(MAKE) ROUTER_STRICT=1 equiv
 	$(MAKE) ROUTER_STRICT=1 early
-	$(MAKE) ROUTER_STRICT=1 CHECK_STAGE=global_place check
+	$(MAKE) ROUTER_STRICT=1 CHECK_STAGE=stitch check
 	$(MAKE) xcheck bench-sim
 	@echo "ci: all steps passed"
 
