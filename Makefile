@@ -45,7 +45,7 @@ STAGE_EXTRA_eco := flow/stream_gds.py
 ROUTER_HOOKS := $(ROUTER_HOOK) $(wildcard $(HOOK_DIR)/*.tcl)
 LAST := $(if $(filter 1,$(ECO)),eco,finish)
 
-.PHONY: all synth $(STAGES) eco gds picture views equiv early check bench-sim scan-sim xcheck xcheck-netlist ci signoff clean FORCE
+.PHONY: all synth $(STAGES) eco gds picture views equiv early check model-check bench-sim scan-sim xcheck xcheck-netlist ci signoff clean FORCE
 all: gds
 
 # Rewrite a stamp only when the hash of its inputs changes, so that dates never trigger a rebuild
@@ -193,6 +193,26 @@ check: $(CHECK_DB)
 	done; \
 	exit $$failed
 
+# Model self-check, and the generated files written again from a copy of model/ and compared byte for byte
+# Each generator writes relative to its own folder, so the copy writes only into the scratch tree. The model's
+# checks are asserts, so an inherited PYTHONOPTIMIZE is cleared.
+REGENERATED := $(BUILD)/regenerated
+model-check:
+	@mkdir -p $(LOGS)
+	@echo "model: self-check"
+	PYTHONOPTIMIZE= python3 model/cpt_model.py 2>&1 | tee $(LOGS)/model_check.log
+	rm -rf $(REGENERATED)
+	mkdir -p $(REGENERATED)/rtl
+	cp -r model $(REGENERATED)/model
+	@echo "model: test cases written again"
+	PYTHONOPTIMIZE= python3 $(REGENERATED)/model/gen_cases.py > $(LOGS)/gen_cases.log 2>&1 || { tail -20 $(LOGS)/gen_cases.log; exit 1; }
+	diff -rq $(REGENERATED)/tests/cases tests/cases
+	@echo "model: amplitude table written again"
+	cp rtl/cpt_derotator.sv $(REGENERATED)/rtl/cpt_derotator.sv
+	python3 $(REGENERATED)/model/gen_sine_table.py
+	cmp $(REGENERATED)/rtl/cpt_derotator.sv rtl/cpt_derotator.sv
+	@echo "model: self-check passed; tests/cases and the amplitude table match their generators"
+
 # Testbench runs in the four-state simulator
 bench-sim:
 	@mkdir -p $(LOGS)
@@ -221,6 +241,7 @@ xcheck-netlist:
 # Continuous integration
 # The flow runs through the stitch stage, so that the checks see the cloned registers and the scan chains.
 ci:
+	$(MAKE) model-check
 	signoff run signoff/cpt.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff_ci
 	$(MAKE) ROUTER_STRICT=1 stitch
 	$(MAKE) ROUTER_STRICT=1 equiv
