@@ -86,13 +86,54 @@ signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (what CI runs): bench, coverage and mutants; the flow through global placement; equivalence; the early constraint check; the floorplan and scan checks; the four-state reset check; the bench in the four-state simulator |
+| `make ci` | the test command (what CI runs), described below |
 | `make gds` | synthesis to GDS, one script per stage in `flow/` with a checkpoint after each |
 | `make signoff` | everything from a clean checkout to GDS, the whole sign-off run and the project's own checks |
 | `make views` | hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC, pin order, clone record |
 | `make check`, `make scan-sim`, `make xcheck`, `make bench-sim` | the project's own checks, and the testbench in the four-state simulator |
+| `make model-check` | the model's self-check, and the test cases and the amplitude table written again and compared |
 | `make picture` | the layout picture above |
 
 Documents are in `doc/`: the specification, the interface, the integration
 notes and the design review. `runs/` holds the record of each run that decided
 something.
+
+## Continuous integration
+
+CI runs `.ci/run`, which installs the Debian packages that the build needs
+beside the installed tools where they are missing, and then runs `make ci`. The
+steps run in this order, and the first failure ends the run.
+
+| Step | What it holds |
+|---|---|
+| `make model-check` | the model's self-check, then `tests/cases` and the amplitude table in `rtl/cpt_derotator.sv`, written again by their generators from a copy of `model/` and compared byte for byte |
+| sign-off groups | lock, design, bench, coverage and mutants |
+| flow to `stitch` | synthesis, floorplan, grid, scan swap, global placement, cloning and stitching, with the router in strict mode |
+| `make equiv` | the placed netlist against the RTL |
+| `make early` | constraints and taps of the placed design |
+| `make check` at `stitch` | the project's checks of the stitched design (below) |
+| `make xcheck bench-sim` | the four-state reset check, and the bench in the four-state simulator |
+
+CI checks the stitch stage because it is the first stage that has the cloned
+registers and the scan chains. There the checks hold the floorplan, the pin
+sides and layers, the routing layers that the database has (M2 to M7 for
+signals and M4 to M7 for the clock, as `flow/settings.tcl` sets them, and
+nothing above M7), the register fanout after cloning, the SLVT share, the
+stream's register stages and the scan chains. The scan check wants 8 scan
+inputs, 8 scan outputs and 8 chains in the settings, traces each chain from
+its scan input to its scan output, and wants the chain lengths within one flop
+of each other.
+
+A check fails when it exits with an error, reports a failed item, has no
+closing line or judges no item. An item that prints `SKIPPED` fails too,
+unless `CHECK_SKIPS` names it. CI allows two skips, for items that cannot exist
+at the stitch stage:
+
+| Item | Check | Reason |
+|---|---|---|
+| clock tree | `clock_report.tcl` | the clock tree is built at `cts`, so skew and insertion delay are not known yet |
+| signal wire layers | `floorplan.tcl` | no signal wire is drawn before global routing, so `routing_layers.tcl` holds the layer range instead |
+
+`make check` allows these two at `stitch` and none at any other stage. You can
+set `CHECK_SKIPS` (item names with commas between them) to check an earlier
+stage by hand, and `make signoff` checks `final`, where no skip is allowed.
