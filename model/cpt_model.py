@@ -15,11 +15,17 @@ TAPS = 160
 RESULT_WORDS = 162
 RECORDS = 128
 ALLOWED_LANES = (24, 25, 27, 28, 29, 32, 33, 34, 35, 40, 41, 42, 43, 54, 55, 56)
+LANES = 35
 CORDIC_ANGLES = (8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1, 1, 0)
-TAIL_CYCLES = 160
-LATENCY_LIMIT = 2400 * 40 // 24
-READY_GUARD = 16
-IGNORED_ADD_CYCLES = 64
+
+# Back end stages in core cycles, from the RTL
+PASS_START_CYCLES = 3
+UNLOAD_START_CYCLES = 4
+CORDIC_CYCLES = 16
+PATH_CYCLES = 7
+TRACKER_CYCLES = 15
+RESULT_START_CYCLES = 4
+READY_CYCLES = 2
 
 
 # Round and saturate
@@ -131,10 +137,15 @@ def magnitude(i, q):
     return max(abs(i), abs(q)) + (min(abs(i), abs(q)) >> 1)
 
 
+def peak_index(taps):
+    magnitudes = [magnitude(i, q) for i, q in taps]
+    return magnitudes.index(max(magnitudes))
+
+
 def first_path(taps, threshold, ratio, search_back):
     magnitudes = [magnitude(i, q) for i, q in taps]
-    peak_magnitude = max(magnitudes)
-    peak = magnitudes.index(peak_magnitude)
+    peak = peak_index(taps)
+    peak_magnitude = magnitudes[peak]
     if peak_magnitude <= threshold:
         return False, peak
     floor = (peak_magnitude * ratio) >> 8
@@ -277,6 +288,7 @@ class FragmentResult:
     phases: list
     found: bool
     index: int
+    peak: int
     update: TrackerUpdate
     record: int
     words: list
@@ -287,30 +299,38 @@ def process_fragment(settings, samples, code, tracker, predicted, skip_frequency
     taps = correlate(accumulated, code, settings.window_offset)
     phases = [cordic(i, q) for i, q in taps]
     found, index = first_path(taps, settings.noise_threshold, settings.peak_ratio, settings.search_back)
+    peak = peak_index(taps)
     update = tracker_update(tracker, found, phases[index], predicted, skip_frequency, settings.phase_gain,
                             settings.freq_gain, settings.freq_shift, settings.slip_threshold, settings.spacing)
     word = record(found, update.slip, index, phases[index], *taps[index])
     words = [word, prediction_word(update.prediction, update.frequency)]
     words += [tap_word(i, q, phase) for (i, q), phase in zip(taps, phases)]
-    return FragmentResult(taps, phases, found, index, update, word, words)
+    return FragmentResult(taps, phases, found, index, peak, update, word, words)
 
 
-# Bound the back end's busy time
+# Time the back end
 
-# A marker is classified only where every allowed LANES value gives the same answer, and
-# a marker in between raises. The longest latency uses the correlation time plus the
-# 160-cycle tail, which stays within the result latency bound.
+def passes(lanes):
+    return -(-TAPS // lanes)
+
 
 def correlation_cycles(N, lanes):
-    return -(-TAPS // lanes) * max(N // 2, lanes)
+    return passes(lanes) * max(N // 2, lanes)
 
 
-def shortest_busy_cycles(N):
-    return min(correlation_cycles(N, lanes) for lanes in ALLOWED_LANES)
+def search_reads(peak, search_back):
+    return peak - max(0, peak - search_back) + 1
 
 
-def longest_latency_cycles(N):
-    return min(LATENCY_LIMIT, max(correlation_cycles(N, lanes) + TAIL_CYCLES for lanes in ALLOWED_LANES))
+def latency_bound(lanes):
+    return 2400 * 40 // lanes
+
+
+# The last pass unloads lane by lane, so tap 159 leaves after the lanes below it in that pass.
+def result_latency(N, lanes, peak, search_back):
+    last_unload = TAPS - 1 - (passes(lanes) - 1) * lanes
+    return (PASS_START_CYCLES + correlation_cycles(N, lanes) + UNLOAD_START_CYCLES + last_unload + CORDIC_CYCLES
+            + search_reads(peak, search_back) + PATH_CYCLES + TRACKER_CYCLES + RESULT_START_CYCLES)
 
 
 def transfer_end(ready, start):
@@ -328,6 +348,7 @@ def transfer_end(ready, start):
 
 @dataclass
 class Simulation:
+    lanes: int
     stream: list
     accepted: list
     ignored: list
@@ -340,10 +361,9 @@ class Simulation:
     slip_count: int
     record_count: int
     armed: bool
-
-
-class AmbiguousMarker(Exception):
-    pass
+    first_words: list = field(default_factory=list)
+    ready_cycles: list = field(default_factory=list)
+    late_additions: list = field(default_factory=list)
 
 
 def stream_word(valid, frag, str_i, str_q):
@@ -352,14 +372,18 @@ def stream_word(valid, frag, str_i, str_q):
     return (str_q & 0x3FF) | (str_i & 0x3FF) << 10 | 1 << 20 | int(frag) << 21
 
 
-def simulate(settings, stimulus):
+# The back end takes a marker from the second cycle after word 161 of the previous fragment is
+# transferred. Each ignored marker adds one spacing to the predicted phase in the second cycle
+# after it, or later while additions queue, and only once the tracker is idle, and the core is
+# not ready in the cycle after an addition. The 128th record disarms the core two cycles after
+# the tracker writes it.
+def simulate(settings, stimulus, lanes=LANES):
     settings.check()
+    assert lanes in ALLOWED_LANES, lanes
     N = settings.symbol_length
     length = settings.symbols * N
     code = expand_code(settings.chips(), settings.chip_length, settings.chip_on)
     ready = [word[4] for word in stimulus]
-    busy_cycles = shortest_busy_cycles(N)
-    latency = longest_latency_cycles(N)
 
     theta = 0
     frequency = 0
@@ -367,54 +391,58 @@ def simulate(settings, stimulus):
     next_frequency = tracker.frequency
     prediction = 0
     ignored_since = 0
-    last_ignored = None
     previous_marker = None
     samples = None
-    earliest_done = latest_done = None
-    full_at = None
-    simulation = Simulation([], [], [], [], [], [], [], 0, 0, 0, 0, True)
+    simulation = Simulation(lanes, [], [], [], [], [], [], [], 0, 0, 0, 0, True)
+
+    # Back end state, as cycles of the current fragment
+    marker_ready = True
+    busy_from = None
+    idle_from = 0
+    result_free_from = 0
+    disarm_at = None
+    pending = 0
+    ignored_last = False
 
     for cycle, (valid, frag, rx_i, rx_q, _) in enumerate(stimulus):
         theta = (theta + frequency) % PHASE_MODULUS
         marker = bool(valid and frag)
+        armed = disarm_at is None or cycle < disarm_at
+        accepted = marker and armed and marker_ready
+        ignored = marker and armed and not marker_ready
 
-        # Classify a marker
-        if marker:
-            accumulating = samples is not None
-            surely_busy = accumulating or (earliest_done is not None and cycle < earliest_done - READY_GUARD)
-            surely_ready = not accumulating and (latest_done is None or (
-                cycle >= latest_done + READY_GUARD
-                and (last_ignored is None or cycle >= last_ignored + IGNORED_ADD_CYCLES)))
-            if full_at is not None:
-                if cycle < full_at:
-                    counted = True
-                elif surely_ready:
-                    counted = False
-                else:
-                    raise AmbiguousMarker(f"marker at cycle {cycle} may come before or after the disarm")
-                simulation.ignored.append((cycle, counted))
-                simulation.overrun_count = min(255, simulation.overrun_count + counted)
-            elif surely_busy:
-                simulation.ignored.append((cycle, True))
+        # Take or ignore a marker
+        if accepted:
+            if previous_marker is not None:
+                distance = (cycle - previous_marker) % settings.spacing
+                if 8 < distance < settings.spacing - 8:
+                    simulation.spacing_count = min(255, simulation.spacing_count + 1)
+            if pending or ignored_last:
+                simulation.late_additions.append(cycle)
+            theta = (prediction + ignored_since * next_frequency * settings.spacing) % PHASE_MODULUS
+            frequency = next_frequency
+            skip_frequency = ignored_since > 0
+            predicted = theta
+            ignored_since = 0
+            previous_marker = cycle
+            samples = []
+            busy_from = cycle
+            idle_from = None
+            simulation.accepted.append(cycle)
+        elif marker:
+            simulation.ignored.append((cycle, ignored))
+            if ignored:
                 simulation.overrun_count = min(255, simulation.overrun_count + 1)
                 ignored_since += 1
-                last_ignored = cycle
-            elif surely_ready:
-                if previous_marker is not None:
-                    distance = (cycle - previous_marker) % settings.spacing
-                    if 8 < distance < settings.spacing - 8:
-                        simulation.spacing_count = min(255, simulation.spacing_count + 1)
-                theta = (prediction + ignored_since * next_frequency * settings.spacing) % PHASE_MODULUS
-                frequency = next_frequency
-                skip_frequency = ignored_since > 0
-                predicted = theta
-                ignored_since = 0
-                last_ignored = None
-                previous_marker = cycle
-                samples = []
-                simulation.accepted.append(cycle)
-            else:
-                raise AmbiguousMarker(f"marker at cycle {cycle} may be accepted or ignored")
+
+        # Add pending spacings while the tracker is idle
+        idle = idle_from is not None and cycle >= idle_from or busy_from is not None and cycle <= busy_from + 1
+        adding = idle and pending > 0
+        back_ready = idle and cycle >= result_free_from and pending == 0
+        in_fragment = busy_from is not None and (idle_from is None or cycle < idle_from)
+        marker_ready = back_ready and not in_fragment and (disarm_at is None or cycle + 1 < disarm_at)
+        pending += int(ignored_last) - int(adding)
+        ignored_last = ignored
 
         # Derotate and accumulate
         if valid:
@@ -425,7 +453,7 @@ def simulate(settings, stimulus):
         else:
             simulation.stream.append(0)
 
-        # Process a completed fragment
+        # Process a completed fragment and time its results
         if samples is not None and len(samples) == length:
             result = process_fragment(settings, samples, code, tracker, predicted, skip_frequency)
             samples = None
@@ -438,11 +466,19 @@ def simulate(settings, stimulus):
             simulation.records.append(result.record)
             simulation.slip_count = min(255, simulation.slip_count + result.update.slip)
             simulation.record_count += 1
-            earliest_done = transfer_end(ready, cycle + busy_cycles)
-            latest_done = transfer_end(ready, cycle + latency)
+            latency = result_latency(N, lanes, result.peak, settings.search_back)
+            assert latency <= latency_bound(lanes), latency
+            first_word = cycle + latency
+            predict = first_word - RESULT_START_CYCLES
+            last_word = transfer_end(ready, first_word)
+            idle_from = predict + 1
+            busy_from = None
+            result_free_from = last_word + 1
+            simulation.first_words.append(first_word)
+            simulation.ready_cycles.append(last_word + READY_CYCLES)
             if simulation.record_count == RECORDS:
                 simulation.armed = False
-                full_at = cycle + busy_cycles
+                disarm_at = predict + 2
 
     if samples is not None:
         raise ValueError("the stimulus ends inside a fragment")
@@ -529,6 +565,12 @@ def check_simulation(settings, stimulus, simulation):
     counted = [cycle for cycle, counts in simulation.ignored if counts]
     assert simulation.overrun_count == min(255, len(counted)), "overrun count"
     assert len(simulation.results) == RESULT_WORDS * len(simulation.accepted), "result word count"
+
+    # Check the back end timing
+    for k, marker in enumerate(simulation.accepted[1:]):
+        assert marker >= simulation.ready_cycles[k], f"fragment {k + 1} taken before the ready cycle"
+    for last, first_word in zip(simulation.last_samples, simulation.first_words):
+        assert first_word - last <= latency_bound(simulation.lanes), "result latency over the bound"
 
     # Rebuild the NCO loads from the result words
     loads = []
@@ -635,7 +677,7 @@ def run_checks():
     print(f"  largest CORDIC error {worst:.2f} LSB")
     print("checking the first-path search")
     check_first_path(rng, 2000)
-    print("checking a cycle-level simulation against closed forms")
+    print("checking a cycle-level simulation against closed forms at 24, 35 and 56 lanes")
     settings = Settings(8, 2, 2, 3, 5, 700, 123456789, 10, 128, 16, 128, 100, 2, 0x4000,
                         [int(bits) for bits in rng.integers(0, 4, 127)])
     stimulus = []
@@ -644,9 +686,10 @@ def run_checks():
         valid = marker or cycle % 9 != (cycle // 9) % 9
         i, q = (int(value) for value in rng.integers(-128, 128, 2))
         stimulus.append((int(valid), int(marker), i, q, int(rng.integers(0, 4) > 0)))
-    simulation = simulate(settings, stimulus)
-    assert len(simulation.accepted) == 4 and simulation.overrun_count == 2, simulation.ignored
-    check_simulation(settings, stimulus, simulation)
+    for lanes in (min(ALLOWED_LANES), LANES, max(ALLOWED_LANES)):
+        simulation = simulate(settings, stimulus, lanes)
+        assert len(simulation.accepted) == 4 and simulation.overrun_count == 2, simulation.ignored
+        check_simulation(settings, stimulus, simulation)
     print("all model checks passed")
 
 
