@@ -34,6 +34,16 @@ class Segment:
     amplitude: float
 
 
+# A placed marker goes a number of cycles after the ready cycle ("ready"), the first cycle of word 0
+# ("first_word") or the marker ("marker") of the last accepted fragment, and starts a segment when it
+# has paths.
+@dataclass
+class Placed:
+    base: str
+    offset: int
+    paths: list = field(default_factory=list)
+
+
 @dataclass
 class Design:
     name: str
@@ -47,6 +57,11 @@ class Design:
     ready: list = field(default_factory=list)
     gap_markers: list = field(default_factory=list)
     phase_jumps: list = field(default_factory=list)
+    lanes: int = model.LANES
+    placed: list = field(default_factory=list)
+    amplitude: float = 40
+    fixed_gaps: bool = False
+    late_additions: int = 0
 
 
 # Build codes
@@ -59,13 +74,13 @@ def ternary(text):
     return [{"-": -1, "0": 0, "+": 1}[symbol] for symbol in text]
 
 
-def m_sequence():
-    # Step x^7 + x^6 + 1
-    state = [1] * 7
+def m_sequence(stages=7):
+    # Step x^n + x^(n-1) + 1, primitive for n = 6 and 7
+    state = [1] * stages
     chips = []
-    for _ in range(127):
+    for _ in range((1 << stages) - 1):
         chips.append(1 if state[-1] else -1)
-        state = [state[6] ^ state[5]] + state[:-1]
+        state = [state[stages - 1] ^ state[stages - 2]] + state[:-1]
     return chips
 
 
@@ -131,11 +146,32 @@ def valid_pattern(rng, cycles, forced_valid, forced_invalid):
     return valid
 
 
+# Draw the gaps before the markers are known, so that a marker placed later changes only its own
+# block. A gap that falls on a marker moves to the next cycle of the block.
+def fixed_gap_pattern(rng, cycles, forced_valid):
+    valid = np.ones(cycles, dtype=np.int64)
+    gaps = rng.integers(0, BLOCK, -(-cycles // BLOCK))
+    for block, gap in zip(range(0, cycles, BLOCK), gaps):
+        size = min(BLOCK, cycles - block)
+        for step in range(size):
+            cycle = block + (int(gap) + step) % size
+            if cycle not in forced_valid:
+                valid[cycle] = 0
+                break
+    return valid
+
+
 def build_stimulus(design, rng):
     settings = design.settings
     N = settings.symbol_length
     code = np.array(model.expand_code(settings.chips(), settings.chip_length, settings.chip_on))
-    valid = valid_pattern(rng, design.cycles, set(design.markers), set(design.gap_markers))
+    if design.fixed_gaps:
+        gap_rng, noise_i_rng, noise_q_rng, garbage_rng = (np.random.default_rng([SEED, *design.name.encode(), k])
+                                                          for k in range(4))
+        valid = fixed_gap_pattern(gap_rng, design.cycles, set(design.markers))
+    else:
+        valid = valid_pattern(rng, design.cycles, set(design.markers), set(design.gap_markers))
+        noise_i_rng = noise_q_rng = garbage_rng = rng
     sample_index = np.cumsum(valid) - 1
 
     # Sum the paths of each segment
@@ -153,20 +189,22 @@ def build_stimulus(design, rng):
     for start, end, turns in design.phase_jumps:
         phase[start:end] += turns
     signal *= np.exp(2j * np.pi * phase)
-    signal += design.noise * (rng.standard_normal(design.cycles) + 1j * rng.standard_normal(design.cycles))
+    signal += design.noise * (noise_i_rng.standard_normal(design.cycles)
+                              + 1j * noise_q_rng.standard_normal(design.cycles))
     rx_i = np.clip(np.round(signal.real), -128, 127).astype(np.int64)
     rx_q = np.clip(np.round(signal.imag), -128, 127).astype(np.int64)
 
     # Fill the gaps with unrelated values
-    garbage = rng.integers(-128, 128, (design.cycles, 2))
+    garbage = garbage_rng.integers(-128, 128, (design.cycles, 2))
     rx_i = np.where(valid == 1, rx_i, garbage[:, 0])
     rx_q = np.where(valid == 1, rx_q, garbage[:, 1])
 
     frag = np.zeros(design.cycles, dtype=np.int64)
     frag[design.markers] = 1
     frag[design.gap_markers] = 1
+    ready = design.ready or always_ready(design.cycles)
     return [(int(v), int(f), int(i), int(q), int(r))
-            for v, f, i, q, r in zip(valid, frag, rx_i, rx_q, design.ready)]
+            for v, f, i, q, r in zip(valid, frag, rx_i, rx_q, ready)]
 
 
 def stimulus_word(valid, frag, rx_i, rx_q, ready):
@@ -191,14 +229,28 @@ def end_after_last_fragment(markers, settings):
     return markers[-1] + settings.symbols * settings.symbol_length * BLOCK // 8 + 40
 
 
+# Bound a fragment's own length, from its marker to its last sample, with one gap in every block.
+def own_length_bound(samples):
+    return samples + samples // (BLOCK - 1) + 2
+
+
+# Space markers at the specification's minimum: own length, result latency, the 162 result words
+# and 8 cycles of margin, and move some markers 8 cycles early, as the spacing check allows.
+WORKLOAD_SHIFTS = (0, -8, 8, -8, 0)
+
+
 def workload(rng):
-    spacing = 13200
     carrier = 0.0021
+    latency = model.result_latency(1016, model.LANES, 38, 16)
+    spacing = own_length_bound(8 * 1016) + latency + model.RESULT_WORDS + 8
     settings = settings_for(code_field(m_sequence()), 127, 8, 4, 8, 1008, spacing, carrier, 3000, 5000,
                             peak_ratio=80)
-    markers = grid_markers(20, spacing, 5)
+    markers = [20]
+    for shift in WORKLOAD_SHIFTS[1:]:
+        markers.append(markers[-1] + settings.spacing + shift)
     paths = [Path(24, 0.5 * np.exp(0.3j)), Path(30, 1.0 * np.exp(2.1j)), Path(43, 0.3 * np.exp(-1.2j))]
-    return Design("workload", "nominal settings, five fragments, consumer never stalls", settings,
+    return Design("workload", f"nominal settings, five fragments at the minimum spacing of {settings.spacing:,} cycles, "
+                  "some 8 cycles early, consumer never stalls", settings,
                   end_after_last_fragment(markers, settings), markers, fixed_segments(markers, paths, 40),
                   carrier, 3.0)
 
@@ -230,29 +282,95 @@ def long(rng):
                   carrier, 3.0)
 
 
-BOUNDARY_TAPS = [0, 7, 8, 15, 16, 23, 24, 31, 32, 39, 40, 41, 55, 56, 79, 80, 119, 120, 159]
+# First paths on lane edges
+# Pass 0 has the edges of the eight-lane word copies, and each pass starts at a multiple of
+# LANES. Odd fragments get a stronger later path, so that the search-back finds the first path,
+# and one fragment for each pass edge searches back across it. Taps at or above N repeat
+# lower ones, so they cannot be first paths.
+GROUP_EDGES = (7, 8, 15, 16, 23, 24, 31, 32)
+EDGE_TAP = 40
+
+
+def first_path_plan(lanes, N):
+    reach = min(model.TAPS, N)
+    count = model.passes(lanes)
+    taps = {0} | {tap for tap in GROUP_EDGES if tap < min(lanes, reach)}
+    for p in range(1, count):
+        taps |= {tap for tap in (p * lanes - 1, p * lanes) if tap < reach}
+    last_group = (count - 1) * lanes
+    if reach == model.TAPS and model.TAPS - last_group < lanes:
+        taps.add((last_group + model.TAPS) // 2)
+    if reach == model.TAPS:
+        taps.add(model.TAPS - 1)
+    plan = []
+    for number, tap in enumerate(sorted(taps)):
+        later = tap + 3 + (7 * number) % 29
+        plan.append((tap, later if number % 2 == 1 and later < reach else None))
+    plan += [(p * lanes - 2, p * lanes + 3) for p in range(1, count) if p * lanes + 3 < reach]
+    return plan
+
+
+# Markers at the ready cycle: one cycle after it, at it, and one cycle before it (an overrun),
+# then a marker two spacings after the last accepted one.
+def edge_design(name, summary, lanes, code, K, R, S, window_offset, carrier, seed_error, plan=None,
+                offsets=(1, 0, -1)):
+    N = K * R
+    spacing = own_length_bound(S * N) + model.result_latency(N, lanes, EDGE_TAP, 32) + model.RESULT_WORDS + 1
+    settings = settings_for(code, K, R, 1, S, window_offset, spacing, carrier, seed_error, 150, search_back=32)
+    plan = plan or first_path_plan(lanes, N)
+    markers = grid_markers(30, settings.spacing, len(plan))
+    gain = np.exp(0.9j)
+    segments = []
+    for marker, (tap, later) in zip(markers, plan):
+        paths = [Path((window_offset + tap) % N, gain)]
+        if later is not None:
+            paths = [Path((window_offset + tap) % N, 0.6 * gain), Path((window_offset + later) % N, gain)]
+        segments.append(Segment(marker, paths, 40))
+    edge_paths = [Path((window_offset + EDGE_TAP) % N, gain)]
+    placed = [Placed("ready", offset, edge_paths if offset >= 0 else []) for offset in offsets]
+    placed.append(Placed("marker", 2 * settings.spacing, edge_paths))
+    return Design(name, summary, settings, end_after_last_fragment(markers, settings), markers, segments, carrier, 1.0,
+                  lanes=lanes, placed=placed, fixed_gaps=True)
 
 
 def boundary(rng):
-    spacing = 1500
-    carrier = -0.0007
-    window_offset = 200
-    N = 248
-    settings = settings_for(code_field(ternary(IPATOV_31)), 31, 8, 1, 1, window_offset, spacing, carrier, -500,
-                            150, search_back=32)
-    markers = grid_markers(30, spacing, len(BOUNDARY_TAPS))
-    segments = []
-    for number, (marker, tap) in enumerate(zip(markers, BOUNDARY_TAPS)):
-        gain = np.exp(0.9j)
-        paths = [Path((window_offset + tap) % N, gain)]
+    return edge_design("boundary", "first paths on pass and group edges, in the partial last group and across "
+                       "each pass edge, markers at the ready cycle +1, 0 and -1",
+                       35, code_field(ternary(IPATOV_31)), 31, 8, 1, 200, -0.0007, -500)
 
-        # Give odd fragments a stronger later path, so that the search-back finds the first path.
-        later = 3 + (7 * number) % 29
-        if number % 2 == 1 and tap + later < model.TAPS:
-            paths = [Path((window_offset + tap) % N, 0.6 * gain), Path((window_offset + tap + later) % N, gain)]
-        segments.append(Segment(marker, paths, 40))
-    return Design("boundary", "first path on every likely lane-group boundary and on tap 159", settings,
-                  end_after_last_fragment(markers, settings), markers, segments, carrier, 1.0)
+
+# An overrun one cycle before the ready cycle, then a marker at it, and the same two cycles before.
+# The core takes both markers, so the overruns' spacings must reach the NCO at once.
+def late_addition(rng):
+    design = edge_design("late_addition", "an overrun 1 and then 2 cycles before the ready cycle, each followed "
+                         "by a marker at it (listed miss)",
+                         35, code_field(ternary(IPATOV_31)), 31, 8, 1, 200, -0.0007, -500,
+                         plan=[(EDGE_TAP, None)] * 3, offsets=(-1, 0, -2, 0))
+    design.late_additions = 2
+    return design
+
+
+def expect_late_addition(simulation, design):
+    assert len(simulation.accepted) == 6 and simulation.overrun_count == 2 and simulation.spacing_count == 0
+    ready = simulation.ready_cycles
+    assert simulation.ignored == [(ready[2] - 1, True), (ready[3] - 2, True)], simulation.ignored
+    assert simulation.late_additions == [ready[2], ready[3]], simulation.late_additions
+    assert all(f.found for f in simulation.fragments)
+
+
+def lanes24(rng):
+    return edge_design("lanes24", "as boundary for 24 lanes, seven passes, chips of 4 samples",
+                       24, code_field(m_sequence(6)), 63, 4, 1, 150, 0.0012, 400)
+
+
+def lanes40(rng):
+    return edge_design("lanes40", "as boundary for 40 lanes, four full passes, chips of 6 samples, 2 symbols",
+                       40, code_field(ternary(IPATOV_31)), 31, 6, 2, 100, -0.0004, 250)
+
+
+def lanes56(rng):
+    return edge_design("lanes56", "as boundary for 56 lanes with N = 62, so that N / 2 < LANES and a pass takes "
+                       "LANES cycles, 4 symbols", 56, code_field(ternary(IPATOV_31)), 31, 2, 4, 40, 0.0009, -300)
 
 
 def records(rng):
@@ -260,11 +378,15 @@ def records(rng):
     carrier = 0.004
     settings = settings_for(code_field(ternary(SHORT_8)), 8, 2, 2, 1, 0, spacing, carrier, 5000, 300,
                             phase_gain=255)
-    markers = grid_markers(3, spacing, 130)
+    markers = grid_markers(3, spacing, 128)
     paths = [Path(1, np.exp(0.2j)), Path(5, 0.5 * np.exp(1.9j))]
-    return Design("records", "130 markers, the train fills at 128 records", settings,
+
+    # Mark the cycle before the disarm, the cycle of it, and two spacings after the last record
+    placed = [Placed("first_word", -3), Placed("first_word", -2), Placed("marker", 2 * spacing)]
+    return Design("records", "131 markers, the train fills at 128 records, a marker counted in the last cycle "
+                  "before the disarm and none after it", settings,
                   end_after_last_fragment(markers, settings), markers, fixed_segments(markers, paths, 40),
-                  carrier, 1.5)
+                  carrier, 1.5, placed=placed, fixed_gaps=True)
 
 
 def backpressure(rng):
@@ -336,16 +458,25 @@ def expect_plain(count):
     return expect
 
 
-def expect_boundary(simulation, design):
-    expect_plain(len(BOUNDARY_TAPS))(simulation, design)
+def expect_edges(simulation, design):
+    plan = first_path_plan(design.lanes, design.settings.symbol_length)
+    expected = [tap for tap, _ in plan] + [EDGE_TAP] * 3
     found = [f.index for f in simulation.fragments]
-    assert found == BOUNDARY_TAPS, found
+    assert found == expected, found
+    assert all(f.found for f in simulation.fragments)
+    assert simulation.overrun_count == 1 and simulation.spacing_count == 0 and simulation.slip_count == 0
+    grid = len(plan)
+    ready = simulation.ready_cycles
+    assert simulation.accepted[grid] == ready[grid - 1] + 1 and simulation.accepted[grid + 1] == ready[grid] + 0
+    assert simulation.ignored == [(ready[grid + 1] - 1, True)], simulation.ignored
 
 
 def expect_records(simulation, design):
     assert len(simulation.accepted) == 128 and simulation.record_count == 128 and not simulation.armed
-    assert simulation.ignored == [(design.markers[128], False), (design.markers[129], False)]
-    assert simulation.overrun_count == 0 and simulation.slip_count == 0
+    last_first_word = simulation.first_words[-1]
+    assert simulation.ignored == [(last_first_word - 3, True), (last_first_word - 2, False),
+                                  (design.markers[130], False)], simulation.ignored
+    assert simulation.overrun_count == 1 and simulation.slip_count == 0
 
 
 def expect_backpressure(simulation, design):
@@ -367,11 +498,15 @@ CASES = [
     (workload, expect_plain(5)),
     (short, expect_plain(6)),
     (long, expect_plain(2)),
-    (boundary, expect_boundary),
+    (boundary, expect_edges),
     (records, expect_records),
     (backpressure, expect_backpressure),
     (events, expect_events),
     (resets, expect_plain(5)),
+    (lanes24, expect_edges),
+    (lanes40, expect_edges),
+    (lanes56, expect_edges),
+    (late_addition, expect_late_addition),
 ]
 
 
@@ -389,7 +524,7 @@ def write_case(design, stimulus, simulation):
     writes = model.register_writes(design.settings)
     meta = [len(stimulus), len(simulation.results), len(writes), simulation.overrun_count,
             simulation.spacing_count, simulation.slip_count, simulation.record_count, len(simulation.accepted),
-            int(simulation.armed), 0]
+            int(simulation.armed), design.lanes]
     write_hex(os.path.join(directory, "meta.hex"), meta, 8)
     write_hex(os.path.join(directory, "writes.hex"), [value for pair in writes for value in pair], 8)
     write_hex(os.path.join(directory, "stimulus.hex"), [stimulus_word(*word) for word in stimulus], 5)
@@ -418,7 +553,7 @@ META = [
     ("6", "expected ``STATUS.RECORD_COUNT``"),
     ("7", "F, accepted fragments"),
     ("8", "expected ``STATUS.ARMED``"),
-    ("9", "flags, 0"),
+    ("9", "``LANES`` of the simulation, which the testbench compares with ``CONFIG``"),
 ]
 
 
@@ -432,7 +567,7 @@ def table(header, rows):
 
 
 def write_readme(rows):
-    total = sum(row[1] for row in rows)
+    total = sum(row[2] for row in rows)
     lines = [
         "Testbench cases",
         "===============",
@@ -447,13 +582,29 @@ def write_readme(rows):
     lines += ["", "Stream word c holds the output for the sample of stimulus cycle c, which",
               "leaves 6 cycles later, and its data are 0 when ``rx_valid`` is low.", ""]
     lines += table(["Word", "Meta contents"], META)
+    lines += ["", "The model decides which markers the core takes for the lane count of meta word 9, so",
+              "a case holds at that ``LANES`` alone."]
     lines += ["", "Cases", "-----", ""]
-    lines += table(["Case", "Cycles", "Fragments", "Words", "Content"],
-                   [(name, f"{cycles:,}", fragments, f"{words:,}", summary)
-                    for name, cycles, fragments, words, summary in rows])
+    lines += table(["Case", "Lanes", "Cycles", "Fragments", "Words", "Content"],
+                   [(name, lanes, f"{cycles:,}", fragments, f"{words:,}", summary)
+                    for name, lanes, cycles, fragments, words, summary in rows])
     lines += ["", f"The cases hold {total:,} stimulus cycles in all.", ""]
     with open(os.path.join(CASES_DIRECTORY, "README.rst"), "w") as handle:
         handle.write("\n".join(lines))
+
+
+# Place the markers that follow a ready cycle, one at a time, from a simulation of the case so far
+def place_markers(design, rng):
+    for placed in design.placed:
+        stimulus = build_stimulus(design, rng)
+        simulation = model.simulate(design.settings, stimulus, design.lanes)
+        base = {"ready": simulation.ready_cycles, "first_word": simulation.first_words,
+                "marker": simulation.accepted}[placed.base][-1]
+        marker = base + placed.offset
+        design.markers.append(marker)
+        if placed.paths:
+            design.segments.append(Segment(marker, placed.paths, design.amplitude))
+        design.cycles = end_after_last_fragment(design.markers, design.settings)
 
 
 def main():
@@ -461,22 +612,27 @@ def main():
     for number, (designer, expect) in enumerate(CASES):
         rng = np.random.default_rng([SEED, number])
         design = designer(rng)
-        if not design.ready:
-            design.ready = always_ready(design.cycles)
+        if design.placed:
+            print(f"{design.name}: placing {len(design.placed)} markers after ready cycles")
+            place_markers(design, rng)
         print(f"{design.name}: building {design.cycles} cycles")
         stimulus = build_stimulus(design, rng)
-        print(f"{design.name}: simulating")
-        simulation = model.simulate(design.settings, stimulus)
+        print(f"{design.name}: simulating at {design.lanes} lanes")
+        simulation = model.simulate(design.settings, stimulus, design.lanes)
         print(f"{design.name}: checking the simulation against closed forms")
         model.check_simulation(design.settings, stimulus, simulation)
         expect(simulation, design)
+        assert len(simulation.late_additions) == design.late_additions, simulation.late_additions
         write_case(design, stimulus, simulation)
+        slack = [marker - ready for marker, ready in zip(simulation.accepted[1:], simulation.ready_cycles)]
         print(f"{design.name}: {len(simulation.accepted)} fragments, {len(simulation.results)} words, "
               f"overrun {simulation.overrun_count}, spacing {simulation.spacing_count}, "
-              f"slip {simulation.slip_count}, armed {int(simulation.armed)}")
-        rows.append((design.name, design.cycles, len(simulation.accepted), len(simulation.results), design.summary))
+              f"slip {simulation.slip_count}, armed {int(simulation.armed)}, "
+              f"least marker slack {min(slack, default=0)} cycles")
+        rows.append((design.name, design.lanes, design.cycles, len(simulation.accepted), len(simulation.results),
+                     design.summary))
     write_readme(rows)
-    print(f"wrote {len(rows)} cases, {sum(row[1] for row in rows)} cycles")
+    print(f"wrote {len(rows)} cases, {sum(row[2] for row in rows)} cycles")
 
 
 if __name__ == "__main__":
