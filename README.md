@@ -66,6 +66,12 @@ Open, listed in `signoff/pending`:
   mean is missed by 1.3 ps at two symbol RAMs (run 05); a faster SRAM clock
   buffer met it but left a router violation, and was not kept (run 06).
 
+Open in the testbench, played by `make bench-misses` (`tb/README.rst`):
+
+- a marker that the core takes one or two cycles after an overrun loads the
+  NCO before the overrun's spacing is added, against the specification's phase
+  tracker, so the case `late_addition` fails on the RTL.
+
 Known limits, written down in the records:
 
 - the DRC deck checks 39 of the die's 192 windows in each sign-off run;
@@ -91,6 +97,8 @@ signed off.
 | `make signoff` | everything from a clean checkout to GDS, the whole sign-off run and the project's own checks |
 | `make views` | hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC, pin order, clone record |
 | `make check`, `make scan-sim`, `make xcheck`, `make bench-sim` | the project's own checks, and the testbench in the four-state simulator |
+| `make bench-lanes` | the testbench at 24, 40 and 56 lanes, each with a case that the model made for that lane count |
+| `make bench-misses` | the listed misses, runs that fail on the RTL (see below) |
 | `make picture` | the layout picture above |
 
 Documents are in `doc/`: the specification, the interface, the integration
