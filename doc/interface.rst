@@ -138,7 +138,7 @@ tracker write and record read, same cycle     the write goes first, the read wai
 tap RAM writes, search-back, result reads     never overlap, by the fragment sequence
 settings written during a train               take effect at the next arm
 marker while accumulating or correlating      ignored, ``OVERRUN_COUNT`` + 1
-marker before the previous window is sent     ignored, ``OVERRUN_COUNT`` + 1
+marker before the core is ready again         ignored, ``OVERRUN_COUNT`` + 1
 marker while disarmed                         ignored, not counted
 arm while a fragment is finishing             the arm waits until the core is idle
 ABORT during a fragment                       ``ARMED`` falls at once, the fragment finishes

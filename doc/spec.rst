@@ -269,11 +269,20 @@ word carries φ_pred(k + 1) for one spacing, without these additions.
 Fragment control
 ----------------
 
-A marker is accepted when the core is armed, no fragment is being accumulated
-or correlated, and the previous fragment's tracker update, record and all its
-result words are done. A marker that arrives while the core is armed but not
-ready is ignored and counted as an overrun. A marker that arrives while the
-core is disarmed is ignored and not counted.
+A marker is accepted when the core is armed and ready. The core is ready again
+from the second cycle after the cycle in which word 161 of the previous
+fragment is transferred, so a marker in the cycle right after that transfer is
+still too early. A marker that arrives while the core is armed but not ready is
+ignored and counted as an overrun. A marker that arrives while the core is
+disarmed is ignored and not counted.
+
+An overrun also holds the core, which is not ready from the overrun to the
+cycle after its phase addition (see Phase tracker). The addition is made in the
+second cycle after the overrun at the earliest, one addition a cycle, and only
+from the cycle after the record of the fragment in progress is written. So with
+word 161 transferred in cycle c, an overrun in cycle c + 1 is added in cycle
+c + 3, markers up to cycle c + 4 are overruns too, and the core is ready again
+in cycle c + 5.
 
 The spacing of accepted markers is checked against ``SPACING`` (T, at least
 17). A cycle counter runs from 0 to T − 1 and restarts at 0 at every accepted
@@ -283,8 +292,10 @@ D ≥ T − 8, else a spacing error is counted. The fragment is processed normal
 either way. The sample of an ignored marker is an ordinary sample of the
 fragment in progress.
 
-The core disarms after the 128th record of a train. Counts (overrun, spacing
-error, slip) saturate at 255 and clear at arm.
+The core disarms when it writes the 128th record of a train. A marker up to the
+third cycle before word 0 of that fragment is valid is counted as an overrun,
+and a later one is not counted. Counts (overrun, spacing error, slip) saturate
+at 255 and clear at arm.
 
 Result port
 -----------
@@ -315,9 +326,13 @@ tracker with its prediction multiply (at most 24) and the result port (4),
 which is 139 cycles. At 40 lanes and N = 1,016 the latency is at most
 4 × 508 + 160 = 2,192 cycles against the bound of 2,400.
 
-The smallest spacing that avoids an overrun with a consumer that never stalls
-is the fragment's own length plus the result latency plus 162 cycles for the
-result words plus 8 cycles of margin.
+With a consumer that never stalls, word 161 is transferred 161 cycles after
+word 0 is first valid. A marker is then accepted when it comes at least the
+fragment's own length (the cycles from its marker to its last accumulated
+sample, both counted) plus the result latency plus 162 cycles after the
+previous accepted marker. The minimum ``SPACING`` is that sum plus 8 cycles, so
+that a marker up to 8 cycles early, which the spacing check allows, is still
+accepted.
 
 Clocks, resets and modes
 ------------------------
