@@ -363,7 +363,7 @@ class Simulation:
     armed: bool
     first_words: list = field(default_factory=list)
     ready_cycles: list = field(default_factory=list)
-    late_additions: list = field(default_factory=list)
+    taken_while_pending: list = field(default_factory=list)
 
 
 def stream_word(valid, frag, str_i, str_q):
@@ -373,10 +373,10 @@ def stream_word(valid, frag, str_i, str_q):
 
 
 # The back end takes a marker from the second cycle after word 161 of the previous fragment is
-# transferred. Each ignored marker adds one spacing to the predicted phase in the second cycle
-# after it, or later while additions queue, and only once the tracker is idle, and the core is
-# not ready in the cycle after an addition. The 128th record disarms the core two cycles after
-# the tracker writes it.
+# transferred. Each overrun adds one spacing to the predicted phase in the second cycle after it,
+# or later while additions queue, and only once the tracker is idle, and the core is not ready
+# from the overrun to the cycle after the addition. The 128th record disarms the core two cycles
+# after the tracker writes it.
 def simulate(settings, stimulus, lanes=LANES):
     settings.check()
     assert lanes in ALLOWED_LANES, lanes
@@ -397,6 +397,7 @@ def simulate(settings, stimulus, lanes=LANES):
 
     # Back end state, as cycles of the current fragment
     marker_ready = True
+    rtl_ready = True
     busy_from = None
     idle_from = 0
     result_free_from = 0
@@ -417,8 +418,6 @@ def simulate(settings, stimulus, lanes=LANES):
                 distance = (cycle - previous_marker) % settings.spacing
                 if 8 < distance < settings.spacing - 8:
                     simulation.spacing_count = min(255, simulation.spacing_count + 1)
-            if pending or ignored_last:
-                simulation.late_additions.append(cycle)
             theta = (prediction + ignored_since * next_frequency * settings.spacing) % PHASE_MODULUS
             frequency = next_frequency
             skip_frequency = ignored_since > 0
@@ -431,16 +430,21 @@ def simulate(settings, stimulus, lanes=LANES):
             simulation.accepted.append(cycle)
         elif marker:
             simulation.ignored.append((cycle, ignored))
+            if ignored and rtl_ready:
+                simulation.taken_while_pending.append(cycle)
             if ignored:
                 simulation.overrun_count = min(255, simulation.overrun_count + 1)
                 ignored_since += 1
 
         # Add pending spacings while the tracker is idle
+        # The RTL counts an overrun as pending only two cycles after it, so it would take a marker
+        # in those two cycles; the specification holds the core from the overrun on.
         idle = idle_from is not None and cycle >= idle_from or busy_from is not None and cycle <= busy_from + 1
         adding = idle and pending > 0
         back_ready = idle and cycle >= result_free_from and pending == 0
         in_fragment = busy_from is not None and (idle_from is None or cycle < idle_from)
-        marker_ready = back_ready and not in_fragment and (disarm_at is None or cycle + 1 < disarm_at)
+        rtl_ready = back_ready and not in_fragment and (disarm_at is None or cycle + 1 < disarm_at)
+        marker_ready = rtl_ready and not ignored and not ignored_last
         pending += int(ignored_last) - int(adding)
         ignored_last = ignored
 

@@ -61,7 +61,7 @@ class Design:
     placed: list = field(default_factory=list)
     amplitude: float = 40
     fixed_gaps: bool = False
-    late_additions: int = 0
+    taken_while_pending: int = 0
 
 
 # Build codes
@@ -249,8 +249,9 @@ def workload(rng):
     for shift in WORKLOAD_SHIFTS[1:]:
         markers.append(markers[-1] + settings.spacing + shift)
     paths = [Path(24, 0.5 * np.exp(0.3j)), Path(30, 1.0 * np.exp(2.1j)), Path(43, 0.3 * np.exp(-1.2j))]
-    return Design("workload", f"nominal settings, five fragments at the minimum spacing of {settings.spacing:,} cycles, "
-                  "some 8 cycles early, consumer never stalls", settings,
+    summary = (f"nominal settings, five fragments at the minimum spacing of {settings.spacing:,} cycles, some 8 cycles "
+               "early, consumer never stalls")
+    return Design("workload", summary, settings,
                   end_after_last_fragment(markers, settings), markers, fixed_segments(markers, paths, 40),
                   carrier, 3.0)
 
@@ -310,12 +311,19 @@ def first_path_plan(lanes, N):
     return plan
 
 
-# Markers at the ready cycle: one cycle after it, at it, and one cycle before it (an overrun),
-# then a marker two spacings after the last accepted one.
-def edge_design(name, summary, lanes, code, K, R, S, window_offset, carrier, seed_error, plan=None,
-                offsets=(1, 0, -1)):
+# Markers at the ready cycle of four fragments: one cycle after it (taken); at it (taken); one
+# cycle before it (an overrun), two cycles after it, where that overrun's phase addition still
+# holds the core (an overrun again), and six cycles after it, when the second addition is done
+# (taken); one cycle before it and three cycles after it (taken). The carrier turns a whole
+# number of times in a spacing, so that the additions for the overruns keep the phase.
+EDGE_OFFSETS = ((1, True), (0, True), (-1, False), (2, False), (6, True), (-1, False), (3, True))
+
+
+def edge_design(name, summary, lanes, code, K, R, S, window_offset, turns, seed_error, plan=None,
+                offsets=EDGE_OFFSETS):
     N = K * R
     spacing = own_length_bound(S * N) + model.result_latency(N, lanes, EDGE_TAP, 32) + model.RESULT_WORDS + 1
+    carrier = turns / spacing
     settings = settings_for(code, K, R, 1, S, window_offset, spacing, carrier, seed_error, 150, search_back=32)
     plan = plan or first_path_plan(lanes, N)
     markers = grid_markers(30, settings.spacing, len(plan))
@@ -327,50 +335,56 @@ def edge_design(name, summary, lanes, code, K, R, S, window_offset, carrier, see
             paths = [Path((window_offset + tap) % N, 0.6 * gain), Path((window_offset + later) % N, gain)]
         segments.append(Segment(marker, paths, 40))
     edge_paths = [Path((window_offset + EDGE_TAP) % N, gain)]
-    placed = [Placed("ready", offset, edge_paths if offset >= 0 else []) for offset in offsets]
-    placed.append(Placed("marker", 2 * settings.spacing, edge_paths))
+    placed = [Placed("ready", offset, edge_paths if taken else []) for offset, taken in offsets]
     return Design(name, summary, settings, end_after_last_fragment(markers, settings), markers, segments, carrier, 1.0,
                   lanes=lanes, placed=placed, fixed_gaps=True)
 
 
 def boundary(rng):
     return edge_design("boundary", "first paths on pass and group edges, in the partial last group and across "
-                       "each pass edge, markers at the ready cycle +1, 0 and -1",
-                       35, code_field(ternary(IPATOV_31)), 31, 8, 1, 200, -0.0007, -500)
+                       "each pass edge, markers at the ready cycle +1, 0, -1 with +2 and +6, -1 with +3",
+                       35, code_field(ternary(IPATOV_31)), 31, 8, 1, 200, -1, -500)
 
 
-# An overrun one cycle before the ready cycle, then a marker at it, and the same two cycles before.
-# The core takes both markers, so the overruns' spacings must reach the NCO at once.
+# An overrun one cycle before the ready cycle and a marker at it, and later the same with the
+# overrun two cycles before. The specification holds the core until the cycle after the
+# overrun's phase addition, so the marker at the ready cycle is an overrun too.
 def late_addition(rng):
     design = edge_design("late_addition", "an overrun 1 and then 2 cycles before the ready cycle, each followed "
-                         "by a marker at it (listed miss)",
-                         35, code_field(ternary(IPATOV_31)), 31, 8, 1, 200, -0.0007, -500,
-                         plan=[(EDGE_TAP, None)] * 3, offsets=(-1, 0, -2, 0))
-    design.late_additions = 2
+                         "by a marker at it, which the core must ignore (listed miss)",
+                         35, code_field(ternary(IPATOV_31)), 31, 8, 1, 200, -1, -500,
+                         plan=[(EDGE_TAP, None)] * 3, offsets=((0, True),))
+    paths = design.placed[-1].paths
+    design.placed = []
+    for offset in (-1, -2):
+        design.placed += [Placed("ready", offset), Placed("ready", 0),
+                          Placed("marker", 3 * design.settings.spacing, paths)]
+    design.taken_while_pending = 2
     return design
 
 
 def expect_late_addition(simulation, design):
-    assert len(simulation.accepted) == 6 and simulation.overrun_count == 2 and simulation.spacing_count == 0
+    assert len(simulation.accepted) == 5 and simulation.overrun_count == 4 and simulation.spacing_count == 0
     ready = simulation.ready_cycles
-    assert simulation.ignored == [(ready[2] - 1, True), (ready[3] - 2, True)], simulation.ignored
-    assert simulation.late_additions == [ready[2], ready[3]], simulation.late_additions
-    assert all(f.found for f in simulation.fragments)
+    assert simulation.ignored == [(ready[2] - 1, True), (ready[2], True), (ready[3] - 2, True), (ready[3], True)], \
+        simulation.ignored
+    assert simulation.taken_while_pending == [ready[2], ready[3]], simulation.taken_while_pending
+    assert all(f.found for f in simulation.fragments) and simulation.slip_count == 0
 
 
 def lanes24(rng):
     return edge_design("lanes24", "as boundary for 24 lanes, seven passes, chips of 4 samples",
-                       24, code_field(m_sequence(6)), 63, 4, 1, 150, 0.0012, 400)
+                       24, code_field(m_sequence(6)), 63, 4, 1, 150, 2, 400)
 
 
 def lanes40(rng):
     return edge_design("lanes40", "as boundary for 40 lanes, four full passes, chips of 6 samples, 2 symbols",
-                       40, code_field(ternary(IPATOV_31)), 31, 6, 2, 100, -0.0004, 250)
+                       40, code_field(ternary(IPATOV_31)), 31, 6, 2, 100, -1, 250)
 
 
 def lanes56(rng):
     return edge_design("lanes56", "as boundary for 56 lanes with N = 62, so that N / 2 < LANES and a pass takes "
-                       "LANES cycles, 4 symbols", 56, code_field(ternary(IPATOV_31)), 31, 2, 4, 40, 0.0009, -300)
+                       "LANES cycles, 4 symbols", 56, code_field(ternary(IPATOV_31)), 31, 2, 4, 40, 1, -300)
 
 
 def records(rng):
@@ -460,15 +474,17 @@ def expect_plain(count):
 
 def expect_edges(simulation, design):
     plan = first_path_plan(design.lanes, design.settings.symbol_length)
-    expected = [tap for tap, _ in plan] + [EDGE_TAP] * 3
+    expected = [tap for tap, _ in plan] + [EDGE_TAP] * 4
     found = [f.index for f in simulation.fragments]
     assert found == expected, found
     assert all(f.found for f in simulation.fragments)
-    assert simulation.overrun_count == 1 and simulation.spacing_count == 0 and simulation.slip_count == 0
+    assert simulation.overrun_count == 3 and simulation.spacing_count == 0 and simulation.slip_count == 0
     grid = len(plan)
     ready = simulation.ready_cycles
-    assert simulation.accepted[grid] == ready[grid - 1] + 1 and simulation.accepted[grid + 1] == ready[grid] + 0
-    assert simulation.ignored == [(ready[grid + 1] - 1, True)], simulation.ignored
+    taken = [ready[grid - 1] + 1, ready[grid], ready[grid + 1] + 6, ready[grid + 2] + 3]
+    overruns = [(ready[grid + 1] - 1, True), (ready[grid + 1] + 2, True), (ready[grid + 2] - 1, True)]
+    assert simulation.accepted[grid:] == taken, simulation.accepted
+    assert simulation.ignored == overruns, simulation.ignored
 
 
 def expect_records(simulation, design):
@@ -622,7 +638,7 @@ def main():
         print(f"{design.name}: checking the simulation against closed forms")
         model.check_simulation(design.settings, stimulus, simulation)
         expect(simulation, design)
-        assert len(simulation.late_additions) == design.late_additions, simulation.late_additions
+        assert len(simulation.taken_while_pending) == design.taken_while_pending, simulation.taken_while_pending
         write_case(design, stimulus, simulation)
         slack = [marker - ready for marker, ready in zip(simulation.accepted[1:], simulation.ready_cycles)]
         print(f"{design.name}: {len(simulation.accepted)} fragments, {len(simulation.results)} words, "

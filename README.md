@@ -68,9 +68,10 @@ Open, listed in `signoff/pending`:
 
 Open in the testbench, played by `make bench-misses` (`tb/README.rst`):
 
-- a marker that the core takes one or two cycles after an overrun loads the
-  NCO before the overrun's spacing is added, against the specification's phase
-  tracker, so the case `late_addition` fails on the RTL.
+- the core takes a marker one or two cycles after an overrun, before the
+  overrun's phase addition is made, where the specification holds it, and
+  loads the NCO without the addition, so the case `late_addition` fails on the
+  RTL.
 
 Known limits, written down in the records:
 
