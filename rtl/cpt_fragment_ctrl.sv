@@ -50,6 +50,8 @@ module cpt_fragment_ctrl #(
   logic [23:0] spacing_low;
   logic        marker_at_pins;
   logic        marker_ready;
+  logic        marker_ignoring;
+  logic        addition_waiting;
   logic        stopping;
   logic        armed_next;
   logic        busy;
@@ -90,6 +92,12 @@ module cpt_fragment_ctrl #(
   // Accept markers from the pins
   assign marker_at_pins = rx_valid & rx_frag;
   assign marker_accept = marker_at_pins & marker_ready;
+  assign marker_ignoring = marker_at_pins & armed & ~marker_ready;
+
+  // Hold the core while an ignored marker's phase addition is on its way
+  // The tracker counts an ignored marker two cycles after it, so back_ready alone would let a marker in
+  // ahead of that addition.
+  assign addition_waiting = marker_ignoring | marker_ignored;
 
   // Arm and disarm
   // A stop disarms at once, so later markers are not counted, while the fragment in progress runs to its end.
@@ -107,8 +115,8 @@ module cpt_fragment_ctrl #(
     end else begin
       armed <= armed_next;
       busy <= busy_next;
-      marker_ready <= armed_next & ~busy_next & back_ready;
-      core_idle <= ~armed_next & ~busy_next & back_ready;
+      marker_ready <= armed_next & ~busy_next & back_ready & ~addition_waiting;
+      core_idle <= ~armed_next & ~busy_next & back_ready & ~addition_waiting;
       first_pending <= arm | (first_pending & ~marker_accept);
     end
   end
@@ -122,7 +130,7 @@ module cpt_fragment_ctrl #(
     end else begin
       fragment_start <= marker_accept;
       fragment_first <= marker_accept & first_pending;
-      marker_ignored <= marker_at_pins & armed & ~marker_ready;
+      marker_ignored <= marker_ignoring;
     end
   end
 
