@@ -45,7 +45,7 @@ STAGE_EXTRA_eco := flow/stream_gds.py
 ROUTER_HOOKS := $(ROUTER_HOOK) $(wildcard $(HOOK_DIR)/*.tcl)
 LAST := $(if $(filter 1,$(ECO)),eco,finish)
 
-.PHONY: all synth $(STAGES) eco gds picture views views-check equiv early check model-check bench-sim bench-lanes bench-misses scan-sim xcheck xcheck-netlist ci signoff clean FORCE
+.PHONY: all synth $(STAGES) eco gds picture views views-check equiv early check model-check bench-sim bench-lanes scan-sim xcheck xcheck-netlist ci signoff clean FORCE
 all: gds
 
 # Rewrite a stamp only when the hash of its inputs changes, so that dates never trigger a rebuild
@@ -241,13 +241,6 @@ bench-lanes:
 	SIMULATOR_RUN="$(SIMULATOR_RUN)" SIMULATOR_THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) \
 	  python3 tests/bench_sim/run.py --work build/bench_lanes --label bench-lanes --lanes $(BENCH_LANES) \
 	    --run "+test=boundary +case=lanes{lanes}" 2>&1 | tee $(LOGS)/bench_lanes.log
-
-# Listed misses, which fail on the RTL and stay in until it is mended
-bench-misses:
-	@mkdir -p $(LOGS)
-	SIMULATOR_RUN="$(SIMULATOR_RUN)" SIMULATOR_THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) \
-	  python3 tests/bench_sim/run.py --work build/bench_misses --label bench-misses \
-	    --run "+test=boundary +case=late_addition" 2>&1 | tee $(LOGS)/bench_misses.log
 
 # Scan shift through every chain of a netlist
 SCAN_NETLIST ?= $(FINAL)/cpt.v

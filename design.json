@@ -69,7 +69,8 @@
       "+test=reset_core",
       "+test=reset_fabric",
       "+test=ahb_errors",
-      "+test=abort"
+      "+test=abort",
+      "+test=boundary +case=late_addition"
     ]
   },
   "spec": "doc/spec.rst",

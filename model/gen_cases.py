@@ -351,7 +351,7 @@ def boundary(rng):
 # overrun's phase addition, so the marker at the ready cycle is an overrun too.
 def late_addition(rng):
     design = edge_design("late_addition", "an overrun 1 and then 2 cycles before the ready cycle, each followed "
-                         "by a marker at it, which the core must ignore (listed miss)",
+                         "by a marker at it, which the core must ignore",
                          35, code_field(ternary(IPATOV_31)), 31, 8, 1, 200, -1, -500,
                          plan=[(EDGE_TAP, None)] * 3, offsets=((0, True),))
     paths = design.placed[-1].paths

@@ -66,13 +66,6 @@ Open, listed in `signoff/pending`:
   mean is missed by 1.3 ps at two symbol RAMs (run 05); a faster SRAM clock
   buffer met it but left a router violation, and was not kept (run 06).
 
-Open in the testbench, played by `make bench-misses` (`tb/README.rst`):
-
-- the core takes a marker one or two cycles after an overrun, before the
-  overrun's phase addition is made, where the specification holds it, and
-  loads the NCO without the addition, so the case `late_addition` fails on the
-  RTL.
-
 Known limits, written down in the records:
 
 - the DRC deck checks 39 of the die's 192 windows in each sign-off run;
@@ -100,7 +93,6 @@ signed off.
 | `make check`, `make scan-sim`, `make xcheck`, `make bench-sim` | the project's own checks, and the testbench in the four-state simulator |
 | `make model-check` | the model's self-check, and the test cases and the amplitude table written again and compared |
 | `make bench-lanes` | the testbench at 24, 40 and 56 lanes, each with a case that the model made for that lane count |
-| `make bench-misses` | the listed misses, runs that fail on the RTL (see below) |
 | `make picture` | the layout picture above |
 
 Documents are in `doc/`: the specification, the interface, the integration
