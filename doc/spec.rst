@@ -446,31 +446,33 @@ allowed value nearest 50,000 placed cells. At 35 lanes a fragment takes 5
 passes, and the result latency bound is 2,400 × 40 / 35 = 2,743 cycles,
 against 5 × 508 + 160 = 2,700 at N = 1,016.
 
-At 35 lanes synthesis gives 42,281 instances: 42,275 standard cells and the
-six SRAMs.
+At 35 lanes synthesis gives 42,200 instances: 42,194 standard cells and the
+six SRAMs (commit c76a117).
 
 Outline
 -------
 
 The floorplan script derives the outline from the frozen netlist. It reads
-6,549.3 um2 of standard cells and 2,187.0 um2 of macros, 8,736.3 um2 in all.
-Divided by the starting utilization of 0.54 this is a core of 16,178 um2. The
+6,536.9 um2 of standard cells and 2,187.0 um2 of macros, 8,723.9 um2 in all.
+Divided by the starting utilization of 0.54 this is a core of 16,155 um2. The
 die, with a margin of 2.16 um on each side for the supply ring, is 1.3 times
-as wide as tall, which gives a core height of 111.06 um. The height snaps to
+as wide as tall, which gives a core height of 110.98 um. The height snaps to
 411 rows of 0.270 um (110.970 um), and the width, the core area over that
-height, snaps to 2,700 sites of 0.054 um (145.800 um).
+height, snaps to 2,696 sites of 0.054 um (145.584 um).
 
 ==================  ======================  ===========
 Item                Size                    Area (um2)
 ==================  ======================  ===========
-core                145.800 × 110.970 um    16,179.4
-die                 150.120 × 115.290 um    17,307.3
+core                145.584 × 110.970 um    16,155.5
+die                 149.904 × 115.290 um    17,282.4
 ==================  ======================  ===========
 
-The die is 1.302:1 and the utilization at the start is 54.0%. The limits
-hold the die area within 1% of this figure, from 17,130 to 17,480 um2, so a
-change of the netlist that moves the outline by more than 1% is seen at
-sign-off. These figures come from the floorplan of run 05.
+The die is 1.300:1 and the utilization at the start is 54.0%. The limits
+hold the die area within 1% of 17,306 um2, the outline of the netlist first
+frozen (150.1 × 115.3 um), from 17,130 to 17,480 um2, so a change of the
+netlist that moves the outline by more than 1% is seen at sign-off. The RTL
+fix of commit c76a117 took 12.4 um2 of cells away and the die 25 um2. These
+figures come from the floorplan of run 08.
 
 Floorplan
 ---------
@@ -550,9 +552,12 @@ Levels and freeze
 -----------------
 
 The block is implemented flat, as the single level ``cpt``, so the sign-off
-run times it whole and no flat timing across a hierarchy is needed. The RTL is
-frozen at commit 925cf9c, with ``LANES`` = 35. A later change to the RTL needs
-a reason from a report, a review or a failing test.
+run times it whole and no flat timing across a hierarchy is needed. The RTL was
+frozen at commit 925cf9c, with ``LANES`` = 35, and has changed once since, at
+commit c76a117: the test case ``late_addition`` showed that the core took a
+marker before an overrun's phase addition, and the fragment control now holds
+the core until that addition (see Fragment control). A later change to the
+RTL needs a reason from a report, a review or a failing test.
 
 Design for test
 ---------------
