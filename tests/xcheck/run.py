@@ -23,7 +23,7 @@ def progress(message):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Reset the design from all-unknown flops and check its control outputs.")
+    parser = argparse.ArgumentParser(description="Reset the design from all-unknown flops, then each domain alone, and check that no output goes unknown.")
     parser.add_argument("--netlist", help="simulate this netlist in place of the RTL")
     parser.add_argument("--rtl-root", default=ROOT, help="folder that holds the RTL files design.json names")
     parser.add_argument("--work", default="build/xcheck")
@@ -68,7 +68,8 @@ def main():
     files = os.path.join(arguments.work, "files.f")
     with open(files, "w") as handle:
         sram_models = [os.path.join(ROOT, path) for path in SRAM_MODELS]
-        for path in [models, *sram_models, *design_files, os.path.join(HERE, "xcheck_tb.sv")]:
+        bench_files = [os.path.join(ROOT, "tb", "cpt_tb_pkg.sv"), os.path.join(HERE, "xcheck_tb.sv")]
+        for path in [models, *sram_models, *design_files, *bench_files]:
             handle.write(os.path.abspath(path) + "\n")
 
     # Run the testbench in four states
@@ -103,7 +104,7 @@ def main():
         if not verdicts:
             for line in lines[-20:]:
                 print(f"  {line}")
-        progress("FAIL: " + ("a control output is unknown after reset" if verdicts else
+        progress("FAIL: " + ("an output is unknown after a reset" if verdicts else
                              "the simulation did not run to its end"))
         return 1
     progress(f"PASS in {time.time() - started:.0f} s")
