@@ -45,7 +45,7 @@ STAGE_EXTRA_eco := flow/stream_gds.py
 ROUTER_HOOKS := $(ROUTER_HOOK) $(wildcard $(HOOK_DIR)/*.tcl)
 LAST := $(if $(filter 1,$(ECO)),eco,finish)
 
-.PHONY: all synth $(STAGES) eco gds picture views views-check equiv early check model-check bench-sim bench-lanes scan-sim xcheck xcheck-netlist ci signoff clean FORCE
+.PHONY: all synth $(STAGES) eco gds picture views views-check equiv early check model-check result-gate bench-sim bench-lanes scan-sim xcheck xcheck-netlist ci signoff clean FORCE
 all: gds
 
 # Rewrite a stamp only when the hash of its inputs changes, so that dates never trigger a rebuild
@@ -228,6 +228,11 @@ model-check:
 	cmp $(REGENERATED)/rtl/cpt_derotator.sv rtl/cpt_derotator.sv
 	@echo "model: self-check passed; tests/cases and the amplitude table match their generators"
 
+# Proofs that the result port's output gate is open at every load of its register
+result-gate:
+	@mkdir -p $(LOGS)
+	bash tests/result_gate/run.sh $(BUILD)/result_gate 2>&1 | tee $(LOGS)/result_gate.log
+
 # Testbench runs in the four-state simulator
 bench-sim:
 	@mkdir -p $(LOGS)
@@ -270,22 +275,34 @@ ci:
 	$(MAKE) ROUTER_STRICT=1 equiv
 	$(MAKE) ROUTER_STRICT=1 early
 	$(MAKE) ROUTER_STRICT=1 CHECK_STAGE=stitch check
-	$(MAKE) xcheck bench-sim
+	$(MAKE) xcheck bench-sim result-gate bench-lanes
 	@echo "ci: all steps passed"
 
 # Sign-off from a clean checkout to GDS
 # The project's own checks run also where the sign-off fails, whose exit status is kept for the end.
+# Everything from a clean checkout, the whole sign-off run, then every own check on its results
+# The clock report and the stream-path table read the sign-off run's parasitics. SIGNOFF_ARGS can add
+# --release or --record.
+SIGNOFF_ARGS ?=
+SIGNOFF_OUT := build/signoff/cpt
+SIGNOFF_JOBS ?= $(THREADS)
 signoff:
 	$(MAKE) gds
 	@mkdir -p $(LOGS)
-	status=0; signoff run signoff/cpt.toml -j $(THREADS) || status=$$?; echo $$status > $(LOGS)/signoff.status
+	status=0; signoff run signoff/cpt.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=$$?; \
+	  echo $$status > $(LOGS)/signoff.status
 	failed=""; \
-	$(MAKE) CHECK_STAGE=final check || failed="$$failed check"; \
+	$(MAKE) model-check || failed="$$failed model-check"; \
+	$(MAKE) CHECK_STAGE=final SIGNOFF_PARASITICS=$(abspath $(SIGNOFF_OUT))/parasitics check || failed="$$failed check"; \
 	$(MAKE) scan-sim || failed="$$failed scan-sim"; \
 	$(MAKE) xcheck xcheck-netlist || failed="$$failed xcheck"; \
+	$(MAKE) bench-sim bench-lanes || failed="$$failed bench-sim"; \
+	$(MAKE) result-gate || failed="$$failed result-gate"; \
+	$(MAKE) views views-check || failed="$$failed views"; \
 	echo "$$failed" > $(LOGS)/own_checks.status
 	@test "$$(cat $(LOGS)/signoff.status)" = 0 || { echo "signoff: the sign-off run failed"; exit 1; }
 	@test -z "$$(cat $(LOGS)/own_checks.status)" || { echo "signoff: own checks failed:$$(cat $(LOGS)/own_checks.status)"; exit 1; }
+	@echo "signoff: the sign-off run and every own check passed"
 
 clean:
 	rm -rf $(BUILD)
