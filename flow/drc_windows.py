@@ -3,6 +3,7 @@
 
 import argparse
 import glob
+import math
 import os
 import re
 import sys
@@ -13,7 +14,7 @@ import klayout.db as db
 CLIPPED_LAYERS = [(25, 0), (21, 0), (19, 0), (18, 0), (17, 0), (88, 0)]
 
 
-def window_cell(path, columns, rows, width, height):
+def window_cell(path, column_width, row_height):
     layout = db.Layout()
     layout.read(path)
     top = layout.top_cell()
@@ -25,8 +26,8 @@ def window_cell(path, columns, rows, width, height):
         if region.is_empty():
             continue
         box = region.bbox().to_dtype(layout.dbu)
-        column = int(box.center().x / (width / columns))
-        row = int(box.center().y / (height / rows))
+        column = int(box.center().x / column_width)
+        row = int(box.center().y / row_height)
         return column, row
     raise RuntimeError(f"{path}: no clipped shapes to place the window")
 
@@ -34,11 +35,15 @@ def window_cell(path, columns, rows, width, height):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("runs", nargs="+", help="drc folders of sign-off runs")
-    parser.add_argument("--columns", type=int, default=16)
+    parser.add_argument("--width", type=float, required=True, help="die width in um")
+    parser.add_argument("--height", type=float, required=True, help="die height in um")
+    parser.add_argument("--column-width", type=float, default=10.0)
     parser.add_argument("--rows", type=int, default=12)
-    parser.add_argument("--width", type=float, default=150.12)
-    parser.add_argument("--height", type=float, default=115.29)
     arguments = parser.parse_args()
+
+    # Windows are 10 um wide and a twelfth of the die tall
+    columns = math.ceil(arguments.width / arguments.column_width - 1e-9)
+    row_height = arguments.height / arguments.rows
 
     # Place every window of every run on the grid
     covered = {}
@@ -48,17 +53,17 @@ def main():
             sys.exit(f"{folder}: no window layouts")
         cells = set()
         for path in sorted(paths, key=lambda name: int(re.search(r"window(\d+)", name).group(1))):
-            cells.add(window_cell(path, arguments.columns, arguments.rows, arguments.width, arguments.height))
+            cells.add(window_cell(path, arguments.column_width, row_height))
         new = cells - set(covered)
         for cell in cells:
             covered.setdefault(cell, folder)
         print(f"{folder}: {len(cells)} windows, {len(new)} new, {len(covered)} of "
-              f"{arguments.columns * arguments.rows} covered")
+              f"{columns * arguments.rows} covered")
 
     # Draw the grid, north up
     for row in reversed(range(arguments.rows)):
-        print("".join("#" if (column, row) in covered else "." for column in range(arguments.columns)))
-    missing = arguments.columns * arguments.rows - len(covered)
+        print("".join("#" if (column, row) in covered else "." for column in range(columns)))
+    missing = columns * arguments.rows - len(covered)
     print(f"windows not drawn: {missing}")
 
 
