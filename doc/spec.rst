@@ -486,21 +486,23 @@ Their pins are on one long edge, so the west column is mirrored (MY) and the
 east column is not (R0), and both pin edges face a shared vertical channel
 that holds the accumulate adders, the read select and the feed register. The
 tap RAM and the record RAM are stacked against the east edge from the
-north-east corner down, pins facing west, next to the CORDIC, the detector
-and the tracker. The sample pins take the west edge, the stream and result
+north-east corner down, pins facing west. The sample pins take the west edge, the stream and result
 pins the east edge below the stack, the AHB pins the north edge, and clocks,
 resets and scan the south edge.
 
 The script places the macros and the pins. Standard cells are not fenced:
 the placer arranges them by their connections. The cluster stands clear of
 the west edge by a band sized for the derotator (its register area at 55%
-density), but the placer put the derotator in the north-west corner beside
-``rx_i`` and ``rx_q``, above the cluster, and lanes of the correlator in the
-band. The lane array wraps round the cluster and fills the southern half,
-the CORDIC and first-path detector take the south-east, and the tracker, the
-fragment control and the result port lie round the tap and record RAMs. The
-stream path crosses the die from the derotator to the stream pins on the east
-edge, and its slack stage by stage is in the run records.
+density), but in the layout of run 08 the placer put the derotator along the
+north edge from the north-west corner, beside ``rx_i`` and ``rx_q``, and lanes
+of the correlator in the band. The lane array wraps round the cluster and
+fills the southern half. The register file, the crossings and the AHB slave lie
+in the north centre under the AHB pins, with the tracker and the fragment
+control south of them. The CORDIC and the first-path detector take the east
+side round the tap RAM and the south-east, and the result port lies beside
+the record RAM, next to the result pins. The stream path crosses the die from
+the derotator to the stream pins on the east edge, and its slack stage by
+stage is in the run records.
 The picture of the placed cells by unit (``make picture``) shows this
 arrangement for the final layout.
 
