@@ -41,11 +41,27 @@ proc snap {value grid} {
 proc snap_down {value grid} {
   return [expr {floor($value / $grid + 1e-6) * $grid}]
 }
+# Snap a core size to its grid where a mirrored copy of the block keeps its pins on the tracks
+# A copy flipped about either axis meets the chip's tracks only where the die's size, less the tracks'
+# offset at both edges, is a whole number of track pitches. The nearest such count of grid steps is taken.
+proc snap_mirrored {value grid} {
+  set count [expr {round($value / $grid)}]
+  for {set step 0} {$step < 64} {incr step} {
+    foreach candidate [list [expr {$count - $step}] [expr {$count + $step}]] {
+      set size [expr {$candidate * $grid + 2 * $::core_margin - 2 * $::pin_track_offset}]
+      set pitches [expr {$size / $::pin_track_pitch}]
+      if {abs($pitches - round($pitches)) < 1e-6} {
+        return [expr {$candidate * $grid}]
+      }
+    }
+  }
+  error "no core size within 64 steps of $value keeps mirrored pins on the tracks"
+}
 set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
 set spare_width [expr {2 * $core_margin * ($core_aspect - 1)}]
 set core_height [expr {(-$spare_width + sqrt($spare_width * $spare_width + 4 * $core_aspect * $core_area)) / (2 * $core_aspect)}]
-set core_height [snap $core_height $row_height]
-set core_width [snap [expr {$core_area / $core_height}] $site_width]
+set core_height [snap_mirrored $core_height $row_height]
+set core_width [snap_mirrored [expr {$core_area / $core_height}] $site_width]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 set core_left $core_margin

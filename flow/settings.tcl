@@ -101,6 +101,9 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DLL* DHL* DFFHQx4* DFFLQx4*}
 set core_utilization 0.54
 set core_aspect 1.3
 set core_margin 2.16
+# The platform's M4 and M5 tracks, which hold the pins, start 0.012 um from the die's edge.
+set pin_track_offset 0.012
+set pin_track_pitch 0.048
 set macro_halo {2.16 1.08}
 set macro_grid 2.16
 set derotator_density 0.55

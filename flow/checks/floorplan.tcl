@@ -43,6 +43,14 @@ check_item aspect [expr {abs($die_aspect_found - $core_aspect) <= 0.01 * $core_a
   [format "die %.3f, core %.3f (width over height), target %.2f for the die" \
     $die_aspect_found $core_aspect_found $core_aspect]
 
+# Check that a mirrored copy keeps its pins on the tracks
+# The track offset at both edges must leave a whole number of pitches across the die.
+foreach {side size} [list width [expr {[$die dx] / $dbu}] height [expr {[$die dy] / $dbu}]] {
+  set pitches [expr {($size - 2 * $pin_track_offset) / $pin_track_pitch}]
+  check_item "mirrored pins on tracks, $side" [expr {abs($pitches - round($pitches)) < 1e-6}] \
+    [format "die %s %.3f um less 2 x %.3f is %.3f pitches of %.3f um" $side $size $pin_track_offset $pitches $pin_track_pitch]
+}
+
 # Tell whether two boxes overlap, one of them grown by a margin
 proc boxes_overlap {box other {margin_x 0} {margin_y 0}} {
   return [expr {[$box xMin] - $margin_x < [$other xMax] && [$other xMin] < [$box xMax] + $margin_x &&
