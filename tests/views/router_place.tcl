@@ -35,8 +35,8 @@ initialize_floorplan -site $site_name -die_area [list 0 0 $die_width $die_height
 source $platform_dir/openRoad/make_tracks.tcl
 
 # Place the copies on the grid
-# The third copy is mirrored, so that a flipped copy meets the tracks too.
-foreach index {0 1 2} orientation {R0 R0 MY} {
+# The second copy is flipped top to bottom and the third left to right, so that flipped copies meet the tracks too.
+foreach index {0 1 2} orientation {R0 MX MY} {
   place_macro -macro_name u_antenna$index -orientation $orientation -exact \
     -location [list [expr {$channel + $index * $pitch}] $channel]
 }
