@@ -456,23 +456,31 @@ The floorplan script derives the outline from the frozen netlist. It reads
 6,536.9 um2 of standard cells and 2,187.0 um2 of macros, 8,723.9 um2 in all.
 Divided by the starting utilization of 0.54 this is a core of 16,155 um2. The
 die, with a margin of 2.16 um on each side for the supply ring, is 1.3 times
-as wide as tall, which gives a core height of 110.98 um. The height snaps to
-411 rows of 0.270 um (110.970 um), and the width, the core area over that
-height, snaps to 2,696 sites of 0.054 um (145.584 um).
+as wide as tall, which gives a core height of 110.98 um.
+
+Each size snaps to its grid, rows of 0.270 um for the height and sites of
+0.054 um for the width, at the nearest count for which a mirrored copy of the
+block keeps its pins on the chip's tracks. The pins lie on M4 and M5 tracks
+that start 0.012 um from the die's edge every 0.048 um, so a copy flipped
+about either axis meets the same tracks only where the die's size less
+0.024 um is a whole number of pitches. That holds for every eighth row count
+and every eighth site count. The height snaps to 412 rows (111.240 um), and
+the width, the core area over that height (145.23 um), to 2,692 sites
+(145.368 um).
 
 ==================  ======================  ===========
 Item                Size                    Area (um2)
 ==================  ======================  ===========
-core                145.584 × 110.970 um    16,155.5
-die                 149.904 × 115.290 um    17,282.4
+core                145.368 × 111.240 um    16,170.7
+die                 149.688 × 115.560 um    17,297.9
 ==================  ======================  ===========
 
-The die is 1.300:1 and the utilization at the start is 54.0%. The limits
-hold the die area within 1% of 17,306 um2, the outline of the netlist first
-frozen (150.1 × 115.3 um), from 17,130 to 17,480 um2, so a change of the
-netlist that moves the outline by more than 1% is seen at sign-off. The RTL
-fix of commit c76a117 took 12.4 um2 of cells away and the die 25 um2. These
-figures come from the floorplan of run 08.
+The die is 1.295:1, within 1% of the aspect ratio, and the utilization at the
+start is 53.9%. The die's width less 0.024 um is 3,118 pitches and its height
+2,407. The limits hold the die area within 1% of 17,306 um2, the outline of
+the netlist first frozen (150.1 × 115.3 um), from 17,130 to 17,480 um2, so a
+change of the netlist that moves the outline by more than 1% is seen at
+sign-off. These figures come from the floorplan of run 10.
 
 Floorplan
 ---------
