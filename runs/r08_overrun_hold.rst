@@ -23,8 +23,8 @@ check, which compared the new figures with run 05's::
             fail excepted_endpoints: 2016, recorded as 2008 (within 0.02)
 
 The bench cycles changed with the regenerated cases, the cell area fell by
-3.3%, and eight more endpoints fall under the exceptions (2,016); the cause
-of the last two was not traced. Run 09 repeated the sign-off run on the same
+3.3%, and eight more endpoints fall under the exceptions (2,016). The causes
+of these two changes were not traced. Run 09 repeated the sign-off run on the same
 layout with the final testbench and ``--record``, and passed (``SIGNOFF PASS
 cpt: 28 passed``, the record check not applicable while it writes).
 
