@@ -17,9 +17,13 @@ Run    Lanes  Reached      WNS (ps)    TNS    Hold (ps)   Overflow  DRC      Are
 05     35     sign-off     +33.3       0      +9.2        0         0        8,112
 06     35     GDS          +16.9       0      +9.7        0         1        n/a
 07     35     sign-off     +18.0       0      +9.1        0         0        8,114
+08     35     sign-off     +16.7       0      +9.5        0         0        7,840
+09     35     sign-off     +16.7       0      +9.5        0         0        7,840
+10     35     sign-off     +25.6       0      +9.6        0         0        8,011
 =====  =====  ===========  ==========  =====  ==========  ========  =======  ==========
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off run, which
-the sign-off command compares with each new run. ``layout.png`` is the final
+the sign-off command compares with each new run. The sign-off command writes it
+(``signoff run signoff/cpt.toml --record``), and the one here comes from run 10. ``layout.png`` is the final
 layout with every wire, and ``units.png`` the placed cells coloured by unit,
 both drawn by ``make picture``.
