@@ -4,7 +4,7 @@ Odiham-CPT integration guide
 ``cpt`` is a hard macro for ASAP7, placed three times on the chip, once for
 each receive antenna. Each copy is independent: it has its own clocks, resets,
 AHB-Lite slave and interrupt, and shares nothing with the others. Figures in
-this guide come from run 07, the sign-off run of the released layout, unless
+this guide come from run 10, the sign-off run of the released layout, unless
 they name another run.
 
 Hand-off views
@@ -40,7 +40,7 @@ SRAMs' own layout at the chip, where the foundry provides it.
 Outline and pins
 ----------------
 
-The macro is 150.120 × 115.290 um (17,307 um2), class BLOCK, with its origin
+The macro is 149.688 × 115.560 um (17,298 um2), class BLOCK, with its origin
 at the lower-left corner. Its 216 signal pins lie on the four edges:
 
 =========  ====  =====  ===========================================================
@@ -57,9 +57,17 @@ and its position in um. The sample pins sit at mid-height and near the
 north-west corner of the west edge, and the stream and result pins below the
 RAM stack on the east edge. Place each copy so that its front end lies against
 its west edge and keep the sample wires short: the input budget below leaves
-320 ps outside the macro. A copy mirrored about the vertical axis (MY) puts the
-sample pins on the east side, and it placed and routed legally in the views
-check.
+320 ps outside the macro.
+
+Place each copy with its origin on a grid of 2.16 um in x and y, where the
+chip's rows, sites and pin tracks meet, in any orientation. The M4 and M5
+tracks that hold the pins start 0.012 um from the macro's edge every
+0.048 um, and the macro's width and height less 0.024 um are whole numbers of
+pitches (3,118 and 2,407), so a copy flipped about either axis keeps its pins
+on the chip's tracks. A copy flipped top to bottom (MX) keeps the sample pins
+on the west edge, and one flipped left to right (MY) puts them on the east
+edge. The views check placed one copy in each of R0, MX and MY on that grid
+and routed every pin with no violation.
 
 The macro obstructs M1 to M9 over its whole outline, so no chip wire routes
 over it. The chip reaches it only at its pins and its supply straps.
@@ -75,8 +83,8 @@ rails on M1 and M2 through straps on M5 to M8, and the SRAMs' supply pins on
 M4 connect to the M5 straps that pass over them.
 
 With ideal supplies at every strap, the macro's own static drop in the
-workload run is 0.56% on ``VDD`` (3.9 mV of 700 mV, at ``u_sym_ram1``) and
-0.55% on ``VSS`` (3.83 mV). The limit of 2% per rail covers the chip grid and
+workload run is 0.56% on ``VDD`` (3.9 mV of 700 mV, at ``u_sym_ram3``) and
+0.55% on ``VSS`` (3.82 mV). The limit of 2% per rail covers the chip grid and
 the macro together, so the chip grid must stay within 1.44% at the straps of
 each copy.
 
@@ -84,9 +92,9 @@ Power
 -----
 
 In the sustained workload at TT (``clk`` at 890 ps, ``hclk`` at 2.5 ns), one
-copy draws 49.5 mW: 40.0 mW in the six SRAMs, 4.6 mW in flops, 2.5 mW in
-logic and 2.4 mW in the clock tree, with 0.88 mW of leakage in these figures.
-Three copies draw about 148 mW. Leakage was not measured at the other
+copy draws 49.7 mW: 40.0 mW in the six SRAMs, 4.7 mW in flops, 2.6 mW in
+logic and 2.3 mW in the clock tree, with 0.90 mW of leakage in these figures.
+Three copies draw about 149 mW. Leakage was not measured at the other
 corners.
 
 Clocks
@@ -102,12 +110,12 @@ end in a copy.
 Clock       Period   Insertion delay
                      SS / TT / FF (ps)
 ==========  =======  ====================
-``clk``     890 ps   238 / 173 / 136
-``hclk``    2.5 ns   140 / 103 / 82
+``clk``     890 ps   227 / 165 / 130
+``hclk``    2.5 ns   148 / 109 / 87
 ==========  =======  ====================
 
-The sign-off run reads a clock skew of 24.2 ps and a worst clock slew of
-26.2 ps at TT.
+The sign-off run reads a clock skew of 26.5 ps and a worst clock slew of
+24.5 ps at TT.
 
 The insertion delay is the mean clock arrival at the macro's registers, and
 the Liberty views already include it in their arcs. Balance the chip's tree
@@ -156,12 +164,33 @@ Every input goes straight into a register and every output comes straight
 from one, except the marker accept path from ``rx_valid`` and ``rx_frag``.
 
 The Liberty views were compared with the block's flat timing on its SPEF, port
-by port, at each corner (``make views-check`` on the views of run 07). Setup,
-hold and clock-to-output arcs agree within 0.9 ps at every corner. The
+by port, at each corner (``make views-check`` on the views of run 10). Setup,
+hold and clock-to-output arcs agree within 0.8 ps at every corner. The
 clock-to-output arcs carry no derate, while the flat timing applies the
 block's 5% derate on cells and wires, so apply the chip's own derate to the
-views as well: without it the views read up to 26.2 ps optimistic at SS,
-17.9 ps at TT and 13.2 ps at FF.
+views as well: without it the views read up to 25.2 ps optimistic at SS,
+17.7 ps at TT and 13.1 ps at FF.
+
+Stream path
+-----------
+
+The stream path has six register stages from ``rx_i`` and ``rx_q`` to
+``str_i`` and ``str_q``, at a fixed latency of 6 cycles. Its worst slack stage
+by stage at SS, on the sign-off run's parasitics (run 10), is:
+
+=================================  =========  ==========
+Hop                                Endpoints  Slack (ps)
+=================================  =========  ==========
+``rx_i``, ``rx_q`` to stage 1      16         345.4
+stage 1 to stage 2                 18         679.9
+stage 2 to stage 3                 76         31.3
+stage 3 to stage 4                 40         92.0
+stage 4 to stage 5                 20         168.5
+stage 5 to stage 6                 20         426.5
+stage 6 to ``str_i``, ``str_q``    20         152.5
+=================================  =========  ==========
+
+The input and output hops count the port budgets above.
 
 Exceptions to restate
 ---------------------
@@ -191,7 +220,7 @@ Clone record
 
 ``clone_record.csv`` lists the registers that were cloned after global
 placement because they drove more than 16 loads, one row per original
-register (50 rows in run 07). The columns are:
+register (68 rows in run 10). The columns are:
 
 ========================  ===============================================================
 Column                    Meaning
@@ -211,7 +240,7 @@ Caveats
 
 The SRAMs have only a typical abstract timing view. Paths into and out of
 them are timed at every corner with that view and a 10% derate, so the slack
-on those paths, the SRAM power (40.0 mW of the 49.5 mW) and the IR drop are
+on those paths, the SRAM power (40.0 mW of the 49.7 mW) and the IR drop are
 estimates. Read data leaves an SRAM about 240 ps after its clock with the
 derate. Recheck these paths and the power once characterized SRAM views are
 available.

@@ -129,3 +129,9 @@ Liberty arcs agree with flat timing within 0.8 ps, pin order, LEF and DEF
 agree, the SDC stands alone). The fanout check found no register over 16 loads
 after cloning and on the routed database (4,629 registers checked), and the
 clone record lists 68 registers.
+
+``clone_record.csv`` beside this record is now the clone record of run 10,
+written by the cloning stage (``flow/clone.tcl``) from placed timing at SS: 68
+registers, each with its loads and slack before cloning and the loads and
+slack of the most loaded copy after. ``make views`` puts the same file among
+the hand-off views.
