@@ -11,93 +11,126 @@ so that the carrier phase stays continuous over a train of fragments. Settings
 and records are reached over an AHB-Lite slave on the 400 MHz fabric clock.
 
 ![Layout of cpt](runs/layout.png)
+![Placed cells of cpt by unit](runs/units.png)
 
-The picture is the final layout of run 05 (150.1 × 115.3 um), drawn by
-`make picture`.
+The first picture is the final layout of run 10 (149.7 × 115.6 um) with every
+wire, the second its placed cells coloured by unit, both drawn by
+`make picture`. Samples enter on the west edge, `rx_i` and `rx_q` near the
+north-west corner, and the derotator runs along the north edge from there.
+The four symbol RAMs stand in a 2 × 2 cluster in the west half with the
+symbol accumulator in the channel between their columns, and the correlator
+lanes wrap round the cluster and fill the southern half. The register file,
+the crossings and the AHB slave lie under the AHB pins in the north centre,
+with the phase tracker and fragment control south of them. The CORDIC and
+first-path detector take the east side round the tap RAM, and the result
+port sits beside the record RAM, next to the stream and result pins on the
+east edge.
 
 ## Targets and results
 
-Figures are from run 05, the sign-off run on the layout of commit 925cf9c
-(`runs/r05_signoff_pass.rst`, main figures in `runs/signoff.csv`), unless the
-row names another run. Slacks on paths through the SRAMs, the power and the IR
-drop rest on the SRAMs' typical-only abstract views and are estimates.
+Figures are from run 10, the sign-off run of the released layout (commit
+74bc4cb, RTL of commit c76a117), unless the row names another run. Its run
+record is in the runs folder, and `runs/signoff.csv` holds its main figures.
+Slacks on paths through the SRAMs, the power and the IR drop rest on the
+SRAMs' typical-only abstract views and are estimates.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock | 890 ps, setup at SS with 5% OCV and 27 ps uncertainty | +33.3 ps at SS (+153 ps at TT) | sign-off slack |
-| Hold | 8 ps uncertainty, SS and FF | +9.2 ps at FF, +20.3 ps at SS | sign-off slack |
-| Fabric and scan clocks | 2.5 ns; 5 ns in shift | met | sign-off slack |
-| Size | about 50,000 placed cells | 50,518 placed cells (42,275 synthesized) | sign-off placement |
+| Core clock | 890 ps, setup at SS with 5% OCV and 27 ps uncertainty | +25.6 ps at SS (+174.8 ps at TT) | sign-off slack |
+| Hold | 8 ps uncertainty, SS and FF | +9.6 ps at FF, +23.5 ps at SS | sign-off slack |
+| Fabric and scan clocks | 2.5 ns; 5 ns in shift | met (+1,593 ps in shift at SS) | sign-off slack |
+| Size | about 50,000 placed cells | 50,003 placed standard cells (42,194 synthesized), six SRAMs | sign-off placement |
 | Lane count | 24 to 56, allowed set | 35 | runs 01, 03 |
-| Stream latency | fixed, at most 8 cycles | 6, spread 0 | bench, RTL and netlists |
+| Stream latency | fixed, at most 8 cycles | 6, spread 0 | bench on the RTL and both netlists |
 | Result latency | 2,400 cycles at 40 lanes | 2,641 cycles at 35 lanes, 2,311 scaled to 40 | bench |
-| Outline | rectangle, 1.3:1, 54% at the start | 1.3:1, 54.0% | floorplan check |
-| Pin edges | samples W, stream and results E, AHB N, clocks S | as specified | floorplan check |
-| Routing layers | M1 to M7 | M1 to M7 | sign-off routing |
-| SLVT share | at most 28% of cells | 13.6% | SLVT check |
-| Static IR drop | within 2% per rail | 0.56% (3.9 mV) | sign-off ir |
-| Fanout after placement | at most 16 in feed, sequencer, control | 0 over 16 | fanout check |
-| Scan | 8 chains, full scan, clock gating | 8 chains of 1,202 or 1,203 flops, 29 clock gates | scan check, scan shift simulation |
+| Outline | rectangle, 1.3:1, 54% at the start; die 17,130 to 17,480 um2 | 1.295:1, 53.9%; 17,298 um2 | floorplan check, sign-off goals |
+| Pin edges | samples W, stream and results E, AHB N, clocks S | as specified; mirrored copies keep pins on the tracks | floorplan check, views check |
+| Routing layers | M1 to M7 | M1 to M7 | sign-off routing, routing-layer check |
+| SLVT share | at most 28% of cells | 14.3% | SLVT check |
+| Static IR drop | within 2% per rail | 0.56% (3.9 mV) on VDD, 0.55% on VSS | sign-off ir |
+| Fanout after placement | at most 16 in feed, sequencer, control | 0 over 16, after cloning and on the routed database | fanout check |
+| Scan | 8 chains, full scan, clock gating | 8 chains of 1,205 or 1,206 flops, 29 clock gates | scan check, scan shift simulation |
+| SRAM clocks | within 30 ps of the register mean (own bound) | +26.5 ps late, +10.1 ps early (router RC); +18.0 ps on sign-off RC | clock report |
 | DRC and LVS | no class of error beyond a stock block's | 0 markers beyond a stock block's; LVS clean | sign-off drc, lvs |
+| Power | reported at the workload | 49.7 mW at TT, 40.0 mW of it in the SRAMs | sign-off power |
+
+## Acceptance
+
+The routed database meets the fixed stream latency and the fanout limit:
+
+- Stream latency: 6 cycles with a spread of 0, on the RTL (sign-off bench)
+  and on the netlist written from the final routed DEF, scan-stitched with
+  `scan_en` and `test_mode` at 0, which the sign-off run's gate simulation
+  ran from three random starts and from all ones (run 10).
+- Fanout: no register in the feed, the code sequencer or the fragment control
+  drives more than 16 loads, after cloning and on the routed database (4,629
+  registers checked, run 10); 68 registers were cloned (the clone record).
 
 ## Status
 
-The design is signed off: run 05 gave `SIGNOFF PASS` at its only level
-(29 checks passed, 5 not applicable), and the project's own checks passed but
-one. The RTL is frozen at commit 925cf9c; a later RTL change needs a reason
-from a report, a review or a failing test.
+The design is signed off: run 10 gave `SIGNOFF PASS` (28 checks passed, the
+others not applicable), and `make signoff` passed every project check on the
+same layout. Nothing is listed in `signoff/pending`. The RTL was frozen at
+commit 925cf9c and changed once since, at commit c76a117, for a fault that a
+new test case found (see the Odiham-CPT specification, levels and freeze).
 
 Closed:
 
 - every check of the sign-off command, both modes, slow, typical and fast
-  corners, with extracted parasitics and 5% OCV;
-- stream latency 6 cycles at every setting, on the RTL and on the final
-  netlist (the bench under gate simulation);
-- fanout limit after placement, SLVT share, floorplan, pin edges, routing
-  layers, scan chains and the scan shift simulation, the four-state reset
-  check;
-- coverage 100% of lines and branches; mutants 29 of 30 and 20 of 20 in
-  control logic; every bench run passes in Verilator and in the four-state
-  simulator (`make bench-sim`).
+  corners, with extracted parasitics and 5% OCV, and the outline goal;
+- the SRAM clock offset bound, missed in run 05 and met since run 07;
+- the overrun hold: a marker in the two cycles after an overrun was taken
+  before the overrun's phase addition, found by the case `late_addition` and
+  mended in the RTL;
+- exact checks of every count, record and flag against the model, reset
+  sweeps across a fragment with the cut accesses predicted, failures on
+  unknown bus responses and result words, benches at 24, 40 and 56 lanes,
+  marker acceptance at the ready cycle, and the sustained throughput at the
+  minimum spacing (0.6808 samples a cycle, 5 fragments, no overrun);
+- the hand-off views load as three copies in the timer and the router, with
+  Liberty arcs within 0.8 ps of flat timing.
 
-Open, listed in `signoff/pending`:
+Open: nothing in `signoff/pending`. Known limits, written down in the
+Odiham-CPT release notes and the run records:
 
-- the project's own bound of 30 ps between an SRAM clock pin and the register
-  mean is missed by 1.3 ps at two symbol RAMs (run 05); a faster SRAM clock
-  buffer met it but left a router violation, and was not kept (run 06).
-
-Known limits, written down in the records:
-
-- the DRC deck checks 39 of the die's 192 windows in each sign-off run;
-- one mutant survives, a clock-gate enable of the result port stuck high,
-  which no test at the ports can see (`tb/README.rst`);
-- the hand-off Liberty views leave out the block's exceptions on `rst_n`,
-  `hresetn` and the crossings, so the chip's constraints must restate them
-  (`doc/integration.rst`).
+- the DRC deck checks a fifth of the die's windows in a sign-off run; the
+  draws on the released layout and the windows they covered are in the run
+  record of run 10;
+- one mutant of the sign-off mutation check survives (the result port's
+  output clock-gate enable held high); the project's own proofs
+  (`make result-gate`) show that it changes no output;
+- the hand-off Liberty views leave out the block's exceptions on `rst_n` and
+  `hresetn`, and their clock-to-output arcs carry no derate, so the chip's
+  constraints must restate them (Odiham-CPT integration guide);
+- SRAM timing, power and IR drop rest on typical-only abstract views.
 
 ## Using the repository
 
-You need the installed EDA tools of the team's machine (see `tools/README.rst`
-for the synthesis tool, the router, the simulator and the equivalence checker,
-their versions and which step each runs), Verilator, OpenROAD, KLayout, the
-ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, and the sign-off
-command `signoff`, which is the project's sign-off. Only `SIGNOFF PASS` is
-signed off.
+You need the installed EDA tools of the team's machine (the Tools notes in
+`tools/` name the synthesis tool, the router, the simulator and the
+equivalence checker, their versions and which step each runs), Verilator,
+OpenROAD, KLayout, SymbiYosys, the ASAP7 platform of OpenROAD-flow-scripts in
+`$FLOW_HOME`, and the sign-off command `signoff`, which is the project's
+sign-off. Only `SIGNOFF PASS` is signed off. Make `build/` a link to a
+folder with room for about 20 GB, or let the Makefile create it.
 
 | Command | What it does |
 |---|---|
 | `make ci` | the test command (what CI runs), described below |
 | `make gds` | synthesis to GDS, one script per stage in `flow/` with a checkpoint after each |
-| `make signoff` | everything from a clean checkout to GDS, the whole sign-off run and the project's own checks |
-| `make views` | hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC, pin order, clone record |
-| `make check`, `make scan-sim`, `make xcheck`, `make bench-sim` | the project's own checks, and the testbench in the four-state simulator |
+| `make signoff` | everything from a clean checkout to GDS, the whole sign-off run and every project check; `SIGNOFF_ARGS=--release` or `--record`, `SIGNOFF_JOBS=N` |
+| `make views`, `make views-check` | hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC, pin order, clone record), and the check that they load together and agree |
+| `make check`, `make scan-sim`, `make xcheck`, `make xcheck-netlist` | the project checks of a stage (`CHECK_STAGE`), the scan shift simulation and the four-state reset checks |
+| `make bench-sim`, `make bench-lanes` | the testbench in the four-state simulator, and at 24, 40 and 56 lanes with cases the model made for each |
 | `make model-check` | the model's self-check, and the test cases and the amplitude table written again and compared |
-| `make bench-lanes` | the testbench at 24, 40 and 56 lanes, each with a case that the model made for that lane count |
-| `make picture` | the layout picture above |
+| `make result-gate` | the proofs that the result port's output gate is open at every load of its register |
+| `make picture` | the two pictures above |
 
-Documents are in `doc/`: the specification, the interface, the integration
-notes and the design review. `runs/` holds the record of each run that decided
-something.
+The documents are the Odiham-CPT specification, the Odiham-CPT interface, the
+Odiham-CPT integration guide, the design review and the Odiham-CPT release
+notes, in `doc/`. The testbench, the reference model, the hand-off views
+check and the tool layer each have notes beside them, and the runs folder
+holds the record of each run that decided something.
 
 ## Continuous integration
 
