@@ -31,14 +31,14 @@ Port                   Dir  Width  Clock   Edge  Function
 ``ahb_hreadyout``      out  1      hclk    N     slave ready
 ``ahb_hresp``          out  1      hclk    N     error response
 ``irq``                out  1      hclk    N     level interrupt, high active
-``clk``                in   1            S     core clock
-``hclk``               in   1            S     fabric clock
-``rst_n``              in   1            S     core reset, low active, asynchronous
+``clk``                in   1              S     core clock
+``hclk``               in   1              S     fabric clock
+``rst_n``              in   1              S     core reset, low active, asynchronous
 ``hresetn``            in   1      hclk    S     fabric reset, low active, synchronous
-``scan_en``            in   1            S     scan shift enable
-``test_mode``          in   1            S     test mode
-``scan_in``            in   8            S     scan chain inputs
-``scan_out``           out  8            S     scan chain outputs
+``scan_en``            in   1              S     scan shift enable
+``test_mode``          in   1              S     test mode
+``scan_in``            in   8              S     scan chain inputs
+``scan_out``           out  8              S     scan chain outputs
 =====================  ===  =====  ======  ====  ==========================================
 
 Every output comes from a register. ``scan_out`` is low until the scan chains

@@ -103,7 +103,7 @@ zero, and saturated to the 10-bit range −512 to 511:
 
 .. math::
 
-   r(x) = \mathrm{sign}(x) \left\lfloor \frac{|x| + 256}{512} \right\rfloor
+   r(x) = \mathrm{sign}(x) \left\lfloor \frac{\|x\| + 256}{512} \right\rfloor
 
 The stream output is (``str_i``, ``str_q``) = (sat(r(u)), sat(r(v))).
 
@@ -127,7 +127,7 @@ position by position over the fragment's S symbols:
    a(n) = \sum_{m=0}^{S-1} x(mN + n), \qquad n = 0 \ldots N-1
 
 The first symbol is written and later symbols are added by read-modify-write.
-With |x| ≤ 512 and S ≤ 64 the sum cannot overflow 16 bits. Samples 2w and
+With \|x\| ≤ 512 and S ≤ 64 the sum cannot overflow 16 bits. Samples 2w and
 2w + 1 form word w, which lies in symbol RAM w / 128 at address w mod 128:
 
 =========  =============
@@ -149,7 +149,7 @@ accumulated symbol with the code at lag L(t) = (``WINDOW_OFFSET`` + t) mod N:
 
    C(t) = \sum_{n=0}^{N-1} a(n) \; c((n - L(t)) \bmod N)
 
-computed separately for I and Q in 26-bit accumulators (|C| ≤ 1016 × 32768 <
+computed separately for I and Q in 26-bit accumulators (\|C\| ≤ 1016 × 32768 <
 2^25) and rounded to 24 bits as (C + 2) >> 2, with an arithmetic shift. The
 rounded value fits 24 bits for every input.
 
@@ -194,7 +194,7 @@ y ≥ 0       x + (y >> i)              y − (x >> i)              z + atan[i]
 with atan[0 .. 15] = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5,
 3, 1, 1, 0 (round(atan(2^-i) / 2π × 65536)). The phase is z mod 2^16.
 
-The detector's magnitude of a tap is m = max(|I|, |Q|) + (min(|I|, |Q|) >> 1),
+The detector's magnitude of a tap is m = max(\|I\|, \|Q\|) + (min(\|I\|, \|Q\|) >> 1),
 25 bits unsigned, computed at unload for the peak search and again on every
 search-back read.
 
@@ -241,7 +241,7 @@ tap j. The first fragment of the train with a found path sets the reference
 ψ_ref = ψ(k) and has error e = 0. For later fragments
 e = ψ(k) − ψ_ref mod 2^16, read as a signed 16-bit number, which unwraps the
 phase to within half a turn of the reference. A cycle slip is flagged when
-|e| > ``SLIP_THRESHOLD``. The error used is e_used = 0 for a slip, for a
+\|e\| > ``SLIP_THRESHOLD``. The error used is e_used = 0 for a slip, for a
 fragment without a found path and for the reference fragment, and e otherwise.
 Then
 

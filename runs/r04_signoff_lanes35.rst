@@ -31,7 +31,7 @@ shift setup slack      +1,645 ps   SS
 clock skew             20.2 ps     latency 237 ps
 placed cells           50,518      standard cells, no macros, taps or fill
 synthesized cells      42,275
-core                   145.8 × 111.0 um, die 150.1 × 115.3 um
+core                   16,179 um2  145.8 × 111.0 um; die 150.1 × 115.3 um
 utilization            64.1%       after the tree, repair and hold buffers
 IR drop                0.56%       3.9 mV, limit 2%
 power                  49.5 mW     workload run, TT
