@@ -63,8 +63,13 @@ def main():
     # Draw the grid, north up
     for row in reversed(range(arguments.rows)):
         print("".join("#" if (column, row) in covered else "." for column in range(columns)))
-    missing = columns * arguments.rows - len(covered)
-    print(f"windows not drawn: {missing}")
+    missing = [(column, row) for row in range(arguments.rows) for column in range(columns)
+               if (column, row) not in covered]
+    print(f"windows not drawn: {len(missing)}")
+    for column, row in missing:
+        print(f"  column {column}, row {row}: x {column * arguments.column_width:.1f} to "
+              f"{min((column + 1) * arguments.column_width, arguments.width):.1f}, "
+              f"y {row * row_height:.2f} to {(row + 1) * row_height:.2f} um")
 
 
 if __name__ == "__main__":

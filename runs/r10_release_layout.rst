@@ -135,3 +135,75 @@ written by the cloning stage (``flow/clone.tcl``) from placed timing at SS: 68
 registers, each with its loads and slack before cloning and the loads and
 slack of the most loaded copy after. ``make views`` puts the same file among
 the hand-off views.
+
+The whole die through the DRC deck
+----------------------------------
+
+A sign-off run checks 36 of the die's 180 windows (15 columns of 10 um and 12
+rows of 9.63 um) with the DRC deck. On this layout the deck ran in 16 draws:
+the default draw of the sign-off run and ``signoff run signoff/cpt.toml --only
+drc --seed N`` for N from 1 to 15, each with its own output folder, four to
+seven side by side. Every draw passed with no marker beyond those of rules that
+stock blocks break too:
+
+==========  ===============  ===========  ============  =================
+Draw        New windows      Covered      DRC markers   Stock markers
+==========  ===============  ===========  ============  =================
+default     36               36           0             41,613
+seed 1      25               61           0             43,679
+seed 2      18               79           0             42,182
+seed 3      18               97           0             44,922
+seed 4      13               110          0             45,185
+seed 5      12               122          0             43,404
+seed 6      7                129          0             43,321
+seed 7      4                133          0             42,138
+seed 8      7                140          0             44,139
+seed 9      6                146          0             42,866
+seed 10     3                149          0             44,559
+seed 11     4                153          0             43,800
+seed 12     1                154          0             44,892
+seed 13     3                157          0             40,496
+seed 14     0                157          0             44,101
+seed 15     1                158          0             42,313
+==========  ===============  ===========  ============  =================
+
+The stock markers fall in the rules that the sign-off command lists as broken
+by stock blocks (in the default draw, V7.M8.AUX.2, V4.M5.AUX.2, V2.M3.AUX.2,
+V6.M7.AUX.2, V5.M6.AUX.2, M1.S.2, LIG.S.4-5, M4.S.5, M5.S.5, V3.M4.AUX.2,
+M4.S.3, LIG.LISD.S.7, GATE.S.1, V0.S.1, M4.S.4 and V1.S.4), and are not
+judged. After 16 draws 158 windows had been checked and 22 had not
+(``flow/drc_windows.py`` maps each draw's windows onto the grid)::
+
+    #############..
+    #############..
+    #############..
+    #############..
+    ##############.
+    ##.##########..
+    ####.########..
+    #####.#########
+    #..##.#########
+    ###############
+    .##############
+    .#########.####
+
+The grid is drawn north up, ``#`` for a window checked at least once. Of the
+22 windows not drawn, 13 lie in the two eastern columns from y = 48 um up,
+over the record RAM (x 130.8 to 147.5, y 47.5 to 69.1 um) and the tap RAM
+(y 71.3 to 113.3 um), which the deck reads as black boxes with their LEF pins;
+whether the draw leaves such windows out was not found. The other 9 lie over
+standard cells, some of them partly over a symbol RAM, and the 16 draws did
+not reach them:
+
+- column 0, row 0: x 0.0 to 10.0, y 0.00 to 9.63 um
+- column 10, row 0: x 100.0 to 110.0, y 0.00 to 9.63 um
+- column 0, row 1: x 0.0 to 10.0, y 9.63 to 19.26 um
+- column 1, row 3: x 10.0 to 20.0, y 28.89 to 38.52 um
+- column 2, row 3: x 20.0 to 30.0, y 28.89 to 38.52 um
+- column 5, row 3: x 50.0 to 60.0, y 28.89 to 38.52 um
+- column 5, row 4: x 50.0 to 60.0, y 38.52 to 48.15 um
+- column 4, row 5: x 40.0 to 50.0, y 48.15 to 57.78 um
+- column 2, row 6: x 20.0 to 30.0, y 57.78 to 67.41 um
+
+These 9 windows stay unchecked by the DRC deck. The router's own check found
+no violation anywhere on the die, and the sign-off routing check none.
