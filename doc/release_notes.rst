@@ -6,9 +6,8 @@ Release 1.0
 
 Release 1.0 is the first hand-off of ``cpt``, the carrier-phase ranging
 receiver, as a hard macro for ASAP7 at 1.1232 GHz with 35 lag lanes. It is
-built from the release commit named in the README, and its layout is the one
-of run 10, whose sign-off run and release run are recorded in the runs
-folder.
+the commit tagged ``v1.0``, and its layout is the one of run 10, whose
+sign-off run and release run are recorded in the runs folder.
 
 Deliverables
 ------------
@@ -53,9 +52,11 @@ Known limits
   the GDS are empty.
 - Power comes from a workload run without cell delays, so glitch power is not
   included.
-- The sign-off DRC deck checks a fifth of the die's windows in each run. The
-  windows covered by the draws of the release layout are listed in the run
-  record of run 10.
+- The sign-off DRC deck checks a fifth of the die's windows in each run.
+  Sixteen draws on the release layout checked 158 of the 180 windows with no
+  marker beyond a stock block's. Nine windows over standard cells and 13 over
+  the tap and record RAMs were not drawn; the run record of run 10 lists
+  them.
 - One mutant of the sign-off mutation check survives: the result port's
   output clock-gate enable held high. Two bounded proofs of the project
   (``make result-gate``) show that the enable is high at every load of the

@@ -93,9 +93,10 @@ Closed:
 Open: nothing in `signoff/pending`. Known limits, written down in the
 Odiham-CPT release notes and the run records:
 
-- the DRC deck checks a fifth of the die's windows in a sign-off run; the
-  draws on the released layout and the windows they covered are in the run
-  record of run 10;
+- the DRC deck checks a fifth of the die's windows in a sign-off run; 16
+  draws on the released layout checked 158 of its 180 windows with no marker
+  beyond a stock block's, and 9 windows over standard cells and 13 over the
+  tap and record RAMs were not drawn (run 10);
 - one mutant of the sign-off mutation check survives (the result port's
   output clock-gate enable held high); the project's own proofs
   (`make result-gate`) show that it changes no output;
@@ -103,6 +104,20 @@ Odiham-CPT release notes and the run records:
   `hresetn`, and their clock-to-output arcs carry no derate, so the chip's
   constraints must restate them (Odiham-CPT integration guide);
 - SRAM timing, power and IR drop rest on typical-only abstract views.
+
+## Release 1.0
+
+Release 1.0 is the commit tagged `v1.0`, whose layout is run 10's. Its
+release run (`signoff run signoff/cpt.toml --release`) and a rebuild of
+everything from a fresh clone (`make signoff`) are recorded in the runs
+folder with their verdicts. Everything listed in the targets above is
+closed; nothing stands in `signoff/pending`, and the known limits above stay
+as written, with the deliverables, in the Odiham-CPT release notes.
+
+To rebuild the release, check out the tag, make `build/` a link to a folder
+with room, and run `make signoff SIGNOFF_JOBS=8` (about 40 minutes on 15
+cores), then `make views` for the hand-off views. The flow runs at 4 threads
+(`THREADS`), at which its stages repeat exactly.
 
 ## Using the repository
 
