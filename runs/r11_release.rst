@@ -7,11 +7,11 @@ open item fails. It ran on the layout of run 10, built from the commit tagged
 build/signoff/release``::
 
     PASS  lock         2 of 2 items passed, 0 s
-    PASS  slack        36 of 36 items passed
-    PASS  bench        16 of 16 items passed
-    PASS  gatesim      24 of 24 items passed
-    PASS  drc          3 of 3 items passed
-    PASS  mutants      2 of 2 items passed
+    PASS  slack        36 of 36 items passed, 187 s
+    PASS  bench        16 of 16 items passed, 548 s
+    PASS  gatesim      24 of 24 items passed, 710 s
+    PASS  drc          3 of 3 items passed, 692 s
+    PASS  mutants      2 of 2 items passed, 788 s
     PASS  goals        5 of 5 items passed, 0 s
     PASS  record       24 of 24 items passed, 0 s
     SIGNOFF PASS cpt: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
