@@ -107,16 +107,18 @@ Odiham-CPT release notes and the run records:
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `v1.0`, whose layout is run 10's. Its
-release run (`signoff run signoff/cpt.toml --release`) and a rebuild of
-everything from a fresh clone (`make signoff`) are recorded in the runs
-folder with their verdicts. Everything listed in the targets above is
+Release 1.0 is the commit tagged `v1.0` (9f385dd), whose layout is run
+10's. Its release run (`signoff run signoff/cpt.toml --release`, run 11) gave
+`SIGNOFF PASS` under the release bars, and a rebuild of everything from a
+fresh clone (`make signoff`, run 12) gave `SIGNOFF PASS` with every project
+check passing and every figure equal to run 10's. Everything listed in the targets above is
 closed; nothing stands in `signoff/pending`, and the known limits above stay
 as written, with the deliverables, in the Odiham-CPT release notes.
 
 To rebuild the release, check out the tag, make `build/` a link to a folder
-with room, and run `make signoff SIGNOFF_JOBS=8` (about 40 minutes on 15
-cores), then `make views` for the hand-off views. The flow runs at 4 threads
+with room, and run `make signoff SIGNOFF_JOBS=6`, which also writes the
+hand-off views. From a fresh clone this took 24 minutes on 15 cores and gave
+the same final DEF and the same figures as run 10 (run 12). The flow runs at 4 threads
 (`THREADS`), at which its stages repeat exactly.
 
 ## Using the repository
