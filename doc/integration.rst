@@ -53,7 +53,12 @@ south      22    M5     ``clk``, ``hclk``, ``rst_n``, ``hresetn``, scan ports
 =========  ====  =====  ===========================================================
 
 ``cpt_pins.csv`` gives every pin's edge, its place along the edge, its layer
-and its position in um. The sample pins sit at mid-height and near the
+and its position in um. ``make views-check`` reads that file, the LEF and the
+final DEF and compares them pin by pin in name, layer, edge, order along the
+edge and position (to 1 nm); on the views of run 10 all 216 pins agreed. It
+also reads ``cpt.sdc`` alone, from an empty folder with only the views and
+the kit's libraries, at each corner, and fails on any path, environment
+variable or file name in it. The sample pins sit at mid-height and near the
 north-west corner of the west edge, and the stream and result pins below the
 RAM stack on the east edge. Place each copy so that its front end lies against
 its west edge and keep the sample wires short: the input budget below leaves

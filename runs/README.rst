@@ -20,6 +20,8 @@ Run    Lanes  Reached      WNS (ps)    TNS    Hold (ps)   Overflow  DRC      Are
 08     35     sign-off     +16.7       0      +9.5        0         0        7,840
 09     35     sign-off     +16.7       0      +9.5        0         0        7,840
 10     35     sign-off     +25.6       0      +9.6        0         0        8,011
+11     35     release      +25.6       0      +9.6        0         0        8,011
+12     35     sign-off     +25.6       0      +9.6        0         0        8,011
 =====  =====  ===========  ==========  =====  ==========  ========  =======  ==========
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off run, which
