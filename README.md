@@ -111,7 +111,10 @@ Release 1.0 is the commit tagged `v1.0` (9f385dd), whose layout is run
 10's. Its release run (`signoff run signoff/cpt.toml --release`, run 11) gave
 `SIGNOFF PASS` under the release bars, and a rebuild of everything from a
 fresh clone (`make signoff`, run 12) gave `SIGNOFF PASS` with every project
-check passing and every figure equal to run 10's. Everything listed in the targets above is
+check passing and every figure equal to run 10's. Later commits add only the
+run records of runs 11 and 12, notes in the documents and the two pictures,
+which in the tagged commit were still drawn from run 08's layout and are now
+run 10's; none of them is an input of the build. Everything listed in the targets above is
 closed; nothing stands in `signoff/pending`, and the known limits above stay
 as written, with the deliverables, in the Odiham-CPT release notes.
 
