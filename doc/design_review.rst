@@ -137,3 +137,95 @@ Second review
        The core stays armed until abort, 128 records or a fabric reset, and
        finishes the current fragment in each case.
      - Bench runs ``abort``, ``records`` and ``reset_fabric``.
+
+Record read change
+------------------
+
+The rule that refuses record reads past ``STATUS.RECORD_COUNT`` (release 1.1)
+was reviewed before its RTL was written, from the statement of work's function
+section, the interface description with the draft rule, and the change. The
+design already behaved as the fixes state in each case below, so every fix is
+a statement in the interface, and the RTL change stayed at the compare itself.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A ``rst_n`` pulse of one ``clk`` cycle can reset the core while the
+       fabric never sees ``STATUS.CORE_RESET``, so old records stay readable
+       with OKAY, against the rule that they can no longer be read.
+     - high
+     - The interface gives ``rst_n`` a minimum low time of 4 ``hclk``
+       cycles (10 ns), and leaves a shorter pulse unspecified.
+     - Bench run ``reset_core``: every core reset in the record read sweep
+       is held longer than the minimum.
+   * - E2
+     - After a fabric reset cuts a read whose acknowledge is already on its
+       way, a second read could end on the stale acknowledge with the first
+       read's record.
+     - high
+     - Did not hold in the design: a read after a fabric reset is sent only
+       once the core has dropped the acknowledge of the cut read. The
+       interface now says so.
+     - Bench run ``reset_fabric``: fabric resets swept across a record read,
+       each followed by reads of other records with their data compared.
+   * - E3
+     - The extent of the record window was not stated, so 0xC00 could alias
+       record 0.
+     - medium
+     - The window is 0x400 to 0x7FC, and addresses from 0x800 up are not in
+       the map.
+     - Bench run ``ahb_errors``: reads of 0x800, 0xC00 and 0xFFC end with
+       ERROR at any count.
+   * - E4
+     - For a read behind a waiting record read, the cycle that judges it was
+       not defined.
+     - medium
+     - A read is judged in the cycle in which the slave samples it
+       (``ahb_hsel``, ``ahb_htrans`` NONSEQ or SEQ and ``ahb_hready`` high),
+       so a read behind a waiting read is judged when that read ends.
+     - Bench run ``records``: reads placed across a count change, with the
+       change located by ``irq``.
+   * - E5
+     - After ABORT and ARM, a record that the finishing fragment writes is
+       counted, and software that waits for its new train reads the previous
+       train's records with OKAY.
+     - medium
+     - The interface says that the count is the previous train's until a
+       ``STATUS`` read shows ``ARMED`` set, and that the two words of a record
+       belong to one train unless an arm is taken between their reads.
+     - Bench run ``records``: previous train's records read after ``ARM``
+       until ``ARMED`` is seen set.
+   * - E6
+     - The read wait, the snapshot interval and the core reset window were
+       given as typical figures, so a bench could not bound them.
+     - medium
+     - A record read ends at most 10 ``hclk`` cycles after its address phase,
+       snapshots land at most 10 ``hclk`` cycles apart, and the two outcomes
+       of a core reset are stated by the order of events.
+     - Bench runs ``records`` and ``reset_core``: every record read is
+       bounded, and the core reset sweep accepts only the two outcomes.
+   * - E7
+     - With an arm in flight, a fabric reset left open whether the arm is
+       taken, lost or taken after the reset.
+     - medium
+     - The interface states that the arm is either taken and the core
+       disarmed with its counts at 0, or lost with the counts kept, and never
+       taken after the reset.
+     - Bench run ``reset_fabric``: the existing arm-in-flight case.
+   * - E8
+     - Wording: an OKAY stated without its reset exceptions, ``CORE_RESET``
+       listed among the snapshot's fields, the shortest fragment given as 17
+       cycles, the last old read's wait left out of the margin after ``ARM``,
+       and no priority between a snapshot setting an ``IRQ_STATUS`` bit and a
+       write clearing it.
+     - low
+     - Each corrected in the interface. A snapshot's set wins over a clear in
+       the same cycle.
+     - Reading of the interface; the clear-against-set order is not tested.

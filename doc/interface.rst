@@ -80,8 +80,10 @@ These transfers end with a two-cycle ERROR response and change nothing:
   ``STATUS.CORE_RESET`` is set, or while a setting is out of its range,
 - a write of ``CTRL.ABORT`` while ``STATUS.COMMAND_BUSY`` or
   ``STATUS.CORE_RESET`` is set,
-- a read of the record window while the core is in reset, or when the core
-  enters reset before the record arrives.
+- a read of record r while r is not below ``STATUS.RECORD_COUNT`` (see
+  Record reads),
+- a read of the record window when the core enters reset before the record
+  arrives.
 
 IDLE and BUSY transfers get an OKAY response with no wait state.
 
@@ -121,12 +123,107 @@ from K on are not used.
 The settings are checked when you write ``CTRL.ARM``, and the core uses the
 set that the arm carried until the next arm. A setting written while the core
 is armed takes effect at the next arm. ``STATUS`` and ``EVENTS`` are a
-snapshot that the core refreshes every few ``hclk`` cycles. The counts clear
-at arm. An ``IRQ_STATUS`` bit is set when a snapshot shows a count that has
+snapshot that the core refreshes every few ``hclk`` cycles. The core clears
+its counts when it takes an arm, and the fabric shows them cleared from the
+first snapshot after that. An ``IRQ_STATUS`` bit is set when a snapshot shows a count that has
 risen since the previous snapshot (``TRAIN_END``: ``ARMED`` has fallen), and
-``irq`` is high while any set bit is enabled. A read of the record window
-returns what the record RAM holds at that address, also for a record that this
-train has not written.
+``irq`` is high while any set bit is enabled. A bit that a snapshot sets in
+the cycle of a write that clears it stays set.
+
+Record reads
+------------
+
+The record window spans 0x400 to 0x7FC. Addresses from 0x800 up are not in the
+map. Record r is the one that the r-th accepted fragment of the current train
+wrote, counting from 0, and the current train is the one whose count the
+fabric shows. A read of record r (address 0x400 + 8r or 0x404 + 8r) is judged
+in its address phase, the cycle in which the slave samples it with
+``ahb_hsel``, ``ahb_htrans`` NONSEQ or SEQ and ``ahb_hready`` high. It is
+compared with ``STATUS.RECORD_COUNT`` as the fabric holds it in that cycle,
+which is the value that a ``STATUS`` read sampled in the same cycle returns.
+If r is below that count, the read waits for the core and ends with OKAY and
+the record, unless a reset intervenes as the table below says. Otherwise it
+ends with the two-cycle ERROR response, sends no request to the core and
+changes nothing. A read behind a waiting record read is sampled, and so
+judged, in the cycle in which that read ends.
+
+The record that an OKAY carries is always record r as the tracker wrote it.
+The tracker writes record r before the core's count reaches r + 1, and a
+snapshot only shows a count that the core already had.
+
+``RECORD_COUNT`` reaches the fabric in the status snapshots, which land at most
+10 ``hclk`` cycles apart. Within a train the count only rises, by one for each
+record written. It is 0 while the fabric sees ``STATUS.CORE_RESET``, and from
+a fabric reset until the first snapshot after it. ``STATUS.CORE_RESET``
+does not come with the snapshots and follows the core reset directly (see
+Resets). A record read ends at most 10 ``hclk`` cycles after its address
+phase.
+
+=================================================  ==================================================
+Event at or during a record read of r              Outcome
+=================================================  ==================================================
+a snapshot lands at the clock edge that ends the   the read is judged on the count before the edge
+address phase                                      (the count that a ``STATUS`` read in that cycle
+                                                   returns); with ``IRQ_ENABLE.RECORD`` set and
+                                                   ``IRQ_STATUS.RECORD`` clear, ``irq`` rises at
+                                                   the edge after a count that rose lands
+a snapshot lands while the read waits for the      no effect: the read was judged in its address
+core                                               phase and ends with OKAY and record r
+``ARM`` written before the read                    reads of the previous train's records stay
+                                                   allowed until the first snapshot taken after the
+                                                   core takes the arm; that snapshot shows ``ARMED``
+                                                   set and ``RECORD_COUNT`` 0
+the tracker writes record r                        the read is refused, because the count that
+                                                   allows it lands only after the write
+the tracker writes another record                  the write goes first and the read waits one cycle
+core reset before the address phase                ERROR, once the fabric sees ``STATUS.CORE_RESET``
+                                                   (the count is then 0); before that, as below
+core reset after the address phase, before the     OKAY with record r, or ERROR (see below)
+read ends
+fabric reset during the read                       the transfer is dropped, as every transfer is
+                                                   during a fabric reset; the core discards the
+                                                   record if it has already read it
+read in the first cycle after ``hresetn`` rises    ERROR, since the count is 0 until the first
+                                                   snapshot after the fabric reset
+=================================================  ==================================================
+
+After you write ``ARM``, treat ``RECORD_COUNT`` and ``IRQ_STATUS.RECORD`` as
+the new train's only once a ``STATUS`` read shows ``ARMED`` set. Until then the
+count is the previous train's. An arm from the disarmed state waits until the
+core is idle, and a record that a finishing fragment of the previous train
+writes in that time is counted and readable as the previous train's. The two
+words of a record belong to the same train unless an arm is taken between
+their reads.
+
+The previous train's records stay readable after ``ARM`` because the fabric
+cannot tell a snapshot that the core took before the arm from one taken after
+it. The old records are still in the RAM while they can be read. The first
+snapshot after the core takes the arm lands in the fabric within 16 ``hclk``
+cycles (40 ns), and a read allowed just before it ends within another 10
+(25 ns). The new train's first record is written at least 176 ``clk`` cycles
+(156 ns) after the arm, because its fragment has at least 16 samples and
+correlation takes at least 160 cycles.
+
+A core reset that starts after the read's address phase meets the record
+handshake, and the read ends in one of two ways:
+
+- ERROR, where the core enters reset before it takes the request, or where the
+  fabric sees ``STATUS.CORE_RESET`` before it sees the core's acknowledge,
+- OKAY with record r, where the fabric has sampled the core's acknowledge
+  before the core reset cleared it.
+
+Where the reset falls against the two synchronizers decides between them, so
+both are correct and no third outcome can occur. The read never waits after
+the cycle in which the fabric sees the core reset. It never ends with OKAY and
+other data, because the core loads the returned record before it raises the
+acknowledge, and its reset does not change that register. After a core reset
+the count is 0, so every record read ends with ERROR until a snapshot shows a
+record of a new train. The record RAM keeps its contents, but the previous
+train's records can no longer be read.
+
+A read after a fabric reset is sent to the core only once the core has
+dropped the acknowledge of any read that the reset cut, so it always returns
+its own record.
 
 Collisions
 ----------
@@ -134,7 +231,9 @@ Collisions
 ============================================  ===============================================
 Requests that meet                            Outcome
 ============================================  ===============================================
-tracker write and record read, same cycle     the write goes first, the read waits one cycle
+tracker write and record read, same cycle     the write goes first, the read waits one cycle;
+                                              a read of the record being written is refused
+                                              (see Record reads)
 tap RAM writes, search-back, result reads     never overlap, by the fragment sequence
 settings written during a train               take effect at the next arm
 marker while accumulating or correlating      ignored, ``OVERRUN_COUNT`` + 1
@@ -152,24 +251,34 @@ Resets
 ================================  ===========================================================
 Event                             Outcome
 ================================  ===========================================================
+``rst_n`` low                     must last at least 4 ``hclk`` cycles (10 ns); a shorter
+                                  pulse can reset the core without the fabric seeing
+                                  ``STATUS.CORE_RESET``, and its outcome is not specified
 ``rst_n`` falls                   core flops in reset from the 4th ``clk`` edge; ``str_valid``
                                   and ``res_valid`` low from that edge; ``STATUS.CORE_RESET``
                                   set within 3 ``hclk`` cycles after that
 ``rst_n`` rises                   first sample taken at the 4th ``clk`` edge after the rise;
                                   the core is disarmed with its counts at 0
 core reset, arm in flight         the arm is lost, ``STATUS.ARMED`` stays 0
-core reset, record read waiting   the read ends with ERROR
+core reset, record read waiting   the read ends with ERROR, or with OKAY and the record
+                                  where the core's acknowledge reaches the fabric first
 core reset, record already back   the read ends with OKAY and the record
+core reset, later record reads    ERROR until a new train writes a record
 core reset, register access       served as usual; the register file keeps its contents;
                                   ``STATUS`` and ``EVENTS`` show the core's reset state
-``hresetn`` low                   slave, register file and fabric handshakes in reset;
+``hresetn`` low                   at least 2 ``hclk`` cycles; slave, register file and
+                                  fabric handshakes in reset;
                                   settings return to their reset values
 fabric reset, core armed          the core disarms at once, finishes its fragment
                                   and sends its results
 fabric reset, arm in flight       the core ignores a request that it sees during a fabric
-                                  reset; an arm already taken disarms as above
+                                  reset; an arm already taken disarms as above, so the arm
+                                  is either taken and the core disarmed with its counts at 0,
+                                  or lost with the counts kept, and it is never taken after
+                                  the reset
 ``hresetn`` rises                 an access in the first cycle after the rise is served;
-                                  the first snapshot is compared with counts of zero
+                                  the first snapshot is compared with counts of zero, and
+                                  record reads end with ERROR until it lands
 ================================  ===========================================================
 
 A reset never changes the SRAMs' contents.
