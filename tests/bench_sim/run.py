@@ -37,6 +37,7 @@ def write_lanes_config(work, top, lanes):
 def main():
     global label
     parser = argparse.ArgumentParser(description="Run every testbench run of design.json in the four-state simulator.")
+    parser.add_argument("--design", default="design.json", help="design description, from the project's root")
     parser.add_argument("--work", default="build/bench_sim")
     parser.add_argument("--timeout", type=int, default=900, help="seconds for each run")
     parser.add_argument("--flow-home", default=os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
@@ -52,7 +53,7 @@ def main():
         return 1
 
     # Read the design and the bench
-    with open(os.path.join(ROOT, "design.json")) as handle:
+    with open(os.path.join(ROOT, arguments.design)) as handle:
         design = json.load(handle)
     bench = design["bench"]
     period = design["clocks"][0]["period_ns"]
