@@ -205,6 +205,8 @@ views-check:
 # Layout pictures of a DEF, the final one unless given
 # The second picture colours placed cells by unit and needs the cell and SRAM LEFs for their sizes.
 PICTURE_DEF ?= $(FINAL)/cpt.def
+PICTURE_MARK ?=
+PICTURE_MARK_TITLE ?= Marked cells
 PICTURE_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(foreach macro,fakeregfile_128x64 fakeram_256x64 fakeram7_128x64,$(PLATFORM_DIR)/lef/$(macro).lef)
 $(FINAL)/cpt.def: $(FINAL)/cpt.gds ;
@@ -216,6 +218,7 @@ picture: $(PICTURE_DEF)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PICTURE_DEF) PICTURE_FILE=runs/layout.png PICTURE_WIDTH=640 \
 	  openroad -no_splash -exit flow/picture.tcl 2>&1 | tee -a $(LOGS)/picture.log
 	$${PYTHON_EXE:-python3} flow/picture_units.py --def $(PICTURE_DEF) --lef $(PICTURE_LEFS) --out runs/units.png \
+	  $(if $(PICTURE_MARK),--mark '$(PICTURE_MARK)' --mark-title '$(PICTURE_MARK_TITLE)') \
 	  2>&1 | tee -a $(LOGS)/picture.log
 
 # Equivalence of the placed netlist with the RTL

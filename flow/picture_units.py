@@ -26,7 +26,7 @@ LEGEND = UNITS + [NEUTRAL]
 NEUTRAL_PATTERN = re.compile(r"^(clkbuf_|rebuffer|hold\d|input\d|output\d|load_slew|scan_enable_tree|scan_lockup|unread_)"
                              r"|clk_buffer$")
 PHYSICAL_PATTERN = re.compile(r"^(FILLER_|TAP_|PHY_EDGE_)")
-ANONYMOUS_PATTERN = re.compile(r"^(_\d+_|remap\d+)$")
+ANONYMOUS_PATTERN = re.compile(r"^(_\d+_|remap\d+|eco\d*_\d+)$")
 
 UNIT_KEYS = {key for key, _, _, _ in UNITS}
 
@@ -216,6 +216,8 @@ TEXT_SIZE = 2.6
 PIN_TEXT_SIZE = 2.2
 MARGIN = 7.0
 LEGEND_PITCH = 4.2
+MARK_RADIUS = 2.0
+MARK_WIDTH = 0.5
 
 
 class Picture:
@@ -267,7 +269,7 @@ def text(shapes, string, x, y, rotated=False, halign=1, valign=1, size=TEXT_SIZE
     shapes.insert(label)
 
 
-def draw(design, sizes, blocks, labels, source, path, width):
+def draw(design, sizes, blocks, labels, source, path, width, marked, mark_title):
     scale = design["units"]
     die = db.DBox(*(value / scale for value in design["die"]))
     picture = Picture()
@@ -283,6 +285,20 @@ def draw(design, sizes, blocks, labels, source, path, width):
             if label == key and design["cells"][name][0] not in blocks:
                 shapes.insert(cell_box(design, sizes, name))
                 counts[key] += 1
+
+    # Ring the marked cells, which are too small to see alone
+    legend_items = list(LEGEND)
+    if marked:
+        rings = picture.layer("#000000")
+        for name in marked:
+            box = cell_box(design, sizes, name)
+            outer = box.enlarged(MARK_RADIUS, MARK_RADIUS)
+            inner = box.enlarged(MARK_RADIUS - MARK_WIDTH, MARK_RADIUS - MARK_WIDTH)
+            rings.insert(db.DBox(outer.left, outer.bottom, outer.right, inner.bottom))
+            rings.insert(db.DBox(outer.left, inner.top, outer.right, outer.top))
+            rings.insert(db.DBox(outer.left, inner.bottom, inner.left, inner.top))
+            rings.insert(db.DBox(inner.right, inner.bottom, outer.right, inner.top))
+        legend_items.append(("marked", f"{mark_title} ({len(marked)} cells, ringed)", "#000000", ()))
 
     # Outline and name the SRAMs
     macros = picture.layer("#ffffff", "#000000", 2)
@@ -323,10 +339,10 @@ def draw(design, sizes, blocks, labels, source, path, width):
 
     # Draw the legend under the die
     legend = picture.layer("#000000")
-    rows = (len(LEGEND) + 1) // 2
+    rows = (len(legend_items) + 1) // 2
     column_width = die.width() / 2
     top = die.bottom - MARGIN
-    for index, (_, title, colour, _) in enumerate(LEGEND):
+    for index, (_, title, colour, _) in enumerate(legend_items):
         x = die.left + (index // rows) * column_width
         y = top - (index % rows) * LEGEND_PITCH
         picture.layer(colour, "#000000").insert(db.DBox(x, y - 2.6, x + 5.0, y))
@@ -350,6 +366,8 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--width", type=int, default=800)
+    parser.add_argument("--mark", help="regular expression of the cells to ring, such as an ECO's")
+    parser.add_argument("--mark-title", default="Marked cells")
     arguments = parser.parse_args()
 
     sizes, blocks = read_lef(arguments.lef)
@@ -360,7 +378,14 @@ def main():
     if missing:
         sys.exit(f"picture: {len(missing)} masters have no LEF, first {missing[0]}")
     labels = classify(design)
-    counts = draw(design, sizes, blocks, labels, arguments.def_file, arguments.out, arguments.width)
+    marked = []
+    if arguments.mark:
+        marked = sorted(name for name in design["cells"] if re.search(arguments.mark, name))
+        if not marked:
+            sys.exit(f"picture: no cell matches {arguments.mark}")
+        print(f"ringed {len(marked)} cells that match {arguments.mark}")
+    counts = draw(design, sizes, blocks, labels, arguments.def_file, arguments.out, arguments.width, marked,
+                  arguments.mark_title)
     for key, title, _, _ in LEGEND:
         print(f"{title}: {counts[key]} cells")
 
