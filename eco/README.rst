@@ -18,7 +18,7 @@ reads).
 Patch                  Files it changes in the copy
 =====================  ===================================================
 ``eco1_rtl.patch``     ``rtl/cpt_regs.sv``
-``eco1_tb.patch``      ``tb/cpt_tb.sv``
+``eco1_tb.patch``      ``tb/cpt_tb.sv``, ``tb/cpt_tb_pkg.sv``, ``tb/README.rst``
 =====================  ===================================================
 
 The reference model and the test cases are not changed, because the model

@@ -53,3 +53,20 @@ max = 0
 figure = "nets_rerouted"
 min = 86
 max = 129
+
+# Faults of the record compare, planted in the patched copy
+# The sign-off mutation check draws its mutants at random and drew none on this compare.
+[[fault]]
+name = "record_compare_serves_count"
+build = "sed -i 's/>= status_record_count;/> status_record_count;/' build/cpt_eco1/src/rtl/cpt_regs.sv"
+fails = "bench"
+
+[[fault]]
+name = "record_compare_inverted"
+build = "sed -i 's/>= status_record_count;/< status_record_count;/' build/cpt_eco1/src/rtl/cpt_regs.sv"
+fails = "bench"
+
+[[fault]]
+name = "record_count_bit0_ignored"
+build = "sed -i 's/>= status_record_count;/>= ((status_record_count >> 1) << 1);/' build/cpt_eco1/src/rtl/cpt_regs.sv"
+fails = "bench"
