@@ -49,12 +49,16 @@ proc eco_reconnect {inst_name pin net_name} {
 
 # Time the registers that the patch rewires, before and after
 proc report_patched {when} {
-  global reports_dir eco_name patched_pins
+  global reports_dir eco_name patched_pins flow_corners
   set file $reports_dir/${eco_name}_paths_$when.txt
   file delete $file
   foreach pin $patched_pins {
-    foreach delay {max min} {
-      report_checks -to $pin -path_delay $delay -format full -digits 3 -fields {fanout cap slew} >> $file
+    foreach corner $flow_corners {
+      foreach delay {max min} {
+        puts "$when, corner $corner, [expr {$delay eq "max" ? "setup" : "hold"}]:"
+        report_checks -to $pin -corner $corner -path_delay $delay -format end
+        report_checks -to $pin -corner $corner -path_delay $delay -format full -digits 3 -fields {fanout cap slew} >> $file
+      }
     }
   }
   puts "wrote $file"
