@@ -161,10 +161,11 @@ a statement in the interface, and the RTL change stayed at the compare itself.
        fabric never sees ``STATUS.CORE_RESET``, so old records stay readable
        with OKAY, against the rule that they can no longer be read.
      - high
-     - The interface gives ``rst_n`` a minimum low time of 4 ``hclk``
-       cycles (10 ns), and leaves a shorter pulse unspecified.
-     - Bench run ``reset_core``: every core reset in the record read sweep
-       is held longer than the minimum.
+     - The interface now gives the minimum ``rst_n`` low time of 20 ns,
+       which the integration guide already required, and leaves a shorter
+       pulse unspecified.
+     - Bench run ``reset_core``: each of the 170 core resets swept across a
+       record read is held for at least 25 ns.
    * - E2
      - After a fabric reset cuts a read whose acknowledge is already on its
        way, a second read could end on the stale acknowledge with the first
@@ -173,16 +174,18 @@ a statement in the interface, and the RTL change stayed at the compare itself.
      - Did not hold in the design: a read after a fabric reset is sent only
        once the core has dropped the acknowledge of the cut read. The
        interface now says so.
-     - Bench run ``reset_fabric``: fabric resets swept across a record read,
-       each followed by reads of other records with their data compared.
+     - Bench run ``reset_fabric``: a fabric reset in every cycle of a record
+       read, after which the other record is read first and its data
+       compared.
    * - E3
      - The extent of the record window was not stated, so 0xC00 could alias
        record 0.
      - medium
      - The window is 0x400 to 0x7FC, and addresses from 0x800 up are not in
        the map.
-     - Bench run ``ahb_errors``: reads of 0x800, 0xC00 and 0xFFC end with
-       ERROR at any count.
+     - Bench run ``ahb_errors``: reads of 0x800, 0x804, 0xC00, 0xC04 and 0xFFC
+       end with ERROR at a count of 1; bench run ``records``: record 127 is
+       refused at counts 125 to 127 and served at 128.
    * - E4
      - For a read behind a waiting record read, the cycle that judges it was
        not defined.
@@ -190,8 +193,9 @@ a statement in the interface, and the RTL change stayed at the compare itself.
      - A read is judged in the cycle in which the slave samples it
        (``ahb_hsel``, ``ahb_htrans`` NONSEQ or SEQ and ``ahb_hready`` high),
        so a read behind a waiting read is judged when that read ends.
-     - Bench run ``records``: reads placed across a count change, with the
-       change located by ``irq``.
+     - Bench run ``records``: 640 reads back to back across the landing of
+       16 counts, judged by ``irq``; a read sampled at the landing edge is
+       refused and one sampled at the next edge is served.
    * - E5
      - After ABORT and ARM, a record that the finishing fragment writes is
        counted, and software that waits for its new train reads the previous
@@ -200,8 +204,10 @@ a statement in the interface, and the RTL change stayed at the compare itself.
      - The interface says that the count is the previous train's until a
        ``STATUS`` read shows ``ARMED`` set, and that the two words of a record
        belong to one train unless an arm is taken between their reads.
-     - Bench run ``records``: previous train's records read after ``ARM``
-       until ``ARMED`` is seen set.
+     - Bench run ``abort``: an aborted fragment's record is counted while
+       ``ARMED`` reads 0 and equals its result word 0, and is refused once
+       ``ARMED`` reads 1; bench run ``records``: the previous train's records
+       read across six arms.
    * - E6
      - The read wait, the snapshot interval and the core reset window were
        given as typical figures, so a bench could not bound them.
@@ -209,8 +215,10 @@ a statement in the interface, and the RTL change stayed at the compare itself.
      - A record read ends at most 10 ``hclk`` cycles after its address phase,
        snapshots land at most 10 ``hclk`` cycles apart, and the two outcomes
        of a core reset are stated by the order of events.
-     - Bench runs ``records`` and ``reset_core``: every record read is
-       bounded, and the core reset sweep accepts only the two outcomes.
+     - Every bench run: a served record read takes 6 to 10 wait states and a
+       refused one none; bench run ``reset_core``: the core reset sweep
+       accepts only the two outcomes. The snapshot interval is not seen at
+       the ports and is not tested.
    * - E7
      - With an arm in flight, a fabric reset left open whether the arm is
        taken, lost or taken after the reset.
@@ -218,7 +226,9 @@ a statement in the interface, and the RTL change stayed at the compare itself.
      - The interface states that the arm is either taken and the core
        disarmed with its counts at 0, or lost with the counts kept, and never
        taken after the reset.
-     - Bench run ``reset_fabric``: the existing arm-in-flight case.
+     - Bench run ``reset_fabric``: fabric resets at 13 offsets around an
+       ``ARM``; the arm was lost in 1 and taken and disarmed in 12, and the
+       core was never armed after the reset.
    * - E8
      - Wording: an OKAY stated without its reset exceptions, ``CORE_RESET``
        listed among the snapshot's fields, the shortest fragment given as 17
@@ -226,6 +236,8 @@ a statement in the interface, and the RTL change stayed at the compare itself.
        and no priority between a snapshot setting an ``IRQ_STATUS`` bit and a
        write clearing it.
      - low
-     - Each corrected in the interface. A snapshot's set wins over a clear in
-       the same cycle.
-     - Reading of the interface; the clear-against-set order is not tested.
+     - Each corrected in the interface. A clear takes effect in the write's
+       data phase, and a snapshot's set in that cycle wins.
+     - Bench run ``ahb_errors``: 24 clears swept across count landings; a set
+       in the data phase was kept in each of 6 trials. The other items rest
+       on reading the interface.

@@ -127,8 +127,10 @@ snapshot that the core refreshes every few ``hclk`` cycles. The core clears
 its counts when it takes an arm, and the fabric shows them cleared from the
 first snapshot after that. An ``IRQ_STATUS`` bit is set when a snapshot shows a count that has
 risen since the previous snapshot (``TRAIN_END``: ``ARMED`` has fallen), and
-``irq`` is high while any set bit is enabled. A bit that a snapshot sets in
-the cycle of a write that clears it stays set.
+``irq`` is high while any set bit is enabled. A write of 1 clears a bit in the
+write's data phase, and a bit that a snapshot sets in that cycle stays set. A
+bit set in the write's address phase is cleared with it, so write 1 only to
+bits that you have read as set.
 
 Record reads
 ------------
@@ -251,9 +253,9 @@ Resets
 ================================  ===========================================================
 Event                             Outcome
 ================================  ===========================================================
-``rst_n`` low                     must last at least 4 ``hclk`` cycles (10 ns); a shorter
-                                  pulse can reset the core without the fabric seeing
-                                  ``STATUS.CORE_RESET``, and its outcome is not specified
+``rst_n`` low                     must last at least 20 ns; a shorter pulse can reset the
+                                  core without the fabric seeing ``STATUS.CORE_RESET``, and
+                                  its outcome is not specified
 ``rst_n`` falls                   core flops in reset from the 4th ``clk`` edge; ``str_valid``
                                   and ``res_valid`` low from that edge; ``STATUS.CORE_RESET``
                                   set within 3 ``hclk`` cycles after that

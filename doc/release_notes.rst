@@ -1,6 +1,40 @@
 Odiham-CPT release notes
 ========================
 
+Release 1.1
+-----------
+
+Release 1.1 changes one function of release 1.0 by an ECO on its layout. A
+read of the record window now ends with ERROR unless the record index is
+below ``STATUS.RECORD_COUNT`` as the fabric holds it (Odiham-CPT interface,
+record reads). In release 1.0 such a read returned whatever the record RAM
+held, and a record carries no train tag, so software that read past the count
+got a plausible record of an earlier train and could not tell. Release 1.1 is
+the commit tagged ``v1.1``.
+
+The change costs 25 cells and removes 8, in the slave's decode of the record
+window under the AHB pins. No register, port, pin, clock buffer or other cell
+of release 1.0 changed or moved, and 86 nets were routed again. The RTL change
+is a compare of the record index with the count in ``cpt_regs``, applied as a
+patch (``eco/``), so that release 1.0's RTL and scripts still rebuild its
+layout. The run record of the ECO gives the timing before and after.
+
+Changes in release 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+- A record read past the count ends with the two-cycle ERROR response and
+  sends no request to the core.
+- After a core reset the previous train's records can no longer be read,
+  because the count is 0.
+- After ``ARM`` the previous train's records stay readable until the first
+  status snapshot after the core takes the arm.
+- A record read in the first cycles after a fabric reset ends with ERROR
+  until the first snapshot lands.
+- The interface now states the outcome of a core reset during a record read
+  (OKAY with the record, or ERROR), the minimum ``rst_n`` low time (20 ns),
+  the extent of the record window and bounds for the read and the
+  snapshot interval.
+
 Release 1.0
 -----------
 

@@ -569,6 +569,34 @@ marker before an overrun's phase addition, and the fragment control now holds
 the core until that addition (see Fragment control). A later change to the
 RTL needs a reason from a report, a review or a failing test.
 
+Changes after release
+---------------------
+
+Release 1.0's RTL, flow scripts and settings stay as they are, so that make
+rebuilds its layout exactly. A later change is an ECO on release 1.0's final
+database. Its RTL and test changes are patches in ``eco/``, which make applies
+to a copy of ``rtl/`` and ``tb/``, and its own sign-off configuration holds the
+same limits with a ``[frozen]`` table that keeps ports, pins, pin order,
+outline, clock tree and placement.
+
+The ECO stage works from two netlists. The patched copy is synthesized as
+release 1.0 was, and every register input, output port and SRAM input of that
+netlist is compared with release 1.0's final netlist on 65,536 weighted random
+patterns, with ``scan_en`` and ``test_mode`` at 0 and the scan outputs left
+out. Registers keep their names, and a cloned register counts as its
+original. Only a register whose next state differs is changed. Its new cone is
+copied from the patched netlist cell by cell, down to the first net whose
+value equals a net of the layout, which is then used as it is. The cells that
+fed only the register's old input are removed. The new cells are placed with
+every other cell locked, the nets whose pins changed are routed again, and the
+rows are filled. The patterns only select the cones. The sign-off equivalence
+check proves the ECO's final netlist equal to the patched netlist.
+
+ECO 1 (release 1.1) refuses record reads past the record count (Odiham-CPT
+interface, record reads). It changes the next state of two registers of the
+slave, ``ahb_hresp`` and ``record_wait``, and adds no register, so the scan
+chains are unchanged.
+
 Design for test
 ---------------
 
