@@ -22,10 +22,14 @@ Run    Lanes  Reached      WNS (ps)    TNS    Hold (ps)   Overflow  DRC      Are
 10     35     sign-off     +25.6       0      +9.6        0         0        8,011
 11     35     release      +25.6       0      +9.6        0         0        8,011
 12     35     sign-off     +25.6       0      +9.6        0         0        8,011
+13     35     ECO 1        +25.6       0      +9.6        0         0        8,013
 =====  =====  ===========  ==========  =====  ==========  ========  =======  ==========
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off run, which
 the sign-off command compares with each new run. The sign-off command writes it
-(``signoff run signoff/cpt.toml --record``), and the one here comes from run 10. ``layout.png`` is the final
-layout with every wire, and ``units.png`` the placed cells coloured by unit,
-both drawn by ``make picture``.
+(``--record``), one set of rows for each configuration: those of
+``cpt`` (release 1.0) come from run 10 and those of ``cpt_eco1`` (release 1.1)
+from run 13. ``layout.png`` is release 1.1's final layout with every wire,
+and ``units.png`` its placed cells coloured by unit with the ECO's cells
+ringed, both drawn by ``make picture`` from run 13's layout. Run 13 is the
+ECO, recorded in ``r13_eco1.rst``.

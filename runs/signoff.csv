@@ -21,3 +21,25 @@ cpt,stream_latency_spread_cycles,0
 cpt,synth_cells,42194
 cpt,timed_endpoints,39823
 cpt,wire_length_um,273990
+cpt_eco1,bench_cycles,60450
+cpt_eco1,bench_lanes,35
+cpt_eco1,bench_result_latency_cycles,2625
+cpt_eco1,bench_stream_latency_cycles,6
+cpt_eco1,bench_sustained_fragments,5
+cpt_eco1,bench_sustained_overruns,0
+cpt_eco1,bench_sustained_samples_per_cycle,0.6808
+cpt_eco1,cell_area_um2,8013.47
+cpt_eco1,core_area_um2,16170.7
+cpt_eco1,die_area_um2,17297.9
+cpt_eco1,excepted_endpoints,2008
+cpt_eco1,exceptions,18
+cpt_eco1,hold_slack_ns,0.009602
+cpt_eco1,max_delays_ns,18.03
+cpt_eco1,period_ns,0.89
+cpt_eco1,power_mw,49.698
+cpt_eco1,result_latency_at_40_lanes_cycles,2310.88
+cpt_eco1,setup_slack_ns,0.025621
+cpt_eco1,stream_latency_spread_cycles,0
+cpt_eco1,synth_cells,42501
+cpt_eco1,timed_endpoints,39823
+cpt_eco1,wire_length_um,274616
