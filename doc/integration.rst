@@ -4,15 +4,27 @@ Odiham-CPT integration guide
 ``cpt`` is a hard macro for ASAP7, placed three times on the chip, once for
 each receive antenna. Each copy is independent: it has its own clocks, resets,
 AHB-Lite slave and interrupt, and shares nothing with the others. Figures in
-this guide come from run 10, the sign-off run of the released layout, unless
-they name another run.
+this guide come from run 13, the sign-off run of release 1.1, unless they name
+another run.
+
+Release 1.1 is release 1.0's layout with one functional ECO: a read of a
+record that the current train has not written ends with an AHB ERROR, where
+release 1.0 returned whatever the record RAM held (Odiham-CPT interface,
+record reads). Software must read ``STATUS.RECORD_COUNT`` and read only
+records below it, and should treat an ERROR on a record read as a record that
+is not there. The ECO kept release 1.0's pins, outline, clock tree and
+placement, and ``cpt.lef`` and ``cpt_pins.csv`` of release 1.1 equal release
+1.0's byte for byte, so a chip floorplan made with release 1.0 takes release
+1.1 unchanged. The Liberty views, the netlist, the SPEF and the GDS are
+written again from the ECO's database.
 
 Hand-off views
 --------------
 
-``make views`` writes the views into ``build/cpt/views/`` from the final
-database, and ``make views-check`` checks that they load together and agree
-(see below).
+``make signoff`` writes release 1.1's views into ``build/cpt_eco1/views/``
+from the ECO's final database, and checks that they load together and agree
+(see below). ``make views`` and ``make views-check`` do the same for release
+1.0 in ``build/cpt/views/``.
 
 =====================  ==========================================================  ===============================
 File                   Contents                                                    You use it for
@@ -55,7 +67,7 @@ south      22    M5     ``clk``, ``hclk``, ``rst_n``, ``hresetn``, scan ports
 ``cpt_pins.csv`` gives every pin's edge, its place along the edge, its layer
 and its position in um. ``make views-check`` reads that file, the LEF and the
 final DEF and compares them pin by pin in name, layer, edge, order along the
-edge and position (to 1 nm); on the views of run 10 all 216 pins agreed. It
+edge and position (to 1 nm); on the views of run 13 all 216 pins agreed. It
 also reads ``cpt.sdc`` alone, from an empty folder with only the views and
 the kit's libraries, at each corner, and fails on any path, environment
 variable or file name in it. The sample pins sit at mid-height and near the
@@ -169,7 +181,7 @@ Every input goes straight into a register and every output comes straight
 from one, except the marker accept path from ``rx_valid`` and ``rx_frag``.
 
 The Liberty views were compared with the block's flat timing on its SPEF, port
-by port, at each corner (``make views-check`` on the views of run 10). Setup,
+by port, at each corner (the views check on the views of run 13). Setup,
 hold and clock-to-output arcs agree within 0.8 ps at every corner. The
 clock-to-output arcs carry no derate, while the flat timing applies the
 block's 5% derate on cells and wires, so apply the chip's own derate to the
@@ -181,7 +193,7 @@ Stream path
 
 The stream path has six register stages from ``rx_i`` and ``rx_q`` to
 ``str_i`` and ``str_q``, at a fixed latency of 6 cycles. Its worst slack stage
-by stage at SS, on the sign-off run's parasitics (run 10), is:
+by stage at SS, on the sign-off run's parasitics (run 13), is:
 
 =================================  =========  ==========
 Hop                                Endpoints  Slack (ps)
@@ -225,7 +237,7 @@ Clone record
 
 ``clone_record.csv`` lists the registers that were cloned after global
 placement because they drove more than 16 loads, one row per original
-register (68 rows in run 10). The columns are:
+register (68 rows, written in run 10; the ECO cloned nothing). The columns are:
 
 ========================  ===============================================================
 Column                    Meaning

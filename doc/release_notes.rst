@@ -35,6 +35,23 @@ Changes in release 1.1
   the extent of the record window and bounds for the read and the
   snapshot interval.
 
+Deliverables and limits of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The deliverables are those of release 1.0 below, with the ECO's patches in
+``eco/``, its stage in ``flow/functional_eco.tcl`` and ``flow/eco_cones.py``,
+its sign-off configuration ``signoff/cpt_eco1.toml``, and hand-off views
+written from the ECO's database by ``make signoff``. ``cpt.lef`` and the pin
+order file equal release 1.0's.
+
+Release 1.0's known limits below still hold, with these changes. The outcome of
+a record read cut by a core reset is now stated and tested (a sweep of 170
+core resets across a read). The DRC deck ran in 32 draws on the ECO's layout
+and checked 165 of the 180 windows; 12 windows over the tap and record RAMs
+and 3 over standard cells were not drawn (run 13). The status snapshot
+interval and the first snapshot after an arm are bounded in the interface but
+cannot be seen at the ports, and the bench does not check them.
+
 Release 1.0
 -----------
 

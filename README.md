@@ -10,12 +10,16 @@ phase with a CORDIC and predicts the phase and frequency of the next fragment,
 so that the carrier phase stays continuous over a train of fragments. Settings
 and records are reached over an AHB-Lite slave on the 400 MHz fabric clock.
 
+The current release is 1.1: release 1.0's layout with one functional ECO, by
+which a read of a record that the current train has not written ends with an
+AHB ERROR (Odiham-CPT interface, record reads).
+
 ![Layout of cpt](runs/layout.png)
 ![Placed cells of cpt by unit](runs/units.png)
 
-The first picture is the final layout of run 10 (149.7 × 115.6 um) with every
-wire, the second its placed cells coloured by unit, both drawn by
-`make picture`. Samples enter on the west edge, `rx_i` and `rx_q` near the
+The first picture is the final layout of release 1.1 (run 13, 149.7 × 115.6
+um) with every wire, the second its placed cells coloured by unit, with the 25
+cells of the ECO ringed in black, both drawn by `make picture`. Samples enter on the west edge, `rx_i` and `rx_q` near the
 north-west corner, and the derotator runs along the north edge from there.
 The four symbol RAMs stand in a 2 × 2 cluster in the west half with the
 symbol accumulator in the channel between their columns, and the correlator
@@ -28,101 +32,107 @@ east edge.
 
 ## Targets and results
 
-Figures are from run 10, the sign-off run of the released layout (commit
-74bc4cb, RTL of commit c76a117), unless the row names another run. Its run
-record is in the runs folder, and `runs/signoff.csv` holds its main figures.
-Slacks on paths through the SRAMs, the power and the IR drop rest on the
-SRAMs' typical-only abstract views and are estimates.
+Figures are from run 13, the sign-off run of release 1.1 (commit 2ceda3b, the
+ECO on release 1.0's layout of run 10), unless the row names another run. Run
+13 gave `SIGNOFF PASS` for `signoff/cpt_eco1.toml`, and `make signoff` passed
+every project check on the same layout. Its run record is in the runs folder,
+and `runs/signoff.csv` holds its main figures. Slacks on paths through the
+SRAMs, the power and the IR drop rest on the SRAMs' typical-only abstract
+views and are estimates.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock | 890 ps, setup at SS with 5% OCV and 27 ps uncertainty | +25.6 ps at SS (+174.8 ps at TT) | sign-off slack |
+| Core clock | 890 ps, setup at SS with 5% OCV and 27 ps uncertainty | +25.6 ps at SS (+174.0 ps at TT) | sign-off slack |
 | Hold | 8 ps uncertainty, SS and FF | +9.6 ps at FF, +23.5 ps at SS | sign-off slack |
-| Fabric and scan clocks | 2.5 ns; 5 ns in shift | met (+1,593 ps in shift at SS) | sign-off slack |
-| Size | about 50,000 placed cells | 50,003 placed standard cells (42,194 synthesized), six SRAMs | sign-off placement |
+| Fabric and scan clocks | 2.5 ns; 5 ns in shift | met (+1,582 ps in shift at SS) | sign-off slack |
+| Size | about 50,000 placed cells | 50,020 placed standard cells (release 1.0's 50,003, 25 added and 8 removed by the ECO), six SRAMs | sign-off placement, frozen |
 | Lane count | 24 to 56, allowed set | 35 | runs 01, 03 |
 | Stream latency | fixed, at most 8 cycles | 6, spread 0 | bench on the RTL and both netlists |
 | Result latency | 2,400 cycles at 40 lanes | 2,641 cycles at 35 lanes, 2,311 scaled to 40 | bench |
-| Outline | rectangle, 1.3:1, 54% at the start; die 17,130 to 17,480 um2 | 1.295:1, 53.9%; 17,298 um2 | floorplan check, sign-off goals |
-| Pin edges | samples W, stream and results E, AHB N, clocks S | as specified; mirrored copies keep pins on the tracks | floorplan check, views check |
+| Outline | rectangle, 1.3:1, 54% at the start; die 17,130 to 17,480 um2 | 1.295:1, 53.9%; 17,298 um2, unchanged by the ECO | floorplan check, sign-off goals, frozen |
+| Pin edges | samples W, stream and results E, AHB N, clocks S | as specified; mirrored copies keep pins on the tracks; LEF equal to release 1.0's | floorplan check, views check |
 | Routing layers | M1 to M7 | M1 to M7 | sign-off routing, routing-layer check |
-| SLVT share | at most 28% of cells | 14.3% | SLVT check |
-| Static IR drop | within 2% per rail | 0.56% (3.9 mV) on VDD, 0.55% on VSS | sign-off ir |
-| Fanout after placement | at most 16 in feed, sequencer, control | 0 over 16, after cloning and on the routed database | fanout check |
-| Scan | 8 chains, full scan, clock gating | 8 chains of 1,205 or 1,206 flops, 29 clock gates | scan check, scan shift simulation |
-| SRAM clocks | within 30 ps of the register mean (own bound) | +26.5 ps late, +10.1 ps early (router RC); +18.0 ps on sign-off RC | clock report |
-| DRC and LVS | no class of error beyond a stock block's | 0 markers beyond a stock block's; LVS clean | sign-off drc, lvs |
+| SLVT share | at most 28% of cells | 14.3% (7,146 of 50,020) | SLVT check |
+| Static IR drop | within 2% per rail | 0.56% (3.9 mV) on VDD | sign-off ir |
+| Fanout after placement | at most 16 in feed, sequencer, control | 0 over 16 on the routed database | fanout check |
+| Scan | 8 chains, full scan, clock gating | 8 chains of 1,205 or 1,206 flops, 29 clock gates, unchanged by the ECO | scan check, scan shift simulation |
+| SRAM clocks | within 30 ps of the register mean (own bound) | +18.0 ps late, +6.0 ps early on sign-off RC; clock tree unchanged since run 10 (+26.5 ps on router RC) | clock report, frozen |
+| DRC and LVS | no class of error beyond a stock block's | 0 markers beyond a stock block's in 32 draws; LVS clean | sign-off drc, lvs |
 | Power | reported at the workload | 49.7 mW at TT, 40.0 mW of it in the SRAMs | sign-off power |
+| ECO 1 | patched cones only; release 1.0's ports, pins, outline, clock tree and placement kept | 25 cells added, 8 removed, 0 resized or moved, 105 nets rerouted (86 predicted); proved equal to the patched netlist | sign-off frozen, goals, equiv |
 
 ## Acceptance
 
 The routed database meets the fixed stream latency and the fanout limit:
 
-- Stream latency: 6 cycles with a spread of 0, on the RTL (sign-off bench)
-  and on the netlist written from the final routed DEF, scan-stitched with
-  `scan_en` and `test_mode` at 0, which the sign-off run's gate simulation
-  ran from three random starts and from all ones (run 10).
+- Stream latency: 6 cycles with a spread of 0, on the patched RTL (sign-off
+  bench) and on the netlist written from the ECO's final routed DEF,
+  scan-stitched with `scan_en` and `test_mode` at 0, which the sign-off run's
+  gate simulation ran from three random starts and from all ones (run 13).
 - Fanout: no register in the feed, the code sequencer or the fragment control
   drives more than 16 loads, after cloning and on the routed database (4,629
-  registers checked, run 10); 68 registers were cloned (the clone record).
+  registers checked, run 13); 68 registers were cloned (the clone record, run
+  10; the ECO cloned none).
 
 ## Status
 
-The design is signed off: run 10 gave `SIGNOFF PASS` (28 checks passed, the
-others not applicable), and `make signoff` passed every project check on the
-same layout. Nothing is listed in `signoff/pending`. The RTL was frozen at
-commit 925cf9c and changed once since, at commit c76a117, for a fault that a
-new test case found (see the Odiham-CPT specification, levels and freeze).
+The design is signed off as release 1.1: run 13 gave `SIGNOFF PASS` (30
+checks passed, the others not applicable), and `make signoff` passed every
+project check on the same layout. Nothing is listed in `signoff/pending`.
+Release 1.0 stays signed off by its own configuration (runs 10 and 11), and
+`make signoff-1.0` rebuilds and signs it off alone.
 
 Closed:
 
-- every check of the sign-off command, both modes, slow, typical and fast
-  corners, with extracted parasitics and 5% OCV, and the outline goal;
-- the SRAM clock offset bound, missed in run 05 and met since run 07;
-- the overrun hold: a marker in the two cycles after an overrun was taken
-  before the overrun's phase addition, found by the case `late_addition` and
-  mended in the RTL;
-- exact checks of every count, record and flag against the model, reset
-  sweeps across a fragment with the cut accesses predicted, failures on
-  unknown bus responses and result words, benches at 24, 40 and 56 lanes,
-  marker acceptance at the ready cycle, and the sustained throughput at the
-  minimum spacing (0.6808 samples a cycle, 5 fragments, no overrun);
-- the hand-off views load as three copies in the timer and the router, with
-  Liberty arcs within 0.8 ps of flat timing.
+- every check of the sign-off command on the ECO's layout, both modes, slow,
+  typical and fast corners, with extracted parasitics and 5% OCV, the frozen
+  check against release 1.0's final DEF, the ECO's size goals and the outline
+  goal;
+- the record read rule: stated in the interface with the outcome of every
+  meeting with a snapshot, an arm, a tracker write and either reset, reviewed
+  before the RTL (eight findings, each in the design review), and checked at
+  the ports by the bench, including a core reset swept every 0.25 ns across a
+  record read (170 trials) in which only the two stated outcomes are accepted;
+- the release 1.0 items: the SRAM clock offset bound, the overrun hold, exact
+  checks of every count, record and flag against the model, reset sweeps,
+  benches at 24, 40 and 56 lanes, the sustained throughput at the minimum
+  spacing (0.6808 samples a cycle), and the hand-off views loaded as three
+  copies with Liberty arcs within 0.8 ps of flat timing.
 
 Open: nothing in `signoff/pending`. Known limits, written down in the
 Odiham-CPT release notes and the run records:
 
-- the DRC deck checks a fifth of the die's windows in a sign-off run; 16
-  draws on the released layout checked 158 of its 180 windows with no marker
-  beyond a stock block's, and 9 windows over standard cells and 13 over the
-  tap and record RAMs were not drawn (run 10);
+- the DRC deck checks a fifth of the die's windows in a sign-off run; 32
+  draws on the ECO's layout checked 165 of its 180 windows with no marker
+  beyond a stock block's, and 3 windows over standard cells and 12 over the
+  tap and record RAMs were not drawn (run 13);
 - one mutant of the sign-off mutation check survives (the result port's
   output clock-gate enable held high); the project's own proofs
   (`make result-gate`) show that it changes no output;
 - the hand-off Liberty views leave out the block's exceptions on `rst_n` and
   `hresetn`, and their clock-to-output arcs carry no derate, so the chip's
   constraints must restate them (Odiham-CPT integration guide);
-- SRAM timing, power and IR drop rest on typical-only abstract views.
+- SRAM timing, power and IR drop rest on typical-only abstract views;
+- the status snapshot interval and the first snapshot after an arm are
+  bounded in the interface but cannot be seen at the ports, so the bench
+  does not check them.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is the commit tagged `v1.0` (9f385dd), whose layout is run
-10's. Its release run (`signoff run signoff/cpt.toml --release`, run 11) gave
-`SIGNOFF PASS` under the release bars, and a rebuild of everything from a
-fresh clone (`make signoff`, run 12) gave `SIGNOFF PASS` with every project
-check passing and every figure equal to run 10's. Later commits add only the
-run records of runs 11 and 12, notes in the documents and the two pictures,
-which in the tagged commit were still drawn from run 08's layout and are now
-run 10's; none of them is an input of the build. Everything listed in the targets above is
-closed; nothing stands in `signoff/pending`, and the known limits above stay
-as written, with the deliverables, in the Odiham-CPT release notes.
+Release 1.1 is the commit tagged `v1.1`, whose layout is run 13's: release
+1.0's final database with ECO 1. Release 1.0 is the commit tagged `v1.0`
+(9f385dd), whose layout is run 10's; its release run (run 11) and a rebuild
+from a fresh clone (run 12) gave `SIGNOFF PASS`. Both are rebuilt from
+main, since release 1.0's RTL, flow scripts and settings stay as they were
+and the ECO is a patch and a script on top. The Odiham-CPT release notes
+list each release's changes, deliverables and known limits.
 
-To rebuild the release, check out the tag, make `build/` a link to a folder
-with room, and run `make signoff SIGNOFF_JOBS=6`, which also writes the
-hand-off views. From a fresh clone this took 24 minutes on 15 cores and gave
-the same final DEF and the same figures as run 10 (run 12). The flow runs at 4 threads
-(`THREADS`), at which its stages repeat exactly.
+To rebuild release 1.1, check out the tag, make `build/` a link to a folder
+with room, and run `make signoff SIGNOFF_JOBS=8`: it builds release 1.0's
+layout, applies the ECO, signs off the ECO's layout and writes its hand-off
+views into `build/cpt_eco1/views/`. `make signoff-1.0` signs off release 1.0
+alone. The flow runs at 4 threads (`THREADS`), at which its stages repeat
+exactly.
 
 ## Using the repository
 
@@ -137,14 +147,16 @@ folder with room for about 20 GB, or let the Makefile create it.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command (what CI runs), described below |
-| `make gds` | synthesis to GDS, one script per stage in `flow/` with a checkpoint after each |
-| `make signoff` | everything from a clean checkout to GDS, the whole sign-off run and every project check; `SIGNOFF_ARGS=--release` or `--record`, `SIGNOFF_JOBS=N` |
+| `make gds` | release 1.0: synthesis to GDS, one script per stage in `flow/` with a checkpoint after each |
+| `make eco1-src`, `make eco1` | the patched copy of the RTL and testbench (`eco/`), and ECO 1 on release 1.0's final database: synthesis of the copy, the cone comparison, the ECO stage, into `build/cpt_eco1/` |
+| `make signoff` | everything from a clean checkout: release 1.0's layout, the ECO, the whole sign-off run of `signoff/cpt_eco1.toml` and every project check on the ECO's layout; `SIGNOFF_ARGS=--release` or `--record`, `SIGNOFF_JOBS=N` |
+| `make signoff-1.0` | the same for release 1.0 alone, with `signoff/cpt.toml` |
 | `make views`, `make views-check` | hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC, pin order, clone record), and the check that they load together and agree |
-| `make check`, `make scan-sim`, `make xcheck`, `make xcheck-netlist` | the project checks of a stage (`CHECK_STAGE`), the scan shift simulation and the four-state reset checks |
+| `make check`, `make scan-sim`, `make xcheck`, `make xcheck-netlist` | the project checks of a stage (`CHECK_STAGE`), the scan shift simulation and the four-state reset checks; with `BUILD=build/cpt_eco1 DESIGN_JSON=build/cpt_eco1/design.json RTL_ROOT=build/cpt_eco1/src` on the ECO |
 | `make bench-sim`, `make bench-lanes` | the testbench in the four-state simulator, and at 24, 40 and 56 lanes with cases the model made for each |
 | `make model-check` | the model's self-check, and the test cases and the amplitude table written again and compared |
 | `make result-gate` | the proofs that the result port's output gate is open at every load of its register |
-| `make picture` | the two pictures above |
+| `make picture` | the two pictures above; `BUILD=build/cpt_eco1 PICTURE_MARK='^eco1_'` draws the ECO's layout with its cells ringed |
 
 The documents are the Odiham-CPT specification, the Odiham-CPT interface, the
 Odiham-CPT integration guide, the design review and the Odiham-CPT release
@@ -161,12 +173,15 @@ steps run in this order, and the first failure ends the run.
 | Step | What it holds |
 |---|---|
 | `make model-check` | the model's self-check, then `tests/cases` and the amplitude table in `rtl/cpt_derotator.sv`, written again by their generators from a copy of `model/` and compared byte for byte |
-| sign-off groups | lock, design, bench, coverage and mutants |
+| sign-off groups | lock, design, bench, coverage and mutants of `signoff/cpt.toml`, on release 1.0's RTL and testbench |
 | flow to `stitch` | synthesis, floorplan, grid, scan swap, global placement, cloning and stitching, with the router in strict mode |
 | `make equiv` | the placed netlist against the RTL |
 | `make early` | constraints and taps of the placed design |
 | `make check` at `stitch` | the project's checks of the stitched design (below) |
-| `make xcheck bench-sim` | the four-state reset check, and the bench in the four-state simulator |
+| `make xcheck bench-sim result-gate bench-lanes` | the four-state reset check, the bench in the four-state simulator, the result-gate proofs and the bench at 24, 40 and 56 lanes |
+| `make eco1-src` | the copy of `rtl/` and `tb/` with `eco/eco1_rtl.patch` (`rtl/cpt_regs.sv`) and `eco/eco1_tb.patch` (`tb/cpt_tb.sv`, `tb/cpt_tb_pkg.sv`, `tb/README.rst`) applied |
+| sign-off groups of the ECO | lock, design, bench, coverage and mutants of `signoff/cpt_eco1.toml`, on the patched RTL and testbench |
+| `make xcheck bench-sim bench-lanes` of the ECO | the same own checks on the patched copy |
 
 CI checks the stitch stage because it is the first stage that has the cloned
 registers and the scan chains. There the checks hold the floorplan, the pin
