@@ -23,6 +23,9 @@ Run    Lanes  Reached      WNS (ps)    TNS    Hold (ps)   Overflow  DRC      Are
 11     35     release      +25.6       0      +9.6        0         0        8,011
 12     35     sign-off     +25.6       0      +9.6        0         0        8,011
 13     35     ECO 1        +25.6       0      +9.6        0         0        8,013
+14     35     release      +25.6       0      +9.6        0         0        8,013
+15     35     ECO 1        +25.6       0      +9.6        0         0        8,013
+16     35     sign-off     +25.6       0      +9.6        0         0        8,011
 =====  =====  ===========  ==========  =====  ==========  ========  =======  ==========
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off run, which

@@ -40,7 +40,12 @@ register inputs changed, both in the slave, and no output port or SRAM input:
 - ``u_ahb_slave.record_wait``, which no longer rises for one.
 
 ``u_ahb_slave.ahb_hreadyout`` did not change, since a record read already held
-it low. The new cones take 25 cells, built on 51 nets that the layout already
+it low. The comparison stops where an output port or an SRAM input differs, or
+where a register is only in one netlist, since the stage patches only the
+next state of kept registers. Its first run stopped there on the eight scan
+outputs, which only the layout drives, and they are left out since. The
+patterns only choose the cones: a cone chosen wrongly would fail the sign-off
+equivalence check. The new cones take 25 cells, built on 51 nets that the layout already
 had. The ECO stage (``flow/functional_eco.tcl``) removed the 8 cells that fed
 only the two old inputs, placed the 25 cells with every other cell locked,
 took the wires off the 86 nets whose pins changed and routed them again. The

@@ -119,8 +119,15 @@ Odiham-CPT release notes and the run records:
 
 ## Releases
 
-Release 1.1 is the commit tagged `v1.1`, whose layout is run 13's: release
-1.0's final database with ECO 1. Release 1.0 is the commit tagged `v1.0`
+Release 1.1 is the commit tagged `v1.1` (662d4e6), whose layout is run 13's:
+release 1.0's final database with ECO 1. Its release run
+(`signoff run signoff/cpt_eco1.toml --release`, run 14) gave `SIGNOFF PASS`
+under the release bars, and a rebuild of everything from a fresh clone
+(`make signoff`, run 15) gave `SIGNOFF PASS` with every project check
+passing, release 1.0's final DEF equal to run 10's and the ECO's final DEF
+and netlist equal to run 13's, byte for byte. Later commits add only the
+records of runs 14 to 16 and notes in the documents, none of them an input
+of the build. Release 1.0 is the commit tagged `v1.0`
 (9f385dd), whose layout is run 10's; its release run (run 11) and a rebuild
 from a fresh clone (run 12) gave `SIGNOFF PASS`. Both are rebuilt from
 main, since release 1.0's RTL, flow scripts and settings stay as they were
@@ -130,9 +137,9 @@ list each release's changes, deliverables and known limits.
 To rebuild release 1.1, check out the tag, make `build/` a link to a folder
 with room, and run `make signoff SIGNOFF_JOBS=8`: it builds release 1.0's
 layout, applies the ECO, signs off the ECO's layout and writes its hand-off
-views into `build/cpt_eco1/views/`. `make signoff-1.0` signs off release 1.0
-alone. The flow runs at 4 threads (`THREADS`), at which its stages repeat
-exactly.
+views into `build/cpt_eco1/views/`. From a fresh clone this took 30 minutes
+on 15 cores (run 15). `make signoff-1.0` signs off release 1.0 alone. The
+flow runs at 4 threads (`THREADS`), at which its stages repeat exactly.
 
 ## Using the repository
 
