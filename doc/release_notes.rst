@@ -17,7 +17,11 @@ window under the AHB pins. No register, port, pin, clock buffer or other cell
 of release 1.0 changed or moved, and 86 nets were routed again. The RTL change
 is a compare of the record index with the count in ``cpt_regs``, applied as a
 patch (``eco/``), so that release 1.0's RTL and scripts still rebuild its
-layout. The run record of the ECO gives the timing before and after.
+layout. The cell area grew by 2.0 um2 (8,011.5 to 8,013.5 um2). The
+setup slack into the two rewired registers of the slave fell by up to 101 ps
+at SS and stays above +556 ps, and the block's worst setup and hold slack did
+not move (+25.6 and +9.6 ps). Power stayed at 49.7 mW in the workload. The
+run record of the ECO (run 13) gives the timing before and after.
 
 Changes in release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~
