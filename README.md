@@ -138,7 +138,8 @@ To rebuild release 1.1, check out the tag, make `build/` a link to a folder
 with room, and run `make signoff SIGNOFF_JOBS=8`: it builds release 1.0's
 layout, applies the ECO, signs off the ECO's layout and writes its hand-off
 views into `build/cpt_eco1/views/`. From a fresh clone this took 30 minutes
-on 15 cores (run 15). `make signoff-1.0` signs off release 1.0 alone. The
+on 15 cores (run 15). `make signoff-1.0` signs off release 1.0 alone, as
+it did in the same clone (run 16, `SIGNOFF PASS`). The
 flow runs at 4 threads (`THREADS`), at which its stages repeat exactly.
 
 ## Using the repository
