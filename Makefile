@@ -40,16 +40,15 @@ SHELL := bash
 
 # Sources
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-ECO_STAGES := functional_eco
 SDC_FILES := $(wildcard constraints/*.sdc)
 STAGES := floorplan pdn scan_swap global_place clone stitch detail_place cts global_route detail_route finish
-FLOW_SHARED := $(filter-out $(foreach stage,$(STAGES) eco $(ECO_STAGES) views picture,flow/$(stage).tcl),$(wildcard flow/*.tcl))
+FLOW_SHARED := $(filter-out $(foreach stage,$(STAGES) eco views picture,flow/$(stage).tcl),$(wildcard flow/*.tcl))
 STAGE_EXTRA_finish := flow/stream_gds.py
 STAGE_EXTRA_eco := flow/stream_gds.py
 ROUTER_HOOKS := $(ROUTER_HOOK) $(wildcard $(HOOK_DIR)/*.tcl)
 LAST := $(if $(filter 1,$(ECO)),eco,finish)
 
-.PHONY: all synth $(STAGES) eco eco1 eco1-src gds picture views views-check equiv early check model-check result-gate bench-sim bench-lanes scan-sim xcheck xcheck-netlist ci signoff clean FORCE
+.PHONY: all synth $(STAGES) eco gds picture views views-check equiv early check model-check result-gate bench-sim bench-lanes scan-sim xcheck xcheck-netlist ci signoff release-1.1 clean FORCE
 all: gds
 
 # Rewrite a stamp only when the hash of its inputs changes, so that dates never trigger a rebuild
@@ -59,22 +58,8 @@ define hash_inputs
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $(basename $@)): inputs changed"; fi
 endef
 
-# Functional ECO on the released layout
-# The patches in eco/ change a copy of the RTL and the testbench. The ECO stage starts from release 1.0's
-# final database, which the rules above still build unchanged, and brings in the cones that the patched
-# RTL changes.
-ECO_NAME := eco1
-ECO_BUILD := build/cpt_$(ECO_NAME)
-ECO_SRC := $(ECO_BUILD)/src
-ECO_STAMPS := $(ECO_BUILD)/stamps
-ECO_DESIGN := $(ECO_BUILD)/design.json
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_COPIED := rtl tb
-ECO_HOLD := scan_en=0 test_mode=0
-ECO_MACRO_LEFS := $(foreach macro,fakeregfile_128x64 fakeram_256x64 fakeram7_128x64,$(PLATFORM_DIR)/lef/$(macro).lef)
-
-# The flow's rules build release 1.0's layout only. Other builds (BUILD=$(ECO_BUILD)) take their final
-# database as it stands, so that a check or a view of the ECO never starts the flow in its folder.
+# The flow's rules build the layout in build/cpt only. Other builds (BUILD=...) take their final database as
+# it stands, so that a check of another layout never starts the flow in its folder.
 ifeq ($(BUILD),$(RELEASE_BUILD))
 
 # Synthesis
@@ -123,59 +108,6 @@ $(FINAL)/cpt.gds: $(STAMPS)/final.sha256
 	for suffix in odb def v gds; do cp $(RESULTS)/$(LAST).$$suffix $(FINAL)/cpt.$$suffix; done
 
 gds: $(FINAL)/cpt.gds
-
-# Copy the sources and apply the patches
-$(ECO_STAMPS)/src.sha256: FORCE
-	$(call hash_inputs,design.json $(foreach folder,$(ECO_COPIED),$(shell find $(folder) -type f | sort)) $(ECO_PATCHES) flow/eco_design.py,$(ECO_COPIED))
-
-$(ECO_DESIGN): $(ECO_STAMPS)/src.sha256
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r $(ECO_COPIED) $(ECO_SRC)/
-	@test -n "$(ECO_PATCHES)" || { echo "eco: no patches in eco/"; exit 1; }
-	for patch in $(ECO_PATCHES); do echo "eco: applying $$patch"; patch -p1 -s -N --fuzz=0 -d $(ECO_SRC) < $$patch; done
-	python3 flow/eco_design.py --design design.json --copy $(ECO_SRC) --out $@
-
-eco1-src: $(ECO_DESIGN)
-
-# Synthesize the patched RTL as release 1.0's was
-$(ECO_STAMPS)/synth.sha256: $(ECO_DESIGN) FORCE
-	$(call hash_inputs,$(ECO_DESIGN) $$(python3 flow/eco_design.py --files --design $(ECO_DESIGN)) $(SDC_FILES) tools/synth.tcl,$(SYNTH_RUN) LANES=$(LANES) SYNTH_THREADS=$(SYNTH_THREADS) $$($(SYNTH_VERSION)))
-
-$(ECO_BUILD)/synth/cpt.v: $(ECO_STAMPS)/synth.sha256
-	@mkdir -p $(ECO_BUILD)/synth $(ECO_BUILD)/logs
-	@echo "eco synthesis: LANES=$(LANES), $(SYNTH_THREADS) threads"
-	LANES=$(LANES) SYNTH_DIR=$(ECO_BUILD)/synth RTL_FILES="$$(python3 flow/eco_design.py --files --design $(ECO_DESIGN))" \
-	  SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_BLACKBOXES= $(SYNTH_RUN) 2>&1 | tee $(ECO_BUILD)/logs/synth.log
-
-# Find the registers whose next state changed, and write their new cones as database commands
-$(ECO_STAMPS)/patch.sha256: $(ECO_BUILD)/synth/cpt.v $(FINAL)/cpt.gds FORCE
-	$(call hash_inputs,$(FINAL)/cpt.v $(ECO_BUILD)/synth/cpt.v flow/eco_cones.py tests/scan_shift/liberty_cells.py tests/scan_shift/netlist.py,$(ECO_HOLD))
-
-$(ECO_BUILD)/$(ECO_NAME)_patch.tcl: $(ECO_STAMPS)/patch.sha256
-	@mkdir -p $(ECO_BUILD)/logs
-	python3 flow/eco_cones.py --start $(FINAL)/cpt.v --new $(ECO_BUILD)/synth/cpt.v --lef $(ECO_MACRO_LEFS) \
-	  --hold $(ECO_HOLD) --ignore 'scan_out*' --prefix $(ECO_NAME) --tcl $@.new \
-	  --report $(ECO_BUILD)/$(ECO_NAME)_patch.json 2>&1 | tee $(ECO_BUILD)/logs/patch.log
-	mv $@.new $@
-
-# Apply the patch to release 1.0's final database
-# The ECO's folder gets the start database, release 1.0's floorplan and its clone record, which the checks read.
-$(ECO_STAMPS)/$(ECO_NAME).sha256: $(ECO_BUILD)/$(ECO_NAME)_patch.tcl FORCE
-	$(call hash_inputs,flow/functional_eco.tcl $(FLOW_SHARED) $(STAGE_EXTRA_eco) $(SDC_FILES) $(ROUTER_HOOKS) $(ECO_BUILD)/$(ECO_NAME)_patch.tcl $(FINAL)/cpt.odb,$(call router_run,RECORD,HOOK) $$($(ROUTER_VERSION)))
-
-$(ECO_BUILD)/final/cpt.gds: $(ECO_STAMPS)/$(ECO_NAME).sha256
-	@mkdir -p $(ECO_BUILD)/results $(ECO_BUILD)/reports $(ECO_BUILD)/logs $(ECO_BUILD)/final
-	cp $(FINAL)/cpt.odb $(ECO_BUILD)/results/start.odb
-	cp $(RESULTS)/pdn.def $(ECO_BUILD)/results/pdn.def
-	cp $(REPORTS_DIR)/clone_record.csv $(ECO_BUILD)/reports/clone_record.csv
-	@echo "stage functional_eco: from $(FINAL)/cpt.odb"
-	STAGE=functional_eco STAGE_SCRIPT=flow/functional_eco.tcl RESULTS_DIR=$(ECO_BUILD)/results \
-	  REPORTS_DIR=$(ECO_BUILD)/reports ECO_PATCH=$(ECO_BUILD)/$(ECO_NAME)_patch.tcl ECO_NAME=$(ECO_NAME) \
-	  $(call router_run,$(ECO_BUILD)/logs/$(ECO_NAME).json,$(ROUTER_HOOK)) 2>&1 | tee $(ECO_BUILD)/logs/$(ECO_NAME).log
-	for suffix in odb def v gds; do cp $(ECO_BUILD)/results/$(ECO_NAME).$$suffix $(ECO_BUILD)/final/cpt.$$suffix; done
-
-eco1: $(ECO_BUILD)/final/cpt.gds
 
 endif
 
@@ -356,32 +288,21 @@ ci:
 	$(MAKE) ROUTER_STRICT=1 early
 	$(MAKE) ROUTER_STRICT=1 CHECK_STAGE=stitch check
 	$(MAKE) xcheck bench-sim result-gate bench-lanes
-	$(MAKE) eco1-src
-	signoff run signoff/cpt_$(ECO_NAME).toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
-	  --out $(ECO_BUILD)/signoff_ci
-	$(MAKE) $(ECO_OPTIONS) xcheck bench-sim bench-lanes
 	@echo "ci: all steps passed"
 
 # Sign-off from a clean checkout to GDS
-# make signoff builds release 1.0, applies the ECO and signs off the ECO's layout; make signoff-1.0 signs off
-# release 1.0 alone. Each runs the whole sign-off, then every own check on the same build. The own checks run
-# also where the sign-off fails, whose exit status is kept for the end. The clock report and the stream-path
-# table read the sign-off run's parasitics. SIGNOFF_ARGS can add --release or --record.
+# The whole sign-off runs first, then every own check on the same build. The own checks run also where the
+# sign-off fails, whose exit status is kept for the end. The clock report and the stream-path table read the
+# sign-off run's parasitics. SIGNOFF_ARGS can add --release or --record.
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF_CONFIG ?= signoff/cpt.toml
 SIGNOFF_OUT := build/signoff/$(notdir $(basename $(SIGNOFF_CONFIG)))
-ECO_OPTIONS = BUILD=$(ECO_BUILD) DESIGN_JSON=$(ECO_DESIGN) RTL_ROOT=$(ECO_SRC)
 
-.PHONY: signoff-1.0 signoff-run
+.PHONY: signoff-run
 signoff:
 	$(MAKE) gds
-	$(MAKE) eco1
-	$(MAKE) $(ECO_OPTIONS) SIGNOFF_CONFIG=signoff/cpt_$(ECO_NAME).toml signoff-run
-
-signoff-1.0:
-	$(MAKE) gds
-	$(MAKE) SIGNOFF_CONFIG=signoff/cpt.toml signoff-run
+	$(MAKE) signoff-run
 
 signoff-run:
 	@mkdir -p $(LOGS)
@@ -400,6 +321,19 @@ signoff-run:
 	@test "$$(cat $(LOGS)/signoff.status)" = 0 || { echo "signoff: the sign-off run failed"; exit 1; }
 	@test -z "$$(cat $(LOGS)/own_checks.status)" || { echo "signoff: own checks failed:$$(cat $(LOGS)/own_checks.status)"; exit 1; }
 	@echo "signoff: the sign-off run and every own check passed"
+
+# Rebuild and sign off an earlier release from its commit
+# The commit is exported into its own folder under build/, which runs its own make signoff. A release's
+# build never reads main's files.
+RELEASE_1_1 := 662d4e6
+RELEASE_DIR := build/release-1.1
+release-1.1:
+	@git cat-file -e $(RELEASE_1_1)^{commit} || { echo "release-1.1: commit $(RELEASE_1_1) is not in this clone"; exit 1; }
+	rm -rf $(RELEASE_DIR)
+	mkdir -p $(RELEASE_DIR)/build
+	git archive $(RELEASE_1_1) | tar -x -C $(RELEASE_DIR)
+	@echo "release-1.1: make signoff in $(RELEASE_DIR), from commit $(RELEASE_1_1)"
+	cd $(RELEASE_DIR) && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL make signoff SIGNOFF_JOBS=$(SIGNOFF_JOBS) 2>&1 | tee signoff.log
 
 clean:
 	rm -rf $(BUILD)
