@@ -10,7 +10,7 @@ below ``STATUS.RECORD_COUNT`` as the fabric holds it (Odiham-CPT interface,
 record reads). In release 1.0 such a read returned whatever the record RAM
 held, and a record carries no train tag, so software that read past the count
 got a plausible record of an earlier train and could not tell. Release 1.1 is
-the commit tagged ``v1.1``.
+commit 662d4e6.
 
 The change costs 25 cells and removes 8, in the slave's decode of the record
 window under the AHB pins. No register, port, pin, clock buffer or other cell
@@ -61,7 +61,7 @@ Release 1.0
 
 Release 1.0 is the first hand-off of ``cpt``, the carrier-phase ranging
 receiver, as a hard macro for ASAP7 at 1.1232 GHz with 35 lag lanes. It is
-the commit tagged ``v1.0``, and its layout is the one of run 10, whose
+commit 9f385dd, and its layout is the one of run 10, whose
 sign-off run and release run are recorded in the runs folder.
 
 Deliverables

@@ -76,13 +76,14 @@ The routed database meets the fixed stream latency and the fanout limit:
 
 ## Status
 
-The design is signed off as release 1.1: run 13 gave `SIGNOFF PASS` (30
-checks passed, the others not applicable), and `make signoff` passed every
-project check on the same layout. Nothing is listed in `signoff/pending`.
-Release 1.0 stays signed off by its own configuration (runs 10 and 11), and
-`make signoff-1.0` rebuilds and signs it off alone.
+The current release is 1.1 (commit 662d4e6): run 13 gave `SIGNOFF PASS` (30
+checks passed, the others not applicable), and `make signoff` in that commit
+passed every project check on the same layout. Main is being developed
+towards release 1.2, a power recovery on a new layout of the same function,
+outline and pins. ECO 1 is folded into `rtl/` and `tb/`, so main's RTL and
+testbench are release 1.1's, and open items are listed in `tb/pending`.
 
-Closed:
+Closed in release 1.1:
 
 - every check of the sign-off command on the ECO's layout, both modes, slow,
   typical and fast corners, with extracted parasitics and 5% OCV, the frozen
@@ -99,7 +100,7 @@ Closed:
   spacing (0.6808 samples a cycle), and the hand-off views loaded as three
   copies with Liberty arcs within 0.8 ps of flat timing.
 
-Open: nothing in `signoff/pending`. Known limits, written down in the
+Open: release 1.2. Known limits of release 1.1, written down in the
 Odiham-CPT release notes and the run records:
 
 - the DRC deck checks a fifth of the die's windows in a sign-off run; 32
@@ -119,28 +120,32 @@ Odiham-CPT release notes and the run records:
 
 ## Releases
 
-Release 1.1 is the commit tagged `v1.1` (662d4e6), whose layout is run 13's:
-release 1.0's final database with ECO 1. Its release run
-(`signoff run signoff/cpt_eco1.toml --release`, run 14) gave `SIGNOFF PASS`
-under the release bars, and a rebuild of everything from a fresh clone
-(`make signoff`, run 15) gave `SIGNOFF PASS` with every project check
-passing, release 1.0's final DEF equal to run 10's and the ECO's final DEF
-and netlist equal to run 13's, byte for byte. Later commits add only the
-records of runs 14 to 16 and notes in the documents, none of them an input
-of the build. Release 1.0 is the commit tagged `v1.0`
-(9f385dd), whose layout is run 10's; its release run (run 11) and a rebuild
-from a fresh clone (run 12) gave `SIGNOFF PASS`. Both are rebuilt from
-main, since release 1.0's RTL, flow scripts and settings stay as they were
-and the ECO is a patch and a script on top. The Odiham-CPT release notes
-list each release's changes, deliverables and known limits.
+Releases are named by commit. No release tag is kept in the repository.
 
-To rebuild release 1.1, check out the tag, make `build/` a link to a folder
-with room, and run `make signoff SIGNOFF_JOBS=8`: it builds release 1.0's
-layout, applies the ECO, signs off the ECO's layout and writes its hand-off
-views into `build/cpt_eco1/views/`. From a fresh clone this took 30 minutes
-on 15 cores (run 15). `make signoff-1.0` signs off release 1.0 alone, as
-it did in the same clone (run 16, `SIGNOFF PASS`). The
-flow runs at 4 threads (`THREADS`), at which its stages repeat exactly.
+| Release | Commit | Layout | Sign-off |
+|---|---|---|---|
+| 1.0 | 9f385dd | run 10 | release run 11, rebuild run 12 |
+| 1.1 | 662d4e6 | run 13, release 1.0's layout with ECO 1 | release run 14, rebuild run 15 |
+
+Release 1.1's release run (`signoff run signoff/cpt_eco1.toml --release`,
+run 14) gave `SIGNOFF PASS` under the release bars, and a rebuild of
+everything from a fresh clone of its commit (`make signoff`, run 15) gave
+`SIGNOFF PASS` with every project check passing, release 1.0's final DEF
+equal to run 10's and the ECO's final DEF and netlist equal to run 13's,
+byte for byte. In release 1.1's commit, `make signoff-1.0` signs off release
+1.0 alone (run 16). The Odiham-CPT release notes list each release's
+changes, deliverables and known limits.
+
+Main no longer builds release 1.1: ECO 1 is folded into `rtl/` and `tb/`,
+and the ECO's patches, stage and configuration stay in release 1.1's
+commit. To rebuild and sign off release 1.1 from main, run
+`make release-1.1 SIGNOFF_JOBS=8`. It exports commit 662d4e6 into
+`build/release-1.1/` and runs that commit's own `make signoff` there, which
+builds release 1.0's layout, applies the ECO, signs off the ECO's layout and
+writes its hand-off views into `build/release-1.1/build/cpt_eco1/views/`.
+The export has no `../shared` beside it, so its lock check is not
+applicable there. The flow runs at 4 threads (`THREADS`), at which its
+stages repeat exactly.
 
 ## Using the repository
 
@@ -155,16 +160,15 @@ folder with room for about 20 GB, or let the Makefile create it.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command (what CI runs), described below |
-| `make gds` | release 1.0: synthesis to GDS, one script per stage in `flow/` with a checkpoint after each |
-| `make eco1-src`, `make eco1` | the patched copy of the RTL and testbench (`eco/`), and ECO 1 on release 1.0's final database: synthesis of the copy, the cone comparison, the ECO stage, into `build/cpt_eco1/` |
-| `make signoff` | everything from a clean checkout: release 1.0's layout, the ECO, the whole sign-off run of `signoff/cpt_eco1.toml` and every project check on the ECO's layout; `SIGNOFF_ARGS=--release` or `--record`, `SIGNOFF_JOBS=N` |
-| `make signoff-1.0` | the same for release 1.0 alone, with `signoff/cpt.toml` |
+| `make gds` | synthesis to GDS, one script per stage in `flow/` with a checkpoint after each |
+| `make signoff` | everything from a clean checkout: the layout, the whole sign-off run of `signoff/cpt.toml` and every project check on the same layout; `SIGNOFF_ARGS=--release` or `--record`, `SIGNOFF_JOBS=N` |
+| `make release-1.1` | release 1.1 rebuilt and signed off from its commit in `build/release-1.1/` |
 | `make views`, `make views-check` | hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC, pin order, clone record), and the check that they load together and agree |
-| `make check`, `make scan-sim`, `make xcheck`, `make xcheck-netlist` | the project checks of a stage (`CHECK_STAGE`), the scan shift simulation and the four-state reset checks; with `BUILD=build/cpt_eco1 DESIGN_JSON=build/cpt_eco1/design.json RTL_ROOT=build/cpt_eco1/src` on the ECO |
+| `make check`, `make scan-sim`, `make xcheck`, `make xcheck-netlist` | the project checks of a stage (`CHECK_STAGE`), the scan shift simulation and the four-state reset checks |
 | `make bench-sim`, `make bench-lanes` | the testbench in the four-state simulator, and at 24, 40 and 56 lanes with cases the model made for each |
 | `make model-check` | the model's self-check, and the test cases and the amplitude table written again and compared |
 | `make result-gate` | the proofs that the result port's output gate is open at every load of its register |
-| `make picture` | the two pictures above; `BUILD=build/cpt_eco1 PICTURE_MARK='^eco1_'` draws the ECO's layout with its cells ringed |
+| `make picture` | the two pictures above; `PICTURE_MARK` rings the cells whose names match a pattern |
 
 The documents are the Odiham-CPT specification, the Odiham-CPT interface, the
 Odiham-CPT integration guide, the design review and the Odiham-CPT release
@@ -181,15 +185,12 @@ steps run in this order, and the first failure ends the run.
 | Step | What it holds |
 |---|---|
 | `make model-check` | the model's self-check, then `tests/cases` and the amplitude table in `rtl/cpt_derotator.sv`, written again by their generators from a copy of `model/` and compared byte for byte |
-| sign-off groups | lock, design, bench, coverage and mutants of `signoff/cpt.toml`, on release 1.0's RTL and testbench |
+| sign-off groups | lock, design, bench, coverage and mutants of `signoff/cpt.toml` |
 | flow to `stitch` | synthesis, floorplan, grid, scan swap, global placement, cloning and stitching, with the router in strict mode |
 | `make equiv` | the placed netlist against the RTL |
 | `make early` | constraints and taps of the placed design |
 | `make check` at `stitch` | the project's checks of the stitched design (below) |
 | `make xcheck bench-sim result-gate bench-lanes` | the four-state reset check, the bench in the four-state simulator, the result-gate proofs and the bench at 24, 40 and 56 lanes |
-| `make eco1-src` | the copy of `rtl/` and `tb/` with `eco/eco1_rtl.patch` (`rtl/cpt_regs.sv`) and `eco/eco1_tb.patch` (`tb/cpt_tb.sv`, `tb/cpt_tb_pkg.sv`, `tb/README.rst`) applied |
-| sign-off groups of the ECO | lock, design, bench, coverage and mutants of `signoff/cpt_eco1.toml`, on the patched RTL and testbench |
-| `make xcheck bench-sim bench-lanes` of the ECO | the same own checks on the patched copy |
 
 CI checks the stitch stage because it is the first stage that has the cloned
 registers and the scan chains. There the checks hold the floorplan, the pin
