@@ -241,3 +241,100 @@ a statement in the interface, and the RTL change stayed at the compare itself.
      - Bench run ``ahb_errors``: 24 clears swept across count landings; a set
        in the data phase was kept in each of 6 trials. The other items rest
        on reading the interface.
+
+Power recovery
+--------------
+
+Release 1.2 lowers the power of the sustained workload at TT from release
+1.1's 49.7 mW to at most 22.0 mW, and the power outside the six SRAMs from
+9.66 mW to at most 8.2 mW, with the same function, outline, pins and timing.
+The plan below was written from the power tables of release 1.1 (run 17)
+before the RTL changed. Each estimate is in mW at the workload.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 22 10 32 32
+
+   * - #
+     - Measure
+     - Estimate
+     - Risk
+     - Covered by
+   * - M1
+     - Each SRAM clock pin through a latch-based clock gate enabled by that
+       port's access at the same edge. The gate stands where the SRAM clock
+       buffer stood, beside the pin, on the input of a leaf buffer of the
+       register tree.
+     - 30.45 to 2.66
+     - A late enable loses an access. The gate's delay clocks the SRAM late
+       against its flops. A port enabled by X, or a gate open in shift.
+     - The sign-off bench and gate simulation, bit-exact; a bound assertion
+       that every enabled port gets its edge and no other port does; a
+       lockstep run against release 1.1 comparing each port's accesses; the
+       SRAM clock offsets within 30 ps at SS and FF; sign-off setup of each
+       gate's enable.
+   * - M2
+     - The crossings' holding registers clocked only when they load: the
+       command payload (hclk), the core's settings, the status payload, the
+       record index, address and data. The synchronizers and handshake
+       registers stay on the free clock.
+     - 0.98 to 0.13
+     - A payload frozen while the other side still needs it, or loaded one
+       cycle late; the qualified crossings losing their structure.
+     - Bench runs ``reset_core``, ``reset_fabric``, ``records``, ``abort``
+       and ``ahb_errors``; the lockstep run; the sign-off crossings check.
+   * - M3
+     - The register file's settings clocked only on a register write or the
+       fabric reset.
+     - 0.21 to 0.01
+     - A reset that no longer reaches a gated register.
+     - The four-state reset checks on the RTL and the netlist; bench run
+       ``reset_fabric``; the lockstep run.
+   * - M4
+     - The phase tracker's measurement registers clocked only in the steps
+       that follow a path.
+     - 0.48 to 0.15
+     - An enable that misses a step, so a product or the prediction is
+       stale.
+     - Every bench run checks each record against the model; the lockstep
+       run; a gate enable planted short, seen to fail.
+   * - M5
+     - The fragment control's geometry clocked in the cycle of an arm and
+       the next, and its sample counters and pass sequence only during a
+       fragment.
+     - 0.25 to 0.08
+     - New settings meeting a frozen geometry; a counter frozen at a
+       fragment's start or end, or across an abort.
+     - Bench runs ``long``, ``short``, ``boundary`` and ``abort``, and the
+       benches at 24, 40 and 56 lanes; the lockstep run; a gate enable
+       planted short, seen to fail.
+   * - M6
+     - Every new gate placed where the tree builder puts a gate, so that the
+       buffers below it stop with it.
+     - 2.09 to 1.70
+     - Gated branches balanced coarsely against free ones, so skew and hold
+       buffers grow.
+     - Sign-off clocks, hold at SS and FF, and the hold buffer count.
+   * - M7
+     - The correlator lanes and the SRAMs' address and data inputs: no
+       change, since the lanes are gated by their passes and the SRAM
+       inputs cost about 0.01 mW.
+     - no change
+     - none
+     - Run 17's tables.
+   * - M8
+     - After routing, a scripted stage swaps SLVT cells to LVT where the
+       slack at SS and FF allows, keeping the repair margins.
+     - 0.13 to 0.08
+     - A swap that eats the setup margin, or a fill cell left beside a cell
+       of another flavour.
+     - Sign-off slack at SS and FF; sign-off DRC; the SLVT share before and
+       after in the stage's report.
+   * - M9
+     - Spare cells, about 1% of the placed cells, in groups spread over the
+       standard-cell area, inputs tied off and outputs open.
+     - +0.01 leakage
+     - A spare flop taken for a register by the scan or equivalence checks;
+       spares crowding a congested area.
+     - Sign-off equivalence, structure and DRC; the project's scan check,
+       which counts spare flops on a line of their own.
