@@ -338,3 +338,143 @@ before the RTL changed. Each estimate is in mW at the workload.
        spares crowding a congested area.
      - Sign-off equivalence, structure and DRC; the project's scan check,
        which counts spare flops on a line of their own.
+
+The plan was then reviewed, before the RTL was written, from the
+specification, the interface and the plan alone, for faults that the
+measures could cause. The review raised the cases below. Where the fix says
+that the case did not hold, the RTL already met it as written, and the row
+names the test that shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - Changes after a release were made as ECOs on release 1.0's database
+       with a frozen clock tree and placement, which cannot take new gates
+       on the tree. A new layout sized from the netlist's area would move
+       the outline by a row or more.
+     - high
+     - Release 1.2 is a new layout from the RTL. The core size is fixed at
+       release 1.1's (die 149.688 × 115.560 um), and the netlist's area sets
+       only the utilization. The specification's section on changes after
+       a release says so.
+     - Sign-off goals on the die's width and height; the views check, which
+       compares the LEF's outline, pins and pin order with release 1.1's.
+   * - P2
+     - Phase tracker updates made outside the steps after a path (the arm,
+       the phase additions of an overrun, a fragment without a found path)
+       are lost behind the measurement gate.
+     - high
+     - Did not hold: the gate covers only the registers that load after a
+       path, found or not. The state, the NCO phase and frequency, the
+       record index, the slip count and the additions stay on the free
+       clock.
+     - Bench runs ``late_addition``, ``events`` and ``long``; the lockstep
+       run against release 1.1, which compares every result word and
+       stream sample.
+   * - P3
+     - The settings copy or the geometry loads on the arriving request
+       rather than on the arm that the core takes, so a finishing fragment
+       runs with the next train's settings.
+     - high
+     - Did not hold: the copy's gate is enabled by exactly the old load
+       condition (request taken, not an abort, not armed, core idle), and
+       the geometry by the arm pulse and the cycle after it, which covers
+       its two register stages.
+     - Bench run ``abort``; the lockstep run; the benches at 24, 40 and 56
+       lanes.
+   * - P4
+     - The synchronous core reset does not reach flops behind the new
+       gates, or reaches payload registers that must keep their data
+       through it.
+     - medium
+     - Did not hold: every new gate in front of reset flops has the reset
+       in its enable, and the payload gates keep their old load
+       conditions, which exclude the reset.
+     - The four-state reset checks on the RTL and the final netlist; bench
+       runs ``reset_core`` and ``reset_fabric``.
+   * - P5
+     - "During a fragment" left the pass sequence, the unload and the
+       spacing counter open to being frozen.
+     - medium
+     - Did not hold: the pass sequence runs from the last sample to the
+       end of the unload whatever the arm state, the counters during
+       accumulation, and the spacing counter stays on the free clock.
+     - Bench runs ``short``, ``boundary`` and ``abort``; the benches at 24,
+       40 and 56 lanes; the lockstep run.
+   * - P6
+     - An SRAM enable that is X after reset gives an X edge that an
+       edge assertion passes, and the SRAM gates are open in shift.
+     - medium
+     - The power checks also fail on an SRAM enable that is X after the
+       reset. In shift the SRAMs are clocked at every edge, as they were in
+       release 1.1, and their contents are undefined after a scan test; the
+       specification says so.
+     - ``make power-check``; the four-state reset checks.
+   * - P7
+     - A clock gate in place of the SRAM clock buffer delays the SRAM clock
+       past the 30 ps bound, or moves hold into the SRAM inputs.
+     - medium
+     - The gate is sized (ICGx5) and taken off the tree like the pin was,
+       and the clock report holds the bound. Run 18 gives the offsets and
+       the hold buffer count against release 1.1.
+     - The clock report at SS and FF; sign-off hold at FF.
+   * - P8
+     - A payload gate enabled a cycle later than the old load, or the type
+       bit of the command behind the arm's gate, breaks the qualified
+       crossings or turns an abort into an arm.
+     - medium
+     - Did not hold: each payload gate's enable is the old load condition
+       itself, and the command type loads on an arm or an abort.
+     - Sign-off crossings; bench runs ``abort`` and ``records``; the
+       lockstep run.
+   * - P9
+     - A refused or idle write reaches a setting through its gate.
+     - medium
+     - Did not hold: the settings gate is enabled by the slave's accepted
+       register write, as the old hold was, or the fabric reset. The
+       interrupt registers stay on the free clock.
+     - Bench run ``ahb_errors``; the lockstep run, which compares every
+       AHB response.
+   * - P10
+     - A record read that meets a tracker write takes the wrong data when
+       the payload gate follows the request.
+     - medium
+     - Did not hold: the payload gate is enabled by the returned read
+       (``record_return``), as the old load was.
+     - Bench run ``records``; the lockstep run.
+   * - P11
+     - Spare flops outside the chains break the rule that every flop is
+       scanned.
+     - low
+     - The design-for-test rule now excludes spare flops, whose clocks are
+       tied off. Each group's inputs share one tie cell.
+     - The project's scan check, which counts spare flops on a line of
+       their own.
+   * - P12
+     - A Vt swap after routing leaves fill of another flavour beside a
+       swapped cell, or swaps clock cells.
+     - low
+     - The recovery stage skips clock cells and gates, and places the fill
+       again after the swaps.
+     - Sign-off DRC and slack at SS and FF.
+   * - P13
+     - The fragment control's estimate is optimistic for a workload that
+       is busy 99% of the time, and the total target rests on all ten SRAM
+       gates.
+     - low
+     - Run 18 reports each measure's result against its estimate, and the
+       SRAM ports' edge rates in the new power table.
+     - The power tables of the release run.
+   * - P14
+     - Shift paths between new gated branches and free flops may miss
+       hold.
+     - low
+     - The sign-off hold figures include the shift mode at SS and FF.
+     - Sign-off slack in the shift mode.
