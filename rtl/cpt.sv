@@ -233,6 +233,7 @@ module cpt #(
   ) u_regs (
     .hclk                    (hclk),
     .hresetn                 (hresetn),
+    .scan_en                 (scan_en),
     .access_address          (ahb_haddr[11:2]),
     .access_write            (ahb_hwrite),
     .access_error            (access_error),
@@ -275,6 +276,7 @@ module cpt #(
   cpt_cdc u_cdc (
     .hclk                    (hclk),
     .hresetn                 (hresetn),
+    .scan_en                 (scan_en),
     .send_arm                (send_arm),
     .send_abort              (send_abort),
     .setting_code_length     (setting_code_length),
@@ -342,6 +344,7 @@ module cpt #(
   ) u_fragment_ctrl (
     .clk                  (clk),
     .reset                (reset),
+    .scan_en              (scan_en),
     .arm                  (arm),
     .abort                (abort),
     .fabric_reset         (fabric_reset),
@@ -463,6 +466,7 @@ module cpt #(
   // Symbol RAMs, words 0 to 127, 128 to 255, 256 to 383, 384 to 507
   cpt_sram_1r1w_128x64 u_sym_ram0 (
     .clk           (clk),
+    .scan_en       (scan_en),
     .read_enable   (sym_read_enable[0]),
     .read_address  (sym_read_address),
     .read_data     (sym_read_data0),
@@ -473,6 +477,7 @@ module cpt #(
 
   cpt_sram_1r1w_128x64 u_sym_ram1 (
     .clk           (clk),
+    .scan_en       (scan_en),
     .read_enable   (sym_read_enable[1]),
     .read_address  (sym_read_address),
     .read_data     (sym_read_data1),
@@ -483,6 +488,7 @@ module cpt #(
 
   cpt_sram_1r1w_128x64 u_sym_ram2 (
     .clk           (clk),
+    .scan_en       (scan_en),
     .read_enable   (sym_read_enable[2]),
     .read_address  (sym_read_address),
     .read_data     (sym_read_data2),
@@ -493,6 +499,7 @@ module cpt #(
 
   cpt_sram_1r1w_128x64 u_sym_ram3 (
     .clk           (clk),
+    .scan_en       (scan_en),
     .read_enable   (sym_read_enable[3]),
     .read_address  (sym_read_address),
     .read_data     (sym_read_data3),
@@ -542,6 +549,7 @@ module cpt #(
 
   cpt_sram_sp_256x64 u_tap_ram (
     .clk          (clk),
+    .scan_en      (scan_en),
     .enable       (tap_ram_enable),
     .write_enable (tap_ram_write_enable),
     .address      (tap_ram_address),
@@ -588,6 +596,7 @@ module cpt #(
 
   cpt_sram_sp_128x64 u_rec_ram (
     .clk          (clk),
+    .scan_en      (scan_en),
     .enable       (record_ram_enable),
     .write_enable (record_ram_write_enable),
     .address      (record_ram_address),

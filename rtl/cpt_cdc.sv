@@ -3,6 +3,7 @@
 module cpt_cdc (
   input  logic         hclk,
   input  logic         hresetn,
+  input  logic         scan_en,
   input  logic         send_arm,
   input  logic         send_abort,
   input  logic [6:0]   setting_code_length,
@@ -99,6 +100,14 @@ module cpt_cdc (
   logic                      record_abandoned;
   logic                      record_return;
   logic [63:0]               record_payload;
+  logic                      command_send;
+  logic                      command_clock;
+  logic                      settings_clock;
+  logic                      status_load;
+  logic                      status_clock;
+  logic                      record_address_clock;
+  logic                      record_take_clock;
+  logic                      record_return_clock;
 
   // Synchronize the controls
   cpt_sync u_command_request_sync (
@@ -155,8 +164,19 @@ module cpt_cdc (
   end
 
   // Hold the command payload
-  always_ff @(posedge hclk) begin
-    if (send_arm || send_abort) begin
+  // The holding registers of every crossing are clocked only when they load. The synchronizer stages and
+  // the handshake registers stay on the free clock.
+  assign command_send = send_arm | send_abort;
+
+  cpt_clock_gate u_command_gate (
+    .clk         (hclk),
+    .enable      (command_send),
+    .test_enable (scan_en),
+    .gated_clk   (command_clock)
+  );
+
+  always_ff @(posedge command_clock) begin
+    if (command_send) begin
       command_is_abort <= send_abort;
     end
     if (send_arm) begin
@@ -190,7 +210,14 @@ module cpt_cdc (
   end
 
   // Load the core settings
-  always_ff @(posedge clk) begin
+  cpt_clock_gate u_settings_gate (
+    .clk         (clk),
+    .enable      (command_load),
+    .test_enable (scan_en),
+    .gated_clk   (settings_clock)
+  );
+
+  always_ff @(posedge settings_clock) begin
     if (command_load) begin
       {cfg_code_length, cfg_chip_length, cfg_chip_on, cfg_symbols,
        cfg_window_offset, cfg_spacing, cfg_freq_seed,
@@ -212,8 +239,17 @@ module cpt_cdc (
   // Hold the status payload
   // The payload is not loaded during the core reset, because the fabric may
   // still see the request from before the reset and capture it.
-  always_ff @(posedge clk) begin
-    if (~reset & ~status_request & ~status_acknowledge_sync & ~fabric_reset) begin
+  assign status_load = ~reset & ~status_request & ~status_acknowledge_sync & ~fabric_reset;
+
+  cpt_clock_gate u_status_gate (
+    .clk         (clk),
+    .enable      (status_load),
+    .test_enable (scan_en),
+    .gated_clk   (status_clock)
+  );
+
+  always_ff @(posedge status_clock) begin
+    if (status_load) begin
       status_payload <= {armed, record_count, overrun_count, spacing_count, slip_count};
     end
   end
@@ -275,7 +311,14 @@ module cpt_cdc (
     end
   end
 
-  always_ff @(posedge hclk) begin
+  cpt_clock_gate u_record_address_gate (
+    .clk         (hclk),
+    .enable      (record_launch),
+    .test_enable (scan_en),
+    .gated_clk   (record_address_clock)
+  );
+
+  always_ff @(posedge record_address_clock) begin
     if (record_launch) begin
       record_address <= record_index;
     end
@@ -305,10 +348,27 @@ module cpt_cdc (
     end
   end
 
-  always_ff @(posedge clk) begin
+  cpt_clock_gate u_record_take_gate (
+    .clk         (clk),
+    .enable      (record_take),
+    .test_enable (scan_en),
+    .gated_clk   (record_take_clock)
+  );
+
+  cpt_clock_gate u_record_return_gate (
+    .clk         (clk),
+    .enable      (record_return),
+    .test_enable (scan_en),
+    .gated_clk   (record_return_clock)
+  );
+
+  always_ff @(posedge record_take_clock) begin
     if (record_take) begin
       record_read_address <= record_address;
     end
+  end
+
+  always_ff @(posedge record_return_clock) begin
     if (record_return) begin
       record_payload <= record_read_data;
     end

@@ -4,6 +4,7 @@ module cpt_fragment_ctrl #(
 ) (
   input  logic        clk,
   input  logic        reset,
+  input  logic        scan_en,
   input  logic        arm,
   input  logic        abort,
   input  logic        fabric_reset,
@@ -74,16 +75,42 @@ module cpt_fragment_ctrl #(
   logic [2:0]  pass_index_next;
   logic [8:0]  pass_cycle_next;
   logic        pass_begins;
+  logic        geometry_settling;
+  logic        geometry_enable;
+  logic        geometry_clock;
+  logic        count_enable;
+  logic        count_clock;
+  logic        sequence_enable;
+  logic        sequence_clock;
 
   // Derive the geometry
+  // The settings change only when the core takes an arm, so the geometry is clocked in the arm's cycle
+  // and the one after it, which takes the second stage.
   always_ff @(posedge clk) begin
+    if (reset) begin
+      geometry_settling <= 1'b0;
+    end else begin
+      geometry_settling <= arm;
+    end
+  end
+
+  assign geometry_enable = arm | geometry_settling;
+
+  cpt_clock_gate u_geometry_gate (
+    .clk         (clk),
+    .enable      (geometry_enable),
+    .test_enable (scan_en),
+    .gated_clk   (geometry_clock)
+  );
+
+  always_ff @(posedge geometry_clock) begin
     symbol_length <= 10'(cfg_code_length) * 10'(cfg_chip_length);
     symbols_last <= cfg_symbols - 7'd1;
     spacing_last <= cfg_spacing - 24'd1;
     spacing_low <= cfg_spacing - 24'd8;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge geometry_clock) begin
     symbol_length_last <= symbol_length - 10'd1;
     word_last <= symbol_length[9:1] - 9'd1;
     pass_last <= (symbol_length[9:1] > LANES_WIDE) ? symbol_length[9:1] - 9'd1 : LANES_WIDE - 9'd1;
@@ -177,7 +204,17 @@ module cpt_fragment_ctrl #(
   assign final_sample = accumulate_valid & position_end & (accumulate_symbol == symbols_last);
   assign advance = input_valid & accumulating & ~final_sample;
 
-  always_ff @(posedge clk) begin
+  // Clock the counters only while a fragment accumulates
+  assign count_enable = reset | fragment_start | accumulating;
+
+  cpt_clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (count_enable),
+    .test_enable (scan_en),
+    .gated_clk   (count_clock)
+  );
+
+  always_ff @(posedge count_clock) begin
     if (reset) begin
       accumulating <= 1'b0;
       accumulate_valid <= 1'b0;
@@ -228,7 +265,17 @@ module cpt_fragment_ctrl #(
 
   assign pass_begins = correlating_next & (pass_cycle_next == 9'd0);
 
-  always_ff @(posedge clk) begin
+  // Clock the pass sequence only from the last sample to the end of the unload
+  assign sequence_enable = reset | final_sample | correlate_pending | correlating;
+
+  cpt_clock_gate u_sequence_gate (
+    .clk         (clk),
+    .enable      (sequence_enable),
+    .test_enable (scan_en),
+    .gated_clk   (sequence_clock)
+  );
+
+  always_ff @(posedge sequence_clock) begin
     if (reset) begin
       correlate_pending <= 1'b0;
       correlating <= 1'b0;

@@ -71,6 +71,8 @@ module cpt_phase_tracker (
   logic [16:0]        pending_next;
   logic               pending_zero;
   logic               adding;
+  logic               measure_enable;
+  logic               measure_clock;
   logic [18:0]        rounded_i;
   logic [18:0]        rounded_q;
   logic               record_write;
@@ -184,7 +186,19 @@ module cpt_phase_tracker (
   // Detect a slip
   assign slip = measured && error_magnitude > cfg_slip_threshold;
 
-  always_ff @(posedge clk) begin
+  // Clock the measurement only in its steps
+  // Between fragments, and while a fragment waits for its path, none of these registers loads.
+  assign measure_enable = (state == LOCATE && path_valid) || state == ERROR || state == CORRECT
+                       || state == MULTIPLY || state == PREDICT;
+
+  cpt_clock_gate u_measure_gate (
+    .clk         (clk),
+    .enable      (measure_enable),
+    .test_enable (scan_en),
+    .gated_clk   (measure_clock)
+  );
+
+  always_ff @(posedge measure_clock) begin
     // Capture the path tap
     if (state == LOCATE && path_valid) begin
       record[63] <= path_found;

@@ -5,6 +5,7 @@ module cpt_regs #(
 ) (
   input  logic         hclk,
   input  logic         hresetn,
+  input  logic         scan_en,
   input  logic [9:0]   access_address,
   input  logic         access_write,
   output logic         access_error,
@@ -93,6 +94,8 @@ module cpt_regs #(
   logic         settings_valid;
   logic         ctrl_arm;
   logic         ctrl_abort;
+  logic         settings_load;
+  logic         settings_clock;
 
   // Merge the data-phase write
   always_comb begin
@@ -152,12 +155,32 @@ module cpt_regs #(
   // Set and clear the interrupt events
   assign irq_status_next = (irq_status & ~irq_clear) | status_events;
 
-  // Store the registers
+  // Store the interrupt registers
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
       irq_enable <= 5'd0;
       irq_status <= 5'd0;
       irq <= 1'b0;
+    end else begin
+      irq_enable <= irq_enable_next;
+      irq_status <= irq_status_next;
+      irq <= |(irq_status_next & irq_enable_next);
+    end
+  end
+
+  // Store the settings
+  // The settings change only on a register write or the reset, so their clock runs only then.
+  assign settings_load = !hresetn || register_write;
+
+  cpt_clock_gate u_settings_gate (
+    .clk         (hclk),
+    .enable      (settings_load),
+    .test_enable (scan_en),
+    .gated_clk   (settings_clock)
+  );
+
+  always_ff @(posedge settings_clock) begin
+    if (!hresetn) begin
       setting_code_length <= 7'd127;
       setting_chip_length <= 4'd8;
       setting_chip_on <= 4'd4;
@@ -174,9 +197,6 @@ module cpt_regs #(
       setting_slip_threshold <= 16'h4000;
       setting_code <= '0;
     end else begin
-      irq_enable <= irq_enable_next;
-      irq_status <= irq_status_next;
-      irq <= |(irq_status_next & irq_enable_next);
       setting_code_length <= code_length_next;
       setting_chip_length <= chip_length_next;
       setting_chip_on <= chip_on_next;

@@ -2,6 +2,7 @@
 
 module cpt_sram_sp_256x64 (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        enable,
   input  logic        write_enable,
   input  logic [7:0]  address,
@@ -9,8 +10,18 @@ module cpt_sram_sp_256x64 (
   output logic [63:0] read_data
 );
 
+  logic ram_clock;
+
+  // Clock the macro only on its accesses
+  cpt_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (enable),
+    .test_enable (scan_en),
+    .gated_clk   (ram_clock)
+  );
+
   fakeram_256x64 u_macro (
-    .clk     (clk),
+    .clk     (ram_clock),
     .ce_in   (enable),
     .we_in   (write_enable),
     .addr_in (address),

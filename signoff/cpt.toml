@@ -149,3 +149,26 @@ fails = "bench"
 name = "record_count_bit0_ignored"
 build = "sed -i 's/>= status_record_count;/>= ((status_record_count >> 1) << 1);/' rtl/cpt_regs.sv"
 fails = "bench"
+
+# Power at the workload, release 1.2
+# The SRAM figures of the views and of the limits make up most of release 1.1's 49.7 mW; the second goal
+# bounds what the layout itself draws.
+[[goal]]
+figure = "power_mw"
+max = 22.0
+
+[[goal]]
+figure = "power_outside_srams_mw"
+value = "power_mw - macro_power_mw"
+max = 8.2
+
+# Drop-in outline of release 1.1
+[[goal]]
+figure = "die_width_um"
+min = 149.688
+max = 149.688
+
+[[goal]]
+figure = "die_height_um"
+min = 115.56
+max = 115.56
