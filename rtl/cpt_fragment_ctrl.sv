@@ -85,13 +85,10 @@ module cpt_fragment_ctrl #(
 
   // Derive the geometry
   // The settings change only when the core takes an arm, so the geometry is clocked in the arm's cycle
-  // and the one after it, which takes the second stage.
+  // and the one after it, which takes the second stage. The second cycle has no reset, so that a core
+  // reset at the arm still lets the second stage follow the first, as it did on the free clock.
   always_ff @(posedge clk) begin
-    if (reset) begin
-      geometry_settling <= 1'b0;
-    end else begin
-      geometry_settling <= arm;
-    end
+    geometry_settling <= arm;
   end
 
   assign geometry_enable = arm | geometry_settling;
