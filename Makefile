@@ -41,14 +41,16 @@ SHELL := bash
 # Sources
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_FILES := $(wildcard constraints/*.sdc)
-STAGES := floorplan pdn scan_swap global_place clone stitch detail_place cts global_route detail_route finish
-FLOW_SHARED := $(filter-out $(foreach stage,$(STAGES) eco views picture,flow/$(stage).tcl),$(wildcard flow/*.tcl))
+STAGES := floorplan pdn scan_swap global_place clone stitch detail_place cts spares global_route detail_route finish
+FLOW_SHARED := $(filter-out $(foreach stage,$(STAGES) eco recover views picture,flow/$(stage).tcl),$(wildcard flow/*.tcl))
 STAGE_EXTRA_finish := flow/stream_gds.py
 STAGE_EXTRA_eco := flow/stream_gds.py
+STAGE_EXTRA_recover := flow/stream_gds.py
 ROUTER_HOOKS := $(ROUTER_HOOK) $(wildcard $(HOOK_DIR)/*.tcl)
-LAST := $(if $(filter 1,$(ECO)),eco,finish)
+RECOVER_FROM := $(if $(filter 1,$(ECO)),eco,finish)
+LAST := recover
 
-.PHONY: all synth $(STAGES) eco gds picture views views-check equiv early check model-check result-gate bench-sim bench-lanes scan-sim xcheck xcheck-netlist ci signoff release-1.1 clean FORCE
+.PHONY: all synth $(STAGES) eco recover gds picture views views-check equiv early check model-check result-gate bench-sim bench-lanes power-check scan-sim xcheck xcheck-netlist ci signoff release-1.1 clean FORCE
 all: gds
 
 # Rewrite a stamp only when the hash of its inputs changes, so that dates never trigger a rebuild
@@ -98,7 +100,10 @@ $(foreach index,$(wordlist 2,$(words $(STAGES)),$(shell seq $(words $(STAGES))))
 # Scripted ECO on the routed and filled database
 $(eval $(call stage_rules,eco,$(RESULTS)/finish.odb))
 
-# Final database, DEF, GDS and netlist: the ECO's where there is one
+# Leakage recovery on the routed database, the ECO's where there is one
+$(eval $(call stage_rules,recover,$(RESULTS)/$(RECOVER_FROM).odb))
+
+# Final database, DEF, GDS and netlist: the leakage recovery's
 $(STAMPS)/final.sha256: $(RESULTS)/$(LAST).odb FORCE
 	$(call hash_inputs,$(addprefix $(RESULTS)/$(LAST),.odb .def .gds .v),LAST=$(LAST))
 
@@ -128,11 +133,14 @@ views: $(FINAL)/cpt.gds
 	@echo "views: $$(ls $(VIEWS) | tr '\n' ' ')"
 
 # Load the hand-off views together and check that they agree
+# The views must also keep the outline, pins and pin order of the release that they replace.
+VIEWS_REFERENCE := tests/fixtures/release_1_1_views
 # The check reads whatever views make views last wrote and rebuilds none of them.
 views-check:
 	@mkdir -p $(LOGS)
 	ROUTER_RUN="$(call router_check_run,RECORD,$(ROUTER_HOOK))" \
-	  python3 tests/views/run.py --views $(VIEWS) --def $(FINAL)/cpt.def --work $(BUILD)/views_check 2>&1 | tee $(LOGS)/views_check.log
+	  python3 tests/views/run.py --views $(VIEWS) --def $(FINAL)/cpt.def --work $(BUILD)/views_check \
+	    --reference $(VIEWS_REFERENCE) 2>&1 | tee $(LOGS)/views_check.log
 
 # Layout pictures of a DEF, the final one unless given
 # The second picture colours placed cells by unit and needs the cell and SRAM LEFs for their sizes.
@@ -259,6 +267,12 @@ bench-lanes:
 	  python3 tests/bench_sim/run.py --design $(DESIGN_JSON) --work $(BUILD)/bench_lanes --label bench-lanes --lanes $(BENCH_LANES) \
 	    --run "+test=boundary +case=lanes{lanes}" 2>&1 | tee $(LOGS)/bench_lanes.log
 
+# SRAM clock gates and lockstep with release 1.1, over the testbench runs in the four-state simulator
+power-check:
+	@mkdir -p $(LOGS)
+	SIMULATOR_RUN="$(SIMULATOR_RUN)" SIMULATOR_THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) \
+	  python3 tests/power/run.py --design $(DESIGN_JSON) --rtl-root $(RTL_ROOT) --work $(BUILD)/power_check 2>&1 | tee $(LOGS)/power_check.log
+
 # Scan shift through every chain of a netlist
 SCAN_NETLIST ?= $(FINAL)/cpt.v
 scan-sim:
@@ -287,7 +301,7 @@ ci:
 	$(MAKE) ROUTER_STRICT=1 equiv
 	$(MAKE) ROUTER_STRICT=1 early
 	$(MAKE) ROUTER_STRICT=1 CHECK_STAGE=stitch check
-	$(MAKE) xcheck bench-sim result-gate bench-lanes
+	$(MAKE) xcheck bench-sim result-gate bench-lanes power-check
 	@echo "ci: all steps passed"
 
 # Sign-off from a clean checkout to GDS
@@ -315,6 +329,7 @@ signoff-run:
 	$(MAKE) scan-sim || failed="$$failed scan-sim"; \
 	$(MAKE) xcheck xcheck-netlist || failed="$$failed xcheck"; \
 	$(MAKE) bench-sim bench-lanes || failed="$$failed bench-sim"; \
+	$(MAKE) power-check || failed="$$failed power-check"; \
 	$(MAKE) result-gate || failed="$$failed result-gate"; \
 	$(MAKE) views views-check || failed="$$failed views"; \
 	echo "$$failed" > $(LOGS)/own_checks.status

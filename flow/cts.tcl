@@ -5,7 +5,8 @@ load_stage detail_place
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 
-# Find the SRAM clock pins
+# Find the clock gate of each SRAM clock pin
+# Each SRAM clock pin is driven by a gate of its own, which the RTL enables on the port's accesses.
 set sram_clocks {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -13,21 +14,34 @@ foreach inst [$block getInsts] {
   }
   set cell [get_cells [$inst getName]]
   foreach lib_pin [get_lib_pins -of_objects [get_lib_cells -of_objects $cell]] {
-    if {[get_property $lib_pin is_clock]} {
-      set iterm [$inst findITerm [get_property $lib_pin name]]
-      if {[$iterm getNet] ne "NULL"} {
-        lappend sram_clocks $iterm [$iterm getNet]
+    if {![get_property $lib_pin is_clock]} {
+      continue
+    }
+    set iterm [$inst findITerm [get_property $lib_pin name]]
+    set gated_net [$iterm getNet]
+    if {$gated_net eq "NULL"} {
+      continue
+    }
+    set gate NULL
+    foreach driver [$gated_net getITerms] {
+      if {[$driver isOutputSignal] && [string match $clock_gate_pattern [[[$driver getInst] getMaster] getName]]} {
+        set gate [$driver getInst]
       }
     }
+    if {$gate eq "NULL" || [llength [$gated_net getITerms]] != 2} {
+      error "SRAM clock pin [$inst getName]/[[$iterm getMTerm] getName] is not driven by a clock gate of its own"
+    }
+    set gate_clock [$gate findITerm CLK]
+    lappend sram_clocks $iterm $gate $gate_clock [$gate_clock getNet]
   }
 }
 
-# Take the SRAM clock pins off the clock nets
+# Take the SRAM clock gates off the clock nets
 # The tree builder would give the SRAMs a macro tree of their own, clocked far from their flops.
-foreach {iterm net} $sram_clocks {
-  $iterm disconnect
+foreach {iterm gate gate_clock net} $sram_clocks {
+  $gate_clock disconnect
 }
-puts "took [expr {[llength $sram_clocks] / 2}] SRAM clock pins off the clock nets"
+puts "took [expr {[llength $sram_clocks] / 4}] SRAM clock gates off the clock nets"
 
 # Build the tree
 set cts_options [list -buf_list $clock_buffers -root_buf $clock_root_buffer \
@@ -71,7 +85,7 @@ proc net_driver {net} {
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set leaves {}
-foreach {iterm root_net} $sram_clocks {
+foreach {iterm gate gate_clock root_net} $sram_clocks {
   if {[dict exists $leaves $root_net]} {
     continue
   }
@@ -99,21 +113,25 @@ foreach {iterm root_net} $sram_clocks {
   dict set leaves $root_net $found
 }
 
-# Hang each SRAM clock pin on the register tree
-# A strong buffer beside the pin takes the input of a leaf buffer, so that the SRAM is clocked with the
-# flops of that leaf and its clock pin (25 fF) does not slow the leaf. The leaf is the nearest one whose
-# input sees the usual arrival, since a shallow branch near the SRAM would clock it early.
+# Hang each SRAM clock gate on the register tree
+# The gate, sized up and moved beside its pin, takes the input of a leaf buffer, so that the SRAM is
+# clocked with the flops of that leaf and its clock pin (25 fF) does not slow the leaf. The gate is slower
+# than a leaf buffer, so the leaf is the nearest one whose input sees the usual arrival less the gate's
+# lead; a shallow branch near the SRAM would clock it early.
 set dbu [$block getDbUnitsPerMicron]
-foreach {iterm root_net} $sram_clocks {
+foreach {iterm gate gate_clock root_net} $sram_clocks {
   set found [dict get $leaves $root_net]
   set arrivals [lsort -real [lmap item $found {lindex $item 1}]]
   set usual [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+  set target [expr {$usual - $sram_clock_gate_lead}]
+  puts [format "leaf inputs of %s: %d, arrival %.1f to %.1f ps, median %.1f, target %.1f" [$root_net getName] \
+    [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end] $usual $target]
   lassign [load_point $iterm] pin_x pin_y
   set best ""
   set best_distance 1e30
   foreach item $found {
     lassign $item buffer arrival
-    if {abs($arrival - $usual) > $clock_leaf_tolerance} {
+    if {abs($arrival - $target) > $clock_leaf_tolerance} {
       continue
     }
     lassign [load_point [$buffer findITerm Y]] x y
@@ -124,20 +142,20 @@ foreach {iterm root_net} $sram_clocks {
     }
   }
   set name "[[$iterm getInst] getName]_[[$iterm getMTerm] getName]"
+  if {$best eq ""} {
+    error "no leaf input within $clock_leaf_tolerance ps of $target ps for $name"
+  }
   set parent_net [[$best findITerm A] getNet]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] "${name}_buffer"]
-  set buffer_net [odb::dbNet_create $block $name]
-  $buffer_net setSigType CLOCK
-  [$buffer findITerm A] connect $parent_net
-  [$buffer findITerm Y] connect $buffer_net
-  $iterm connect $buffer_net
+  $gate swapMaster [[ord::get_db] findMaster $sram_clock_gate]
+  $gate_clock connect $parent_net
+  [$iterm getNet] setSigType CLOCK
   set macro_box [[$iterm getInst] getBBox]
   set side [expr {abs($pin_x * $dbu - [$macro_box xMin]) < abs($pin_x * $dbu - [$macro_box xMax]) ? -1 : 1}]
   set x [expr {round($pin_x * $dbu) + $side * round(([lindex $macro_halo 0] + 1.0) * $dbu)}]
-  $buffer setLocation $x [expr {round($pin_y * $dbu)}]
-  $buffer setPlacementStatus PLACED
-  puts [format "hung %s on %s beside the leaf buffer %s, %.1f um away" $name [$parent_net getName] \
-    [$best getName] $best_distance]
+  $gate setLocation $x [expr {round($pin_y * $dbu)}]
+  $gate setPlacementStatus PLACED
+  puts [format "hung the gate %s of %s on %s beside the leaf buffer %s, %.1f um away" [$gate getName] $name \
+    [$parent_net getName] [$best getName] $best_distance]
 }
 
 # Give the trunk wide wires and double spacing

@@ -62,6 +62,19 @@ set spare_width [expr {2 * $core_margin * ($core_aspect - 1)}]
 set core_height [expr {(-$spare_width + sqrt($spare_width * $spare_width + 4 * $core_aspect * $core_area)) / (2 * $core_aspect)}]
 set core_height [snap_mirrored $core_height $row_height]
 set core_width [snap_mirrored [expr {$core_area / $core_height}] $site_width]
+puts [format "core from the netlist's area: %.3f x %.3f um" $core_width $core_height]
+
+# Keep the released outline
+# A later release drops into the chip's floorplan, so its core keeps the size that the settings fix, and the
+# netlist's own size only sets the utilization.
+if {[llength $core_size] == 2} {
+  lassign $core_size core_width core_height
+  if {abs([snap_mirrored $core_width $site_width] - $core_width) > 1e-6 || abs([snap_mirrored $core_height $row_height] - $core_height) > 1e-6} {
+    error "the fixed core size $core_size is off the mirrored track grid"
+  }
+  puts [format "core fixed at %.3f x %.3f um, utilization at the start %.1f%%" $core_width $core_height \
+    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 set core_left $core_margin

@@ -2,7 +2,7 @@
 
 source [file dirname [info script]]/settings.tcl
 set ::clock_tree_built 1
-load_stage cts
+load_stage spares
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Reserve room on the lower layers

@@ -101,6 +101,8 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DLL* DHL* DFFHQx4* DFFLQx4*}
 set core_utilization 0.54
 set core_aspect 1.3
 set core_margin 2.16
+# Release 1.1's core (die 149.688 x 115.560 um), kept by every later release
+set core_size {145.368 111.240}
 # The platform's M4 and M5 tracks, which hold the pins, start 0.012 um from the die's edge.
 set pin_track_offset 0.012
 set pin_track_pitch 0.048
@@ -151,7 +153,10 @@ set max_utilization 85
 # Clock tree
 set clock_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
-set sram_clock_buffer BUFx12f_ASAP7_75t_L
+# The SRAM clock gates are SLVT, and their clock comes from a leaf input this much (ps) ahead of the
+# usual arrival, since a gate's delay exceeds a leaf buffer's.
+set sram_clock_gate ICGx5_ASAP7_75t_SL
+set sram_clock_gate_lead 10
 set clock_sink_cluster_size 24
 set clock_sink_cluster_diameter 40
 set clock_max_skew 20
@@ -160,12 +165,41 @@ set clock_ndr_name clock_trunk
 set clock_trunk_widths {M4 0.12 M5 0.12 M6 0.16 M7 0.032}
 set clock_leaf_tolerance 10
 
+# Spare cells
+# About 1% of the placed logic goes into groups of spares spread over the rows, each group tied low by its
+# own tie cells. The mix follows the functions that the stage counts in the netlist: in release 1.0,
+# inverters made 23% of the logic cells, scan flops 20%, buffers 7%, NOR2 and OAI22 4% each. NAND2 and
+# AOI21 are rare there but are kept for general fixes. The 7.5-track library has no mux cell, so a 2:1 mux is
+# an AO22 with an inverter for the select. Spares are LVT, as are the other cells that the flow adds.
+set spare_share 0.01
+set spare_mix {
+  inv   2 {INVx1_ASAP7_75t_L}
+  sdfh  2 {SDFHx1_ASAP7_75t_L}
+  buf   1 {BUFx2_ASAP7_75t_L}
+  nand2 1 {NAND2x1_ASAP7_75t_L}
+  nor2  1 {NOR2x1_ASAP7_75t_L}
+  aoi21 1 {AOI21x1_ASAP7_75t_L}
+  oai22 1 {OAI22x1_ASAP7_75t_L}
+  mux   1 {AO22x1_ASAP7_75t_L INVx1_ASAP7_75t_L}
+}
+set spare_tie_master TIELOx1_ASAP7_75t_L
+set spare_sample_pitch 2.0
+set spare_spread_rounds 40
+set spare_block_width 2.2
+
 # Global route
 set layer_adjustments {M2 0.45 M3 0.35 M4 0.20 M5 0.10 M6 0.10 M7 0.10}
 
 # Detailed route
 set route_threads 8
 set route_iterations 64
+
+# Leakage recovery
+# Every path through a swapped cell keeps 10 ps of setup slack at SS on the router's extracted wires. On
+# release 1.0 the router read the worst setup slack 11 ps below sign-off's (14.7 against 25.6 ps), so such
+# a path should keep about 20 ps at sign-off. Hold keeps eco_hold_margin at FF.
+set recover_setup_margin 10.0
+set recover_batch_count 8
 
 # Checks
 set fanout_units {u_correlator u_code_sequencer u_fragment_ctrl}
@@ -174,8 +208,8 @@ set sram_clock_offset_limit 30
 set stream_stages 6
 
 # Stages in flow order
-set stage_order {floorplan pdn scan_swap global_place clone stitch detail_place cts global_route detail_route
-  finish eco final}
+set stage_order {floorplan pdn scan_swap global_place clone stitch detail_place cts spares global_route
+  detail_route finish eco recover final}
 
 # Load a saved stage with libraries, constraints and wire values
 # Options: -def reads the DEF (which any tool reads) in place of the database; -no_constraints leaves the SDC

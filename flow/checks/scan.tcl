@@ -7,7 +7,9 @@ load_stage $stage -def
 set block [ord::get_db_block]
 
 # Sort the sequential cells
+# Spare flops, named spare*, stay out of the chains until a fix takes them.
 set scan_flops {}
+set spare_flops {}
 set sync_flops {}
 set latches {}
 set plain {}
@@ -18,7 +20,9 @@ foreach inst [$block getInsts] {
     continue
   }
   set name [$inst getName]
-  if {[regexp $sync_register_regexp $name]} {
+  if {[string match spare* $name]} {
+    lappend spare_flops $inst
+  } elseif {[regexp $sync_register_regexp $name]} {
     lappend sync_flops $inst
   } elseif {[string match SDF* $master_name]} {
     lappend scan_flops $inst
@@ -39,6 +43,31 @@ if {[stage_reached $stage scan_swap]} {
 } else {
   check_skipped "scan flops" $stage scan_swap
 }
+
+# Check that each spare flop has every input tied low
+# A flop with a spare's name that is wired into the logic would otherwise escape the chain checks.
+set untied {}
+foreach inst $spare_flops {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set tied 0
+    set net [$iterm getNet]
+    if {$net ne "NULL"} {
+      foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal] && [[[$driver getInst] getMaster] getType] eq "CORE_TIELOW"} {
+          set tied 1
+        }
+      }
+    }
+    if {!$tied} {
+      lappend untied "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+check_item "spare flops tied" [expr {[llength $untied] == 0}] \
+  "[llength $spare_flops] spare flops, left out of the chains; inputs not tied low: [lrange $untied 0 9]"
 
 # Check the chain count against the ports and the settings
 # The specification asks for 8 chains. The ports exist from synthesis on, so this item needs no stitched stage.

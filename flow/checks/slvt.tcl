@@ -7,8 +7,10 @@ load_stage $stage -def
 set block [ord::get_db_block]
 
 # Count cells by threshold voltage
-# Taps, fill and decaps are left out: they carry no logic. The flavour is the master name's suffix.
+# Taps, fill and decaps are left out: they carry no logic. Spare cells, named spare*, are counted apart,
+# since they carry none until a fix takes them. The flavour is the master name's suffix.
 set counts [dict create L 0 R 0 SL 0]
+set spare_counts [dict create L 0 R 0 SL 0]
 set areas [dict create L 0.0 R 0.0 SL 0.0]
 set unknown {}
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
@@ -22,6 +24,10 @@ foreach inst [$block getInsts] {
     lappend unknown $name
     continue
   }
+  if {[string match spare* [$inst getName]]} {
+    dict incr spare_counts $flavour
+    continue
+  }
   dict incr counts $flavour
   dict set areas $flavour [expr {[dict get $areas $flavour] + [$master getWidth] * [$master getHeight] / $dbu / $dbu}]
 }
@@ -30,6 +36,8 @@ foreach inst [$block getInsts] {
 set total [::tcl::mathop::+ {*}[dict values $counts]]
 set total_area [::tcl::mathop::+ {*}[dict values $areas]]
 check_item "cells counted" [expr {$total > 0 && [llength $unknown] == 0}] "$total cells; of no known flavour: [lsort -unique $unknown]"
+puts [format "spare cells: %d, left out of the share; LVT %d, RVT %d, SLVT %d" \
+  [::tcl::mathop::+ {*}[dict values $spare_counts]] [dict get $spare_counts L] [dict get $spare_counts R] [dict get $spare_counts SL]]
 if {$total > 0} {
   set share [expr {100.0 * [dict get $counts SL] / $total}]
   set area_share [expr {100.0 * [dict get $areas SL] / $total_area}]

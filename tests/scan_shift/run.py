@@ -232,9 +232,13 @@ def main():
     except ChainError as error:
         progress(f"FAIL: {error}")
         return 1
+    # Spare flops, named spare*, stay out of the chains with every input tied low until a fix takes them
+    spare_flops = [instance for instance in netlist.instances
+                   if instance.name.startswith("spare") and cells.get(instance.cell)
+                   and cells[instance.cell].kind == "flop"]
     scan_flops = {instance.name for instance in netlist.instances
                   if cells.get(instance.cell) and cells[instance.cell].kind == "flop"
-                  and "SI" in cells[instance.cell].inputs}
+                  and "SI" in cells[instance.cell].inputs and not instance.name.startswith("spare")}
     other_flops = sorted(instance.name for instance in netlist.instances
                          if cells.get(instance.cell) and cells[instance.cell].kind == "flop"
                          and "SI" not in cells[instance.cell].inputs)
@@ -247,6 +251,20 @@ def main():
         progress(f"chain {index}: {len(flops)} flops, domain {' then '.join(domains)}{lockups}, "
                  f"scan_out {inversion}")
         chained += [element[1].name for element in flops]
+    untied = []
+    for instance in spare_flops:
+        for pin in cells[instance.cell].inputs:
+            driver = design.drivers.get(instance.pins.get(pin))
+            driver_cell = cells.get(driver[0].cell) if driver else None
+            if driver_cell is None or driver_cell.state is not None or driver_cell.inputs \
+                    or driver_cell.functions[driver[1]].evaluate({}) != 0:
+                untied.append(f"{instance.name}/{pin}")
+    progress(f"{len(spare_flops)} spare flops, counted apart from the scan flops")
+    if untied:
+        failures.append(f"{len(untied)} spare flop inputs are not tied low, such as {untied[0]}")
+    spare_names = {instance.name for instance in spare_flops}
+    if spare_names & set(chained):
+        failures.append(f"spare flop {sorted(spare_names & set(chained))[0]} is in a chain")
     repeated = len(chained) - len(set(chained))
     if repeated:
         failures.append(f"{repeated} flops are in more than one chain")

@@ -166,6 +166,7 @@ folder with room for about 20 GB, or let the Makefile create it.
 | `make views`, `make views-check` | hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC, pin order, clone record), and the check that they load together and agree |
 | `make check`, `make scan-sim`, `make xcheck`, `make xcheck-netlist` | the project checks of a stage (`CHECK_STAGE`), the scan shift simulation and the four-state reset checks |
 | `make bench-sim`, `make bench-lanes` | the testbench in the four-state simulator, and at 24, 40 and 56 lanes with cases the model made for each |
+| `make power-check` | every testbench run with the SRAM clock gates checked at each edge and the block run in lockstep with release 1.1 |
 | `make model-check` | the model's self-check, and the test cases and the amplitude table written again and compared |
 | `make result-gate` | the proofs that the result port's output gate is open at every load of its register |
 | `make picture` | the two pictures above; `PICTURE_MARK` rings the cells whose names match a pattern |
