@@ -298,6 +298,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="DEF of the final layout")
     parser.add_argument("--work", default="build/views_check")
     parser.add_argument("--reader", default="sta", help="second timer that reads the Liberty views")
+    parser.add_argument("--reference", help="folder with the LEF and pin order of the release that these views "
+                        "replace, whose outline, pins and pin order they must keep")
     arguments = parser.parse_args()
     arguments.router_run = os.environ.get("ROUTER_RUN", "")
     arguments.work = os.path.abspath(arguments.work)
@@ -328,6 +330,10 @@ def main():
         signal_pins = len(pin_order.read_csv(view_files["pins"]))
     except (OSError, pin_order.PinFileError):
         signal_pins = None
+
+    # Compare the outline, pins and pin order with the release that the views replace
+    if arguments.reference:
+        compare_release(os.path.abspath(arguments.reference), view_files, verdicts)
 
     # Read the hand-off SDC as text and write the timing sessions' constraints from it
     commands = scan_sdc(view_files["sdc"], verdicts)
@@ -392,6 +398,36 @@ def main():
                           f"{picoseconds(row[5]):>9}")
         verdicts.note(f"Not compared: {LEFT_OUT}.")
     return finish(verdicts, arguments.work)
+
+
+def compare_release(reference, view_files, verdicts):
+    faults = []
+    try:
+        old_pins, old_size = pin_order.read_lef(os.path.join(reference, f"{DESIGN}.lef"), DESIGN)
+        new_pins, new_size = pin_order.read_lef(view_files["lef"], DESIGN)
+        old_order = pin_order.read_csv(os.path.join(reference, f"{DESIGN}_pins.csv"))
+        new_order = pin_order.read_csv(view_files["pins"])
+    except (OSError, pin_order.PinFileError, ValueError, IndexError) as error:
+        verdicts.item("drop-in", False, f"not read: {error}")
+        return
+    if any(abs(a - b) > pin_order.POSITION_TOLERANCE_UM for a, b in zip(old_size, new_size)):
+        faults.append(f"size {new_size[0]} x {new_size[1]} against {old_size[0]} x {old_size[1]}")
+    for name in sorted(set(old_pins) | set(new_pins)):
+        if name not in new_pins or name not in old_pins:
+            faults.append(f"pin {name} only in the {'reference' if name in old_pins else 'new'} LEF")
+            continue
+        old_shapes = sorted(zip(old_pins[name].layers, old_pins[name].boxes))
+        new_shapes = sorted(zip(new_pins[name].layers, new_pins[name].boxes))
+        if len(old_shapes) != len(new_shapes) or any(
+                a[0] != b[0] or any(abs(p - q) > pin_order.POSITION_TOLERANCE_UM for p, q in zip(a[1], b[1]))
+                for a, b in zip(old_shapes, new_shapes)):
+            faults.append(f"pin {name} has other shapes")
+    if old_order != new_order:
+        moved = [name for name in sorted(set(old_order) | set(new_order)) if old_order.get(name) != new_order.get(name)]
+        faults.append(f"pin order differs at {len(moved)} pins, first {moved[:3]}")
+    verdicts.item("drop-in", not faults, f"outline {new_size[0]} x {new_size[1]} um and {len(new_pins)} signal pins "
+                  f"against {reference}" + "".join(f"; {fault}" for fault in faults[:10])
+                  + (f"; {len(faults) - 10} more" if len(faults) > 10 else ""))
 
 
 def check_router(lines, signal_pins, verdicts):
