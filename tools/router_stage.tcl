@@ -18,7 +18,7 @@ switch -- $stage {
     stitch {
         check_run {clocked timed}
     }
-    detail_place - cts - global_route {
+    detail_place - cts - spares - global_route {
         check_run {placement power_grid clocked timed}
     }
     default {
