@@ -415,7 +415,7 @@ Module                      Function
 ``cpt_sync``                two-flop synchronizer
 ``cpt_reset_sync``          core reset synchronizer and reset register
 ``cpt_clock_gate``          latch-based clock gate of the kit
-``cpt_sram_*``              SRAM wrappers
+``cpt_sram_*``              SRAM wrappers, with a clock gate for each port
 ==========================  ====================================================
 
 Memories
@@ -476,7 +476,10 @@ die                 149.688 × 115.560 um    17,297.9
 ==================  ======================  ===========
 
 The die is 1.295:1, within 1% of the aspect ratio, and the utilization at the
-start is 53.9%. The die's width less 0.024 um is 3,118 pitches and its height
+start is 53.9%. From release 1.2 on, the core keeps this size whatever the
+netlist's area, so that a later release drops into the chip's floorplan
+with the same outline and pins. The settings fix it (``core_size``), and
+the netlist's area sets only the utilization at the start. The die's width less 0.024 um is 3,118 pitches and its height
 2,407. The limits hold the die area within 1% of 17,306 um2, the outline of
 the netlist first frozen (150.1 × 115.3 um), from 17,130 to 17,480 um2, so a
 change of the netlist that moves the outline by more than 1% is seen at
@@ -546,11 +549,13 @@ drive no register, gate or SRAM, are routed with double spacing and, on M4 to
 M6, wide wires. M7 keeps its default width, because the router could not
 taper a wide M7 wire at a pin without a spacing error.
 
-The SRAM clock pins are taken off the clock net before the tree is built, since
-the tree builder would otherwise give the SRAMs a tree of their own, clocked
-far from their flops. Each pin is then driven by a BUFx12f placed beside it,
-whose input is taken from the input of the nearest leaf buffer that sees the
-usual arrival (within 10 ps of the median of the leaves). An SRAM is therefore
+Each SRAM clock pin is driven by a clock gate of its own, enabled by that
+port's access at the same edge (see Power). The gates are taken off the clock
+net before the tree is built, since the tree builder would otherwise give the
+SRAMs a tree of their own, clocked far from their flops. Each gate is then
+sized up to an ICGx5, placed beside its pin, and its clock is taken from the
+input of the nearest leaf buffer that sees the usual arrival (within 10 ps of
+the median of the leaves). Release 1.1 had a BUFx12f in the gate's place. An SRAM is therefore
 clocked with the flops around it. The skew bound of 20 ps and the leaf
 tolerance of 10 ps together give the bound of 30 ps that the clock report
 holds between each SRAM clock pin and the mean clock arrival of the
@@ -572,12 +577,20 @@ RTL needs a reason from a report, a review or a failing test.
 Changes after release
 ---------------------
 
-Release 1.0's RTL, flow scripts and settings stay as they are, so that make
-rebuilds its layout exactly. A later change is an ECO on release 1.0's final
-database. Its RTL and test changes are patches in ``eco/``, which make applies
-to a copy of ``rtl/`` and ``tb/``, and its own sign-off configuration holds the
-same limits with a ``[frozen]`` table that keeps ports, pins, pin order,
-outline, clock tree and placement.
+Each release is a commit, and an earlier release is rebuilt from its own
+commit (the README gives the command). Release 1.1 was an ECO on release 1.0's
+final database, described below. Release 1.2 is a new layout from the RTL,
+since its clock gates change the clock tree: the outline, the pins and the
+pin order stay release 1.1's, and the views check compares them with release
+1.1's LEF. A functional fix after release 1.2 can use the spare cells that
+every layout carries from release 1.2 on (see Spare cells).
+
+Release 1.1's ECO worked as follows. Release 1.0's RTL, flow scripts and
+settings stayed as they were, so that make rebuilt its layout exactly. The
+ECO's RTL and test changes were patches, which make applied to a copy of
+``rtl/`` and ``tb/``, and its own sign-off configuration held the same limits
+with a ``[frozen]`` table that kept ports, pins, pin order, outline, clock
+tree and placement.
 
 The ECO stage works from two netlists. The patched copy is synthesized as
 release 1.0 was, and every register input, output port and SRAM input of that
@@ -605,6 +618,50 @@ after global placement and after cloning. A chain stays within one clock
 domain, or has a lockup latch where it changes domain. The flops of the
 synchronizers (``cpt_sync``) and of the core reset synchronizer
 (``cpt_reset_sync``) are neither scanned nor gated, so no chain starts or ends
-on a synchronizer stage. Every other flop is in a chain. Clock gates are the
+on a synchronizer stage. Every other flop is in a chain, but for the spare
+flops, whose clocks are tied off. Clock gates are the
 kit's latch-based cells behind ``cpt_clock_gate``, with their test enable on
 ``scan_en``.
+
+In shift, ``scan_en`` opens every gate, the SRAM gates too, so the SRAMs are
+clocked at every edge with the enables that the chains happen to hold, as
+they were in release 1.1. Their contents are undefined after a scan test.
+
+Power
+-----
+
+Release 1.2 clocks each register group and each SRAM port only in the cycles
+in which it loads. The SRAM views charge every clock edge, so the ten SRAM
+clock pins took 30.2 mW of release 1.1's 49.7 mW at the workload although the
+ports are used in 0.02% to 12.7% of the cycles (run 17). Every gate is a
+``cpt_clock_gate`` whose enable is the load condition that the registers
+behind it had before, so the gates change no register's value.
+
+=============================================  ========================================================
+Gate                                           Enable
+=============================================  ========================================================
+``u_sym_ram0..3.u_read_gate``, ``u_write_gate``  the port's read or write enable at the same edge
+``u_tap_ram.u_gate``, ``u_rec_ram.u_gate``     the macro's chip enable at the same edge
+``u_cdc.u_command_gate`` (hclk)                an arm or abort sent: the command payload
+``u_cdc.u_settings_gate``                      the arm that the core takes: the core's settings
+``u_cdc.u_status_gate``                        the status payload's load, between handshakes
+``u_cdc.u_record_address_gate`` (hclk)         a record request launched: the record index
+``u_cdc.u_record_take_gate``                   a record request taken: the read address
+``u_cdc.u_record_return_gate``                 a record read returned: the record data
+``u_regs.u_settings_gate`` (hclk)              an accepted register write, or the fabric reset
+``u_phase_tracker.u_measure_gate``             a path reported, and the error, correction,
+                                               multiply and prediction steps
+``u_fragment_ctrl.u_geometry_gate``            the arm pulse and the cycle after it
+``u_fragment_ctrl.u_count_gate``               the core reset, a fragment's start, accumulation
+``u_fragment_ctrl.u_sequence_gate``            the core reset, the last sample, a pending pass,
+                                               the passes and the unload
+=============================================  ========================================================
+
+The synchronizers, the handshake registers, the derotator and the state of
+the tracker and the fragment control stay on the free clocks. The correlator
+lanes were already gated by their passes in release 1.1, and the SRAMs'
+address and data inputs cost about 0.01 mW, so neither changed.
+
+After routing, a recovery stage swaps SLVT cells to their LVT twins where the
+slack at SS and FF allows, keeping the repair margins, and places the fill
+again. It skips clock buffers, clock gates and cells on clock nets.
