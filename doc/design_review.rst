@@ -422,7 +422,7 @@ names the test that shows it.
        past the 30 ps bound, or moves hold into the SRAM inputs.
      - medium
      - The gate is sized (ICGx5) and taken off the tree like the pin was,
-       and the clock report holds the bound. Run 18 gives the offsets and
+       and the clock report holds the bound. Run 19 gives the offsets and
        the hold buffer count against release 1.1.
      - The clock report at SS and FF; sign-off hold at FF.
    * - P8
@@ -469,7 +469,7 @@ names the test that shows it.
        is busy 99% of the time, and the total target rests on all ten SRAM
        gates.
      - low
-     - Run 18 reports each measure's result against its estimate, and the
+     - Run 19 reports each measure's result against its estimate, and the
        SRAM ports' edge rates in the new power table.
      - The power tables of the release run.
    * - P14
