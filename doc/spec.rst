@@ -665,3 +665,35 @@ address and data inputs cost about 0.01 mW, so neither changed.
 After routing, a recovery stage swaps SLVT cells to their LVT twins where the
 slack at SS and FF allows, keeping the repair margins, and places the fill
 again. It skips clock buffers, clock gates and cells on clock nets.
+
+Spare cells
+-----------
+
+From release 1.2 on, every layout carries spare cells, so that a later
+functional fix can be made in the metal layers alone. The ``spares`` stage
+places them after the clock tree and before routing: about 1% of the placed
+logic cells, in groups of 11 spread evenly over the rows, each group with
+its inputs on two tie-low cells and its outputs left open. The mix follows
+the functions that the netlist uses most, and keeps NAND2 and AOI21 as
+general gates. The kit's library has no multiplexer, so an AO22 with an
+inverter stands for a 2:1 mux.
+
+=========  ============================  ===========
+Kind       Cells in a group              Per group
+=========  ============================  ===========
+inv        INVx1                         2
+sdfh       SDFHx1 (clock tied low)       2
+buf        BUFx2                         1
+nand2      NAND2x1                       1
+nor2       NOR2x1                        1
+aoi21      AOI21x1                       1
+oai22      OAI22x1                       1
+mux        AO22x1 and INVx1              1
+=========  ============================  ===========
+
+Every spare and tie cell is named ``spare_g<group>_<kind>_<index>`` (the
+mux's two cells add ``_ao22`` and ``_inv``, and the ties are ``tielo``), and the
+spare logic cells are ``dont_touch``. The spare flops are not, since a
+``dont_touch`` flop stops the tree builder. The stage writes each spare's
+name, cell and place to ``spare_cells.csv`` and, for each kind, the largest
+distance from a point of the standard-cell area to a spare of that kind.
