@@ -50,7 +50,7 @@ ROUTER_HOOKS := $(ROUTER_HOOK) $(wildcard $(HOOK_DIR)/*.tcl)
 RECOVER_FROM := $(if $(filter 1,$(ECO)),eco,finish)
 LAST := recover
 
-.PHONY: all synth $(STAGES) eco recover gds picture views views-check equiv early check model-check result-gate bench-sim bench-lanes power-check scan-sim xcheck xcheck-netlist ci signoff release-1.1 clean FORCE
+.PHONY: all synth $(STAGES) eco recover gds picture views views-check equiv early check model-check result-gate bench-sim bench-lanes power-check power-table scan-sim xcheck xcheck-netlist ci signoff release-1.1 clean FORCE
 all: gds
 
 # Rewrite a stamp only when the hash of its inputs changes, so that dates never trigger a rebuild
@@ -160,6 +160,16 @@ picture: $(PICTURE_DEF)
 	$${PYTHON_EXE:-python3} flow/picture_units.py --def $(PICTURE_DEF) --lef $(PICTURE_LEFS) --out runs/units.png \
 	  $(if $(PICTURE_MARK),--mark '$(PICTURE_MARK)' --mark-title '$(PICTURE_MARK_TITLE)') \
 	  2>&1 | tee -a $(LOGS)/picture.log
+
+# Power tables of the last whole sign-off run
+# The tables split the sign-off power by part, SRAM port, unit, clock gate, tree level and threshold voltage.
+POWER_TABLE ?= $(REPORTS_DIR)/power.rst
+POWER_TABLE_TITLE ?= Power of the final layout
+POWER_SIGNOFF := build/signoff/cpt
+power-table:
+	python3 flow/power_table.py --power $(POWER_SIGNOFF)/power/instances.tsv \
+	  --activity $(POWER_SIGNOFF)/activity/activity.tcl --report $(POWER_SIGNOFF)/report.json \
+	  --netlist $(FINAL)/cpt.v --limits signoff/cpt.limits.toml --title "$(POWER_TABLE_TITLE)" --out $(POWER_TABLE)
 
 # Equivalence of the placed netlist with the RTL
 EQUIV_NETLIST ?= $(RESULTS)/global_place.v

@@ -19,6 +19,7 @@ from liberty_cells import KIT_SUFFIX, CellError, read_cells  # noqa: E402
 from netlist import Netlist, NetlistError  # noqa: E402
 
 CLOCK_PORTS = ("clk", "hclk")
+TIED_OFF = "tied off"
 
 # Clock pins of each SRAM macro, with the enable that marks an access on that port
 SRAM_PORTS = {
@@ -232,6 +233,9 @@ class Design:
             kind = self.kind(driver)
             if kind == "gate":
                 return {"port": None, "gate": driver, "driver": first_driver}
+            # A spare flop's clock is tied off, and it counts as a clock of its own
+            if not self.cells[driver.cell].inputs and driver.name.startswith("spare"):
+                return {"port": TIED_OFF, "gate": None, "driver": first_driver}
             if kind not in ("buffer", "inverter"):
                 raise TableError(f"clock of {instance.name} pin {pin} passes through "
                                  f"{driver.name} ({driver.cell})")
