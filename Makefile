@@ -43,6 +43,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 SDC_FILES := $(wildcard constraints/*.sdc)
 STAGES := floorplan pdn scan_swap global_place clone stitch detail_place cts spares global_route detail_route finish
 FLOW_SHARED := $(filter-out $(foreach stage,$(STAGES) eco recover views picture,flow/$(stage).tcl),$(wildcard flow/*.tcl))
+STAGE_EXTRA_floorplan := tests/fixtures/release_1_1_views/cpt.lef
 STAGE_EXTRA_finish := flow/stream_gds.py
 STAGE_EXTRA_eco := flow/stream_gds.py
 STAGE_EXTRA_recover := flow/stream_gds.py

@@ -119,6 +119,7 @@ foreach {iterm gate gate_clock root_net} $sram_clocks {
 # than a leaf buffer, so the leaf is the nearest one whose input sees the usual arrival less the gate's
 # lead; a shallow branch near the SRAM would clock it early.
 set dbu [$block getDbUnitsPerMicron]
+set hung {}
 foreach {iterm gate gate_clock root_net} $sram_clocks {
   set found [dict get $leaves $root_net]
   set arrivals [lsort -real [lmap item $found {lindex $item 1}]]
@@ -156,6 +157,57 @@ foreach {iterm gate gate_clock root_net} $sram_clocks {
   $gate setPlacementStatus PLACED
   puts [format "hung the gate %s of %s on %s beside the leaf buffer %s, %.1f um away" [$gate getName] $name \
     [$parent_net getName] [$best getName] $best_distance]
+  set nearest [lsort -real -index 0 [lmap item $found {
+    lassign [load_point [[lindex $item 0] findITerm Y]] x y
+    list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] [lindex $item 0]
+  }]]
+  lappend hung [list $name $gate $gate_clock $iterm [lrange $nearest 0 [expr {$sram_clock_gate_tries - 1}]]]
+}
+
+# Time each SRAM clock against the registers, and move a gate that lands far from them
+# A leaf far from the SRAM puts a long wire ahead of the gate. Such a gate tries the leaf inputs nearest
+# its pin and keeps the one that clocks the SRAM nearest the register mean plus the goal, late at the
+# slow corner on the estimated wires.
+proc sram_offset {iterm mean} {
+  set pin [get_pins "[get_full_name [get_cells [[$iterm getInst] getName]]]/[[$iterm getMTerm] getName]"]
+  return [expr {[get_property $pin arrival_max_rise] - $mean}]
+}
+estimate_parasitics -placement
+set arrivals {}
+foreach pin [all_registers -clock [lindex $clock_ports 0] -clock_pins] {
+  if {![string match fake* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+}
+set register_mean [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+puts [format "register mean on %s: %.1f ps late" [lindex $clock_ports 0] $register_mean]
+foreach item $hung {
+  lassign $item name gate gate_clock iterm nearest
+  set offset [sram_offset $iterm $register_mean]
+  if {abs($offset - $sram_clock_offset_goal) <= $clock_leaf_tolerance} {
+    puts [format "%s lands %+.1f ps from the register mean" $name $offset]
+    continue
+  }
+  set best_net [$gate_clock getNet]
+  set best_offset $offset
+  foreach candidate $nearest {
+    lassign $candidate distance buffer
+    set net [[$buffer findITerm A] getNet]
+    $gate_clock disconnect
+    $gate_clock connect $net
+    estimate_parasitics -placement
+    set tried [sram_offset $iterm $register_mean]
+    puts [format "  %s on %s, %.1f um away: %+.1f ps" $name [$net getName] $distance $tried]
+    if {abs($tried - $sram_clock_offset_goal) < abs($best_offset - $sram_clock_offset_goal)} {
+      set best_net $net
+      set best_offset $tried
+    }
+  }
+  $gate_clock disconnect
+  $gate_clock connect $best_net
+  estimate_parasitics -placement
+  puts [format "%s lands %+.1f ps from the register mean on %s, %+.1f ps before" $name $best_offset \
+    [$best_net getName] $offset]
 }
 
 # Give the trunk wide wires and double spacing

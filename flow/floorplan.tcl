@@ -210,7 +210,42 @@ foreach port [get_ports *] {
 }
 
 # Place pins
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+# A release that replaces another keeps its pins: each port takes the layer, centre and size of its pin in
+# that release's LEF. Without one, the pin placer chooses within the edges' constraints.
+if {$pin_reference_lef eq ""} {
+  place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+} else {
+  set kept 0
+  set pin ""
+  set lef [open $pin_reference_lef]
+  while {[gets $lef line] >= 0} {
+    set words [regexp -all -inline {\S+} [string map {";" " ; "} $line]]
+    switch -- [lindex $words 0] {
+      PIN { set pin [lindex $words 1]; set layer ""; set boxes {} }
+      LAYER { set layer [lindex $words 1] }
+      RECT { lappend boxes [lrange $words 1 4] }
+      END {
+        if {$pin ne "" && [lindex $words 1] eq $pin} {
+          if {[get_ports -quiet $pin] ne ""} {
+            if {[llength $boxes] != 1} {
+              error "pin $pin of $pin_reference_lef has [llength $boxes] shapes, one expected"
+            }
+            lassign [lindex $boxes 0] x1 y1 x2 y2
+            place_pin -pin_name $pin -layer $layer -location [list [expr {($x1 + $x2) / 2.0}] \
+              [expr {($y1 + $y2) / 2.0}]] -pin_size [list [expr {abs($x2 - $x1)}] [expr {abs($y2 - $y1)}]]
+            incr kept
+          }
+          set pin ""
+        }
+      }
+    }
+  }
+  close $lef
+  if {$kept != [llength $placed_ports]} {
+    error "$pin_reference_lef places $kept of the [llength $placed_ports] ports"
+  }
+  puts "placed $kept pins as $pin_reference_lef has them"
+}
 
 # Report and save
 report_design_area

@@ -103,6 +103,8 @@ set core_aspect 1.3
 set core_margin 2.16
 # Release 1.1's core (die 149.688 x 115.560 um), kept by every later release
 set core_size {145.368 111.240}
+# Release 1.1's pins, kept by every later release
+set pin_reference_lef tests/fixtures/release_1_1_views/cpt.lef
 # The platform's M4 and M5 tracks, which hold the pins, start 0.012 um from the die's edge.
 set pin_track_offset 0.012
 set pin_track_pitch 0.048
@@ -157,6 +159,9 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 # usual arrival, since a gate's delay exceeds a leaf buffer's.
 set sram_clock_gate ICGx5_ASAP7_75t_SL
 set sram_clock_gate_lead 10
+# An SRAM clock more than the leaf tolerance off this late offset (ps) tries the nearest leaf inputs in turn.
+set sram_clock_offset_goal 12
+set sram_clock_gate_tries 8
 set clock_sink_cluster_size 24
 set clock_sink_cluster_diameter 40
 set clock_max_skew 20
