@@ -51,7 +51,7 @@ ROUTER_HOOKS := $(ROUTER_HOOK) $(wildcard $(HOOK_DIR)/*.tcl)
 RECOVER_FROM := $(if $(filter 1,$(ECO)),eco,finish)
 LAST := recover
 
-.PHONY: all synth $(STAGES) eco recover gds picture views views-check equiv early check model-check result-gate bench-sim bench-lanes power-check power-table scan-sim xcheck xcheck-netlist ci signoff release-1.1 clean FORCE
+.PHONY: all synth $(STAGES) eco recover gds picture views views-check equiv early check model-check result-gate bench-sim bench-lanes power-check power-table liberty-diff scan-sim xcheck xcheck-netlist ci signoff release-1.1 clean FORCE
 all: gds
 
 # Rewrite a stamp only when the hash of its inputs changes, so that dates never trigger a rebuild
@@ -142,6 +142,13 @@ views-check:
 	ROUTER_RUN="$(call router_check_run,RECORD,$(ROUTER_HOOK))" \
 	  python3 tests/views/run.py --views $(VIEWS) --def $(FINAL)/cpt.def --work $(BUILD)/views_check \
 	    --reference $(VIEWS_REFERENCE) 2>&1 | tee $(LOGS)/views_check.log
+
+# Port arcs of the timing views against release 1.1's, a corner at a time
+liberty-diff:
+	@mkdir -p $(LOGS)
+	for corner in ss tt ff; do \
+	  python3 tests/views/liberty_diff.py $(VIEWS_REFERENCE)/cpt_$$corner.lib $(VIEWS)/cpt_$$corner.lib || exit 1; \
+	done 2>&1 | tee $(LOGS)/liberty_diff.log
 
 # Layout pictures of a DEF, the final one unless given
 # The second picture colours placed cells by unit and needs the cell and SRAM LEFs for their sizes.
