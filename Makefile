@@ -153,8 +153,10 @@ liberty-diff:
 # Layout pictures of a DEF, the final one unless given
 # The second picture colours placed cells by unit and needs the cell and SRAM LEFs for their sizes.
 PICTURE_DEF ?= $(FINAL)/cpt.def
-PICTURE_MARK ?=
-PICTURE_MARK_TITLE ?= Marked cells
+PICTURE_MARK ?= ^spare_
+PICTURE_MARK_TITLE ?= Spare cells
+PICTURE_MARK2 ?= ^(u_sym_ram[0-3][.]u_(read|write)_gate|u_(tap|rec)_ram[.]u_gate|u_cdc[.]u_[a-z_]+_gate|u_regs[.]u_settings_gate|u_phase_tracker[.]u_measure_gate|u_fragment_ctrl[.]u_(geometry|count|sequence)_gate)[.]
+PICTURE_MARK2_TITLE ?= New clock gates
 PICTURE_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(foreach macro,fakeregfile_128x64 fakeram_256x64 fakeram7_128x64,$(PLATFORM_DIR)/lef/$(macro).lef)
 $(FINAL)/cpt.def: $(FINAL)/cpt.gds ;
@@ -167,6 +169,7 @@ picture: $(PICTURE_DEF)
 	  openroad -no_splash -exit flow/picture.tcl 2>&1 | tee -a $(LOGS)/picture.log
 	$${PYTHON_EXE:-python3} flow/picture_units.py --def $(PICTURE_DEF) --lef $(PICTURE_LEFS) --out runs/units.png \
 	  $(if $(PICTURE_MARK),--mark '$(PICTURE_MARK)' --mark-title '$(PICTURE_MARK_TITLE)') \
+	  $(if $(PICTURE_MARK2),--mark '$(PICTURE_MARK2)' --mark-title '$(PICTURE_MARK2_TITLE)') \
 	  2>&1 | tee -a $(LOGS)/picture.log
 
 # Power tables of the last whole sign-off run

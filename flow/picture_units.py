@@ -23,7 +23,7 @@ UNITS = [
 ]
 NEUTRAL = ("neutral", "Clock tree and buffers", "#a0a0a0", ())
 LEGEND = UNITS + [NEUTRAL]
-NEUTRAL_PATTERN = re.compile(r"^(clkbuf_|rebuffer|hold\d|input\d|output\d|load_slew|scan_enable_tree|scan_lockup|unread_)"
+NEUTRAL_PATTERN = re.compile(r"^(clkbuf_|rebuffer|hold\d|input\d|output\d|load_slew|scan_enable_tree|scan_lockup|unread_|spare_)"
                              r"|clk_buffer$")
 PHYSICAL_PATTERN = re.compile(r"^(FILLER_|TAP_|PHY_EDGE_)")
 ANONYMOUS_PATTERN = re.compile(r"^(_\d+_|remap\d+|eco\d*_\d+)$")
@@ -217,6 +217,7 @@ PIN_TEXT_SIZE = 2.2
 MARGIN = 7.0
 LEGEND_PITCH = 4.2
 MARK_RADIUS = 2.0
+MARK_COLOURS = ("#000000", "#d40000")
 MARK_WIDTH = 0.5
 
 
@@ -269,7 +270,7 @@ def text(shapes, string, x, y, rotated=False, halign=1, valign=1, size=TEXT_SIZE
     shapes.insert(label)
 
 
-def draw(design, sizes, blocks, labels, source, path, width, marked, mark_title):
+def draw(design, sizes, blocks, labels, source, path, width, mark_sets):
     scale = design["units"]
     die = db.DBox(*(value / scale for value in design["die"]))
     picture = Picture()
@@ -286,10 +287,10 @@ def draw(design, sizes, blocks, labels, source, path, width, marked, mark_title)
                 shapes.insert(cell_box(design, sizes, name))
                 counts[key] += 1
 
-    # Ring the marked cells, which are too small to see alone
+    # Ring the marked cells, which are too small to see alone, in one colour a set
     legend_items = list(LEGEND)
-    if marked:
-        rings = picture.layer("#000000")
+    for (marked, mark_title), colour in zip(mark_sets, MARK_COLOURS):
+        rings = picture.layer(colour)
         for name in marked:
             box = cell_box(design, sizes, name)
             outer = box.enlarged(MARK_RADIUS, MARK_RADIUS)
@@ -298,7 +299,7 @@ def draw(design, sizes, blocks, labels, source, path, width, marked, mark_title)
             rings.insert(db.DBox(outer.left, inner.top, outer.right, outer.top))
             rings.insert(db.DBox(outer.left, inner.bottom, inner.left, inner.top))
             rings.insert(db.DBox(inner.right, inner.bottom, outer.right, inner.top))
-        legend_items.append(("marked", f"{mark_title} ({len(marked)} cells, ringed)", "#000000", ()))
+        legend_items.append(("marked", f"{mark_title} ({len(marked)} cells, ringed)", colour, ()))
 
     # Outline and name the SRAMs
     macros = picture.layer("#ffffff", "#000000", 2)
@@ -366,8 +367,9 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--width", type=int, default=800)
-    parser.add_argument("--mark", help="regular expression of the cells to ring, such as an ECO's")
-    parser.add_argument("--mark-title", default="Marked cells")
+    parser.add_argument("--mark", action="append", default=[],
+                        help="regular expression of the cells to ring, such as an ECO's; up to two sets")
+    parser.add_argument("--mark-title", action="append", default=[], help="legend of each set, in order")
     arguments = parser.parse_args()
 
     sizes, blocks = read_lef(arguments.lef)
@@ -378,14 +380,17 @@ def main():
     if missing:
         sys.exit(f"picture: {len(missing)} masters have no LEF, first {missing[0]}")
     labels = classify(design)
-    marked = []
-    if arguments.mark:
-        marked = sorted(name for name in design["cells"] if re.search(arguments.mark, name))
+    if len(arguments.mark) > len(MARK_COLOURS) or len(arguments.mark_title) > len(arguments.mark):
+        sys.exit(f"picture: at most {len(MARK_COLOURS)} marked sets, each with at most one title")
+    mark_sets = []
+    for index, pattern in enumerate(arguments.mark):
+        marked = sorted(name for name in design["cells"] if re.search(pattern, name))
         if not marked:
-            sys.exit(f"picture: no cell matches {arguments.mark}")
-        print(f"ringed {len(marked)} cells that match {arguments.mark}")
-    counts = draw(design, sizes, blocks, labels, arguments.def_file, arguments.out, arguments.width, marked,
-                  arguments.mark_title)
+            sys.exit(f"picture: no cell matches {pattern}")
+        title = arguments.mark_title[index] if index < len(arguments.mark_title) else "Marked cells"
+        print(f"ringed {len(marked)} cells that match {pattern}")
+        mark_sets.append((marked, title))
+    counts = draw(design, sizes, blocks, labels, arguments.def_file, arguments.out, arguments.width, mark_sets)
     for key, title, _, _ in LEGEND:
         print(f"{title}: {counts[key]} cells")
 
