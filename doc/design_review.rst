@@ -478,3 +478,31 @@ names the test that shows it.
      - low
      - The sign-off hold figures include the shift mode at SS and FF.
      - Sign-off slack in the shift mode.
+
+Spare cells
+~~~~~~~~~~~
+
+The layout of release 1.2 (run 20) carries 484 spare cells, 1.0% of the
+48,096 placed logic cells before the spares, in 44 groups of 11 with two
+tie-low cells each (572 cells with the ties). Every point of the rows lies
+within 18.0 um of a group's centre, 8.6 um on average. The largest distance
+from a point of the standard-cell area, on a 2 um grid, to the nearest spare
+of each kind is:
+
+=========  ======  ========================  =====================
+Kind       Spares  Cells                     Largest distance (um)
+=========  ======  ========================  =====================
+inv        88      INVx1                     17.4
+sdfh       88      SDFHx1                    17.2
+buf        44      BUFx2                     18.9
+nand2      44      NAND2x1                   18.6
+nor2       44      NOR2x1                    18.0
+aoi21      44      AOI21x1                   17.8
+oai22      44      OAI22x1                   18.6
+mux        44      AO22x1 with INVx1         18.2
+=========  ======  ========================  =====================
+
+The mix follows the netlist's most used functions (inverters 10,960, scan
+flops 9,691, buffers 3,471, OAI22 2,411, NOR2 1,822), with NAND2 and AOI21
+kept as general gates. ``runs/spare_cells.csv`` lists each spare's name,
+cell and place.

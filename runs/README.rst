@@ -26,13 +26,22 @@ Run    Lanes  Reached      WNS (ps)    TNS    Hold (ps)   Overflow  DRC      Are
 14     35     release      +25.6       0      +9.6        0         0        8,013
 15     35     ECO 1        +25.6       0      +9.6        0         0        8,013
 16     35     sign-off     +25.6       0      +9.6        0         0        8,011
+17     35     power table  n/a         n/a    n/a         n/a       n/a      n/a
+18     35     sign-off     +25.6       0      +9.6        0         0        8,013
+19     35     sign-off     +17.8       0      +10.3       0         0        7,943
+20     35     sign-off     +17.2       0      +10.1       0         0        7,954
 =====  =====  ===========  ==========  =====  ==========  ========  =======  ==========
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off run, which
 the sign-off command compares with each new run. The sign-off command writes it
-(``--record``), one set of rows for each configuration: those of
-``cpt`` (release 1.0) come from run 10 and those of ``cpt_eco1`` (release 1.1)
-from run 13. ``layout.png`` is release 1.1's final layout with every wire,
-and ``units.png`` its placed cells coloured by unit with the ECO's cells
-ringed, both drawn by ``make picture`` from run 13's layout. Run 13 is the
-ECO, recorded in ``r13_eco1.rst``.
+(``--record``); its rows come from run 20, the layout of release 1.2.
+``layout.png`` is run 20's final layout with every wire, and ``units.png`` its
+placed cells coloured by unit, with the spare cells ringed in black and the
+21 clock gates new in release 1.2 in red, both drawn by ``make picture``.
+``power_r13.rst`` and ``power_r20.rst`` are the power tables of release 1.1
+and release 1.2 (``make power-table``), ``liberty_r20.txt`` the change of each
+port arc against release 1.1's views (``make liberty-diff``),
+``clone_record.csv`` run 20's clone record and ``spare_cells.csv`` its spare
+cells, written by the spares stage. Run 17 measured release 1.1's power, run
+18 rebuilt release 1.1 from its commit, and runs 19 and 20 are the layouts of
+release 1.2.

@@ -1,69 +1,105 @@
 register,loads_before,registers_after,largest_fanout_after,slack_before_ps,slack_after_ps
-u_code_sequencer.transfer_copy[0]$_DFF_P_,30,2,15,518.9,597.3
-u_cordic.y[10][26]$_DFF_P_,23,2,12,53.7,20.2
-u_cordic.y[5][26]$_DFF_P_,25,2,13,171.3,143.0
-u_cordic.y[7][26]$_DFF_P_,21,2,11,214.4,193.0
-u_cordic.y[8][26]$_DFF_P_,57,4,15,84.1,69.4
-u_cordic.y[9][26]$_DFF_P_,40,3,14,66.3,32.0
-u_correlator.g_group[1].word_copy[11]$_DFF_P_,16,2,8,158.4,180.4
-u_correlator.g_group[1].word_copy[13]$_DFF_P_,18,2,9,139.3,137.0
-u_correlator.g_group[1].word_copy[20]$_DFF_P_,16,2,8,78.0,108.1
-u_correlator.g_group[1].word_copy[21]$_DFF_P_,16,2,8,99.3,129.6
-u_correlator.g_group[1].word_copy[25]$_DFF_P_,16,2,8,151.8,150.2
-u_correlator.g_group[1].word_copy[37]$_DFF_P_,16,2,8,138.1,162.9
-u_correlator.g_group[1].word_copy[40]$_DFF_P_,16,2,8,69.6,94.3
-u_correlator.g_group[1].word_copy[42]$_DFF_P_,16,2,8,151.2,142.0
-u_correlator.g_group[1].word_copy[43]$_DFF_P_,16,2,8,149.6,173.5
-u_correlator.g_group[1].word_copy[46]$_DFF_P_,16,2,8,109.9,131.6
-u_correlator.g_group[1].word_copy[57]$_DFF_P_,16,2,8,136.1,135.3
-u_correlator.g_group[1].word_copy[59]$_DFF_P_,16,2,8,143.7,166.7
-u_correlator.g_group[1].word_copy[5]$_DFF_P_,16,2,8,125.3,155.1
-u_correlator.g_group[1].word_copy[8]$_DFF_P_,16,2,8,70.8,94.6
-u_correlator.g_group[1].word_copy[9]$_DFF_P_,16,2,8,155.9,146.0
-u_correlator.g_group[2].word_copy[11]$_DFF_P_,16,2,8,151.9,181.9
-u_correlator.g_group[2].word_copy[19]$_DFF_P_,16,2,8,117.9,146.0
-u_correlator.g_group[2].word_copy[24]$_DFF_P_,16,2,8,75.8,101.5
-u_correlator.g_group[2].word_copy[25]$_DFF_P_,16,2,8,77.1,109.5
-u_correlator.g_group[2].word_copy[2]$_DFF_P_,16,2,8,121.9,149.5
-u_correlator.g_group[2].word_copy[37]$_DFF_P_,16,2,8,121.0,148.3
-u_correlator.g_group[2].word_copy[42]$_DFF_P_,16,2,8,113.5,142.6
-u_correlator.g_group[2].word_copy[50]$_DFF_P_,16,2,8,139.0,166.6
-u_correlator.g_group[2].word_copy[52]$_DFF_P_,16,2,8,113.0,141.7
-u_correlator.g_group[2].word_copy[53]$_DFF_P_,16,2,8,108.6,137.5
-u_correlator.g_group[2].word_copy[54]$_DFF_P_,16,2,8,86.2,116.9
-u_correlator.g_group[2].word_copy[9]$_DFF_P_,16,2,8,103.2,134.6
-u_correlator.g_group[3].word_copy[11]$_DFF_P_,17,2,9,105.4,118.6
-u_correlator.g_group[3].word_copy[18]$_DFF_P_,16,2,8,149.0,152.4
-u_correlator.g_group[3].word_copy[32]$_DFF_P_,16,2,8,103.2,141.2
-u_correlator.g_group[3].word_copy[35]$_DFF_P_,16,2,8,163.2,154.7
-u_correlator.g_group[3].word_copy[3]$_DFF_P_,16,2,8,171.9,166.7
-u_correlator.g_group[3].word_copy[44]$_DFF_P_,17,2,9,93.3,116.7
-u_correlator.g_group[3].word_copy[46]$_DFF_P_,16,2,8,136.4,104.6
-u_correlator.g_group[3].word_copy[62]$_DFF_P_,17,2,9,164.7,161.5
-u_correlator.g_lane[13].u_lane.even_enable$_DFF_P_,22,2,11,62.8,53.4
-u_correlator.g_lane[14].u_lane.even_negate$_DFF_P_,18,2,9,64.3,67.0
-u_correlator.g_lane[16].u_lane.even_negate$_DFF_P_,39,3,13,118.1,71.4
-u_correlator.g_lane[17].u_lane.even_enable$_DFF_P_,44,3,15,61.7,129.6
-u_correlator.g_lane[25].u_lane.even_enable$_DFF_P_,23,2,12,118.5,113.3
-u_correlator.g_lane[26].u_lane.even_enable$_DFF_P_,22,2,11,78.0,60.4
-u_correlator.g_lane[26].u_lane.even_negate$_DFF_P_,18,2,9,114.4,72.0
-u_correlator.g_lane[26].u_lane.odd_enable$_DFF_P_,32,3,11,134.7,125.3
-u_correlator.g_lane[27].u_lane.even_enable$_DFF_P_,25,2,13,116.2,83.3
-u_correlator.g_lane[27].u_lane.odd_enable$_DFF_P_,37,3,13,133.3,112.0
-u_correlator.g_lane[29].u_lane.odd_enable$_DFF_P_,38,3,13,152.1,133.5
-u_correlator.g_lane[30].u_lane.even_enable$_DFF_P_,42,3,14,107.8,128.5
-u_correlator.g_lane[30].u_lane.odd_enable$_DFF_P_,41,3,14,109.2,139.4
-u_correlator.g_lane[30].u_lane.odd_negate$_DFF_P_,36,3,12,65.1,34.2
-u_correlator.g_lane[6].u_lane.even_negate$_DFF_P_,24,2,12,121.1,90.0
-u_correlator.g_lane[6].u_lane.odd_negate$_DFF_P_,40,3,14,143.8,128.0
-u_correlator.g_lane[7].u_lane.odd_negate$_DFF_P_,20,2,10,125.7,92.8
-u_correlator.g_lane[8].u_lane.even_negate$_DFF_P_,18,2,9,120.3,79.0
-u_correlator.g_lane[8].u_lane.odd_negate$_DFF_P_,18,2,9,139.3,108.9
-u_correlator.load_copy[1]$_DFF_P_,17,2,9,343.8,314.3
-u_derotator.lookup_i[3]$_DFF_P_,16,2,8,42.6,55.7
-u_derotator.lookup_q[0]$_DFF_P_,16,2,8,92.4,79.2
-u_derotator.product_sine_negative$_DFF_P_,36,3,12,87.7,45.9
-u_first_path.peak_magnitude[18]$_DFFE_PP_,16,2,8,303.2,325.3
-u_phase_tracker.phase_error[15]$_DFFE_PP_,30,2,15,163.9,203.5
-u_phase_tracker.phase_error[1]$_DFFE_PP_,18,2,9,81.7,58.5
-u_phase_tracker.phase_error[2]$_DFFE_PP_,17,2,9,61.4,92.1
+u_cdc.cfg_freq_gain[0]$_DFFE_PP_,16,2,8,97.6,120.5
+u_cdc.cfg_freq_gain[2]$_DFFE_PP_,21,2,11,76.4,62.7
+u_cdc.cfg_freq_shift[0]$_DFFE_PP_,16,2,8,150.0,172.9
+u_cdc.cfg_peak_ratio[2]$_DFFE_PP_,17,2,9,77.7,70.6
+u_cdc.cfg_phase_gain[1]$_DFFE_PP_,18,2,9,87.6,73.1
+u_cdc.cfg_phase_gain[2]$_DFFE_PP_,21,2,11,73.5,71.7
+u_code_sequencer.chip_last[0]$_DFF_P_,17,2,9,121.1,114.0
+u_code_sequencer.transfer_copy[2]$_DFF_P_,17,2,9,399.4,459.0
+u_cordic.y[6][26]$_DFF_P_,32,3,11,132.7,96.0
+u_cordic.y[9][26]$_DFF_P_,51,4,13,78.3,48.9
+u_correlator.g_group[0].word_copy[31]$_DFF_P_,16,2,8,69.0,93.0
+u_correlator.g_group[0].word_copy[38]$_DFF_P_,16,2,8,75.6,107.6
+u_correlator.g_group[0].word_copy[41]$_DFF_P_,16,2,8,82.5,115.8
+u_correlator.g_group[0].word_copy[55]$_DFF_P_,16,2,8,73.4,121.2
+u_correlator.g_group[0].word_copy[59]$_DFF_P_,16,2,8,108.6,151.6
+u_correlator.g_group[0].word_copy[61]$_DFF_P_,16,2,8,99.6,154.7
+u_correlator.g_group[1].word_copy[0]$_DFF_P_,16,2,8,43.4,64.6
+u_correlator.g_group[1].word_copy[12]$_DFF_P_,16,2,8,87.7,135.8
+u_correlator.g_group[1].word_copy[17]$_DFF_P_,16,2,8,89.0,118.6
+u_correlator.g_group[1].word_copy[20]$_DFF_P_,16,2,8,64.2,91.4
+u_correlator.g_group[1].word_copy[22]$_DFF_P_,16,2,8,90.7,116.5
+u_correlator.g_group[1].word_copy[24]$_DFF_P_,16,2,8,61.6,88.9
+u_correlator.g_group[1].word_copy[28]$_DFF_P_,16,2,8,122.9,181.1
+u_correlator.g_group[1].word_copy[35]$_DFF_P_,16,2,8,70.3,123.3
+u_correlator.g_group[1].word_copy[39]$_DFF_P_,16,2,8,66.3,95.6
+u_correlator.g_group[1].word_copy[40]$_DFF_P_,16,2,8,59.9,92.0
+u_correlator.g_group[1].word_copy[44]$_DFF_P_,16,2,8,101.0,148.5
+u_correlator.g_group[1].word_copy[46]$_DFF_P_,16,2,8,72.7,102.2
+u_correlator.g_group[1].word_copy[49]$_DFF_P_,16,2,8,84.8,114.3
+u_correlator.g_group[1].word_copy[50]$_DFF_P_,16,2,8,80.7,107.9
+u_correlator.g_group[1].word_copy[55]$_DFF_P_,16,2,8,70.2,97.8
+u_correlator.g_group[1].word_copy[58]$_DFF_P_,16,2,8,97.2,124.4
+u_correlator.g_group[2].word_copy[0]$_DFF_P_,16,2,8,87.6,105.8
+u_correlator.g_group[2].word_copy[13]$_DFF_P_,16,2,8,80.8,111.6
+u_correlator.g_group[2].word_copy[20]$_DFF_P_,16,2,8,95.1,129.7
+u_correlator.g_group[2].word_copy[22]$_DFF_P_,16,2,8,94.1,129.8
+u_correlator.g_group[2].word_copy[23]$_DFF_P_,16,2,8,69.8,94.0
+u_correlator.g_group[2].word_copy[24]$_DFF_P_,16,2,8,81.4,89.2
+u_correlator.g_group[2].word_copy[25]$_DFF_P_,16,2,8,86.5,111.9
+u_correlator.g_group[2].word_copy[26]$_DFF_P_,16,2,8,91.7,121.3
+u_correlator.g_group[2].word_copy[28]$_DFF_P_,16,2,8,141.0,165.7
+u_correlator.g_group[2].word_copy[31]$_DFF_P_,16,2,8,83.5,98.7
+u_correlator.g_group[2].word_copy[32]$_DFF_P_,16,2,8,96.4,118.4
+u_correlator.g_group[2].word_copy[35]$_DFF_P_,16,2,8,86.3,113.5
+u_correlator.g_group[2].word_copy[36]$_DFF_P_,16,2,8,78.4,107.0
+u_correlator.g_group[2].word_copy[38]$_DFF_P_,16,2,8,79.0,114.8
+u_correlator.g_group[2].word_copy[39]$_DFF_P_,16,2,8,68.5,95.4
+u_correlator.g_group[2].word_copy[3]$_DFF_P_,16,2,8,100.0,129.5
+u_correlator.g_group[2].word_copy[43]$_DFF_P_,16,2,8,102.2,125.6
+u_correlator.g_group[2].word_copy[53]$_DFF_P_,16,2,8,91.1,124.3
+u_correlator.g_group[2].word_copy[57]$_DFF_P_,17,2,9,105.5,111.0
+u_correlator.g_group[2].word_copy[59]$_DFF_P_,16,2,8,109.9,146.1
+u_correlator.g_group[2].word_copy[5]$_DFF_P_,16,2,8,72.6,103.7
+u_correlator.g_group[2].word_copy[60]$_DFF_P_,16,2,8,141.5,165.1
+u_correlator.g_group[2].word_copy[7]$_DFF_P_,16,2,8,61.7,93.4
+u_correlator.g_group[2].word_copy[8]$_DFF_P_,17,2,9,72.2,77.3
+u_correlator.g_group[3].word_copy[0]$_DFF_P_,16,2,8,85.3,105.2
+u_correlator.g_group[3].word_copy[17]$_DFF_P_,16,2,8,64.3,99.1
+u_correlator.g_group[3].word_copy[18]$_DFF_P_,16,2,8,99.0,122.4
+u_correlator.g_group[3].word_copy[39]$_DFF_P_,16,2,8,60.3,104.8
+u_correlator.g_group[3].word_copy[43]$_DFF_P_,16,2,8,98.6,143.5
+u_correlator.g_group[3].word_copy[44]$_DFF_P_,16,2,8,109.8,159.6
+u_correlator.g_group[3].word_copy[46]$_DFF_P_,16,2,8,46.4,90.7
+u_correlator.g_group[3].word_copy[49]$_DFF_P_,16,2,8,64.9,100.2
+u_correlator.g_group[3].word_copy[50]$_DFF_P_,18,2,9,138.5,137.2
+u_correlator.g_group[3].word_copy[61]$_DFF_P_,16,2,8,97.5,155.5
+u_correlator.g_lane[0].u_lane.even_negate$_DFF_P_,26,2,13,61.9,70.7
+u_correlator.g_lane[10].u_lane.even_negate$_DFF_P_,16,2,8,58.7,74.9
+u_correlator.g_lane[11].u_lane.odd_negate$_DFF_P_,43,3,15,70.7,98.6
+u_correlator.g_lane[13].u_lane.odd_negate$_DFF_P_,43,3,15,67.2,98.0
+u_correlator.g_lane[1].u_lane.even_enable$_DFF_P_,16,2,8,83.6,74.5
+u_correlator.g_lane[20].u_lane.even_enable$_DFF_P_,20,2,10,66.6,51.6
+u_correlator.g_lane[21].u_lane.odd_negate$_DFF_P_,26,2,13,65.8,40.3
+u_correlator.g_lane[22].u_lane.even_enable$_DFF_P_,40,3,14,66.7,66.7
+u_correlator.g_lane[22].u_lane.odd_enable$_DFF_P_,37,3,13,51.0,50.7
+u_correlator.g_lane[22].u_lane.odd_negate$_DFF_P_,24,2,12,75.0,50.5
+u_correlator.g_lane[23].u_lane.even_enable$_DFF_P_,45,3,15,52.5,93.3
+u_correlator.g_lane[23].u_lane.odd_enable$_DFF_P_,41,3,14,88.8,121.4
+u_correlator.g_lane[26].u_lane.even_negate$_DFF_P_,44,3,15,74.2,108.5
+u_correlator.g_lane[29].u_lane.even_negate$_DFF_P_,24,2,12,62.7,52.2
+u_correlator.g_lane[29].u_lane.odd_enable$_DFF_P_,30,2,15,78.0,115.6
+u_correlator.g_lane[2].u_lane.odd_enable$_DFF_P_,40,3,14,65.7,119.9
+u_correlator.g_lane[30].u_lane.odd_negate$_DFF_P_,42,3,14,74.2,72.3
+u_correlator.g_lane[31].u_lane.even_enable$_DFF_P_,36,3,12,69.6,65.1
+u_correlator.g_lane[31].u_lane.even_negate$_DFF_P_,22,2,11,51.2,28.0
+u_correlator.g_lane[31].u_lane.odd_negate$_DFF_P_,44,3,15,61.5,99.7
+u_correlator.g_lane[33].u_lane.odd_enable$_DFF_P_,34,3,12,100.7,90.3
+u_correlator.g_lane[34].u_lane.even_enable$_DFF_P_,20,2,10,90.2,76.7
+u_correlator.g_lane[34].u_lane.even_negate$_DFF_P_,43,3,15,52.2,87.5
+u_correlator.g_lane[34].u_lane.odd_enable$_DFF_P_,35,3,12,98.7,89.4
+u_correlator.g_lane[3].u_lane.odd_enable$_DFF_P_,24,2,12,48.9,50.1
+u_correlator.g_lane[4].u_lane.even_enable$_DFF_P_,44,3,15,58.9,116.4
+u_correlator.g_lane[5].u_lane.odd_negate$_DFF_P_,43,3,15,103.5,105.4
+u_correlator.g_lane[6].u_lane.odd_enable$_DFF_P_,39,3,13,70.2,86.8
+u_correlator.g_lane[8].u_lane.even_negate$_DFF_P_,18,2,9,57.1,65.6
+u_correlator.g_lane[9].u_lane.odd_negate$_DFF_P_,43,3,15,81.6,110.9
+u_correlator.load_copy[1]$_DFF_P_,16,2,8,278.1,209.4
+u_derotator.lookup_q[7]$_DFF_P_,28,2,14,71.0,107.3
+u_derotator.product_sine_negative$_DFF_P_,24,2,12,59.1,11.1
+u_phase_tracker.phase_error[10]$_DFFE_PP_,16,2,8,129.8,155.6
+u_phase_tracker.phase_error[13]$_DFFE_PP_,19,2,10,146.9,151.6
+u_phase_tracker.phase_error[1]$_DFFE_PP_,16,2,8,108.7,129.9
+u_phase_tracker.phase_error[2]$_DFFE_PP_,16,2,8,122.1,145.8
+u_phase_tracker.phase_error[5]$_DFFE_PP_,16,2,8,151.3,171.6

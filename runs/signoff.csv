@@ -1,26 +1,27 @@
 name,figure,value
-cpt,bench_cycles,60411
+cpt,bench_cycles,60450
 cpt,bench_lanes,35
 cpt,bench_result_latency_cycles,2625
 cpt,bench_stream_latency_cycles,6
 cpt,bench_sustained_fragments,5
 cpt,bench_sustained_overruns,0
 cpt,bench_sustained_samples_per_cycle,0.6808
-cpt,cell_area_um2,8011.49
+cpt,cell_area_um2,7954.21
 cpt,core_area_um2,16170.7
 cpt,die_area_um2,17297.9
-cpt,excepted_endpoints,2008
+cpt,excepted_endpoints,2036
 cpt,exceptions,18
-cpt,hold_slack_ns,0.009602
+cpt,hold_slack_ns,0.010115
 cpt,max_delays_ns,18.03
 cpt,period_ns,0.89
-cpt,power_mw,49.701
+cpt,power_mw,19.3484
+cpt,power_outside_srams_mw,6.91166
 cpt,result_latency_at_40_lanes_cycles,2310.88
-cpt,setup_slack_ns,0.025602
+cpt,setup_slack_ns,0.017215
 cpt,stream_latency_spread_cycles,0
-cpt,synth_cells,42194
-cpt,timed_endpoints,39823
-cpt,wire_length_um,273990
+cpt,synth_cells,41359
+cpt,timed_endpoints,40045
+cpt,wire_length_um,274586
 cpt_eco1,bench_cycles,60450
 cpt_eco1,bench_lanes,35
 cpt_eco1,bench_result_latency_cycles,2625
