@@ -4,27 +4,28 @@ Odiham-CPT integration guide
 ``cpt`` is a hard macro for ASAP7, placed three times on the chip, once for
 each receive antenna. Each copy is independent: it has its own clocks, resets,
 AHB-Lite slave and interrupt, and shares nothing with the others. Figures in
-this guide come from run 13, the sign-off run of release 1.1, unless they name
+this guide come from run 20, the sign-off run of release 1.2, unless they name
 another run.
 
-Release 1.1 is release 1.0's layout with one functional ECO: a read of a
-record that the current train has not written ends with an AHB ERROR, where
-release 1.0 returned whatever the record RAM held (Odiham-CPT interface,
-record reads). Software must read ``STATUS.RECORD_COUNT`` and read only
-records below it, and should treat an ERROR on a record read as a record that
-is not there. The ECO kept release 1.0's pins, outline, clock tree and
-placement, and ``cpt.lef`` and ``cpt_pins.csv`` of release 1.1 equal release
-1.0's byte for byte, so a chip floorplan made with release 1.0 takes release
-1.1 unchanged. The Liberty views, the netlist, the SPEF and the GDS are
-written again from the ECO's database.
+Release 1.2 is a drop-in replacement for release 1.1 at less than half the
+power. Its function, registers, outline, pins and pin order are release
+1.1's, and its timing meets the same port budgets, but it is a new layout:
+every SRAM port and every idle register group is clocked only when it is
+used, idle SLVT cells were swapped to LVT, and the layout carries spare cells
+for a later fix in metal. A chip floorplan made with release 1.1 takes
+release 1.2 unchanged. The timing views change, so time the chip again with
+release 1.2's views (see Port timing). Release 1.1 differed from release 1.0
+by one function: a read of a record that the current train has not written
+ends with an AHB ERROR (Odiham-CPT interface, record reads).
 
 Hand-off views
 --------------
 
-``make signoff`` writes release 1.1's views into ``build/cpt_eco1/views/``
-from the ECO's final database, and checks that they load together and agree
-(see below). ``make views`` and ``make views-check`` do the same for release
-1.0 in ``build/cpt/views/``.
+``make signoff`` writes release 1.2's views into ``build/cpt/views/`` from the
+final database, and checks that they load together, agree, and keep release
+1.1's outline, pins and pin order (see below). ``make views`` and ``make
+views-check`` do the same alone. ``make release-1.1`` writes release 1.1's
+views into ``build/release-1.1/build/cpt_eco1/views/``.
 
 =====================  ==========================================================  ===============================
 File                   Contents                                                    You use it for
@@ -67,7 +68,9 @@ south      22    M5     ``clk``, ``hclk``, ``rst_n``, ``hresetn``, scan ports
 ``cpt_pins.csv`` gives every pin's edge, its place along the edge, its layer
 and its position in um. ``make views-check`` reads that file, the LEF and the
 final DEF and compares them pin by pin in name, layer, edge, order along the
-edge and position (to 1 nm); on the views of run 13 all 216 pins agreed. It
+edge and position (to 1 nm); on the views of run 20 all 216 pins agreed. It
+also compares the LEF's size, every signal pin's shapes and the pin order
+with release 1.1's, which the floorplan copies pin by pin; they are equal. It
 also reads ``cpt.sdc`` alone, from an empty folder with only the views and
 the kit's libraries, at each corner, and fails on any path, environment
 variable or file name in it. The sample pins sit at mid-height and near the
@@ -100,19 +103,36 @@ rails on M1 and M2 through straps on M5 to M8, and the SRAMs' supply pins on
 M4 connect to the M5 straps that pass over them.
 
 With ideal supplies at every strap, the macro's own static drop in the
-workload run is 0.56% on ``VDD`` (3.9 mV of 700 mV, at ``u_sym_ram3``) and
-0.55% on ``VSS`` (3.82 mV). The limit of 2% per rail covers the chip grid and
-the macro together, so the chip grid must stay within 1.44% at the straps of
-each copy.
+workload run is 0.17% on ``VDD`` (1.17 mV of 700 mV) and on ``VSS``
+(1.17 mV), against 0.56% in release 1.1, since the SRAMs now draw current
+only in the cycles they are used. The limit of 2% per rail covers the chip
+grid and the macro together, so the chip grid must stay within 1.83% at the
+straps of each copy.
 
 Power
 -----
 
 In the sustained workload at TT (``clk`` at 890 ps, ``hclk`` at 2.5 ns), one
-copy draws 49.7 mW: 40.0 mW in the six SRAMs, 4.7 mW in flops, 2.6 mW in
-logic and 2.3 mW in the clock tree, with 0.90 mW of leakage in these figures.
-Three copies draw about 149 mW. Leakage was not measured at the other
-corners.
+copy draws 19.35 mW, against 49.70 mW in release 1.1:
+
+====================================  ===========  ===========
+Part (mW)                             Release 1.1  Release 1.2
+====================================  ===========  ===========
+six SRAMs, views and fixed figures    40.04        12.44
+everything outside the SRAMs          9.66         6.91
+total                                 49.70        19.35
+====================================  ===========  ===========
+
+Outside the SRAMs, 2.85 mW are flops, 2.56 mW logic and 1.51 mW the clock
+tree and its gates, with 0.05 mW of leakage. Three copies draw about 58 mW.
+Leakage was not measured at the other corners.
+
+The SRAM figures rest on the abstract views, which charge every clock edge
+at 1.345 pJ whether the port is used or not. Release 1.2 clocks each SRAM
+port only in the cycles that use it (0.02% to 12.7% of the cycles in the
+workload), so the views' share fell from 31.04 to 3.44 mW. A characterized
+SRAM with its own internal clock gating would show a smaller saving. The
+saving outside the SRAMs, 2.75 mW a copy, does not rest on the views.
 
 Clocks
 ------
@@ -127,12 +147,14 @@ end in a copy.
 Clock       Period   Insertion delay
                      SS / TT / FF (ps)
 ==========  =======  ====================
-``clk``     890 ps   227 / 165 / 130
-``hclk``    2.5 ns   148 / 109 / 87
+``clk``     890 ps   239 / 174 / 137
+``hclk``    2.5 ns   173 / 126 / 99
 ==========  =======  ====================
 
-The sign-off run reads a clock skew of 26.5 ps and a worst clock slew of
-24.5 ps at TT.
+The sign-off run reads a clock skew of 19.5 ps and a worst clock slew of
+27.3 ps at TT. Inside the macro, 50 clock gates, 21 of them new in
+release 1.2, stop the clocks of idle register groups and SRAM ports. They
+need nothing from the chip, and in shift ``scan_en`` opens every one of them.
 
 The insertion delay is the mean clock arrival at the macro's registers, and
 the Liberty views already include it in their arcs. Balance the chip's tree
@@ -181,30 +203,74 @@ Every input goes straight into a register and every output comes straight
 from one, except the marker accept path from ``rx_valid`` and ``rx_frag``.
 
 The Liberty views were compared with the block's flat timing on its SPEF, port
-by port, at each corner (the views check on the views of run 13). Setup,
-hold and clock-to-output arcs agree within 0.8 ps at every corner. The
+by port, at each corner (the views check on the views of run 20). Setup,
+hold and clock-to-output arcs agree within 0.7 ps at every corner. The
 clock-to-output arcs carry no derate, while the flat timing applies the
 block's 5% derate on cells and wires, so apply the chip's own derate to the
-views as well: without it the views read up to 25.2 ps optimistic at SS,
-17.7 ps at TT and 13.1 ps at FF.
+views as well: without it the views read up to 26.9 ps optimistic at SS,
+18.5 ps at TT and 13.6 ps at FF.
+
+The ports kept their places, but the paths behind them are new, so nearly
+every arc of the views moved against release 1.1's: 212 of the 213 pins
+with arcs by 5 ps or more at SS, 190 at FF. Every arc still meets the budgets
+above, since the sign-off run times the block against them. A chip timed
+with release 1.1's views must be timed again with release 1.2's. The largest
+change in each port group, evaluated at a 20 ps edge into 10 fF, is
+(``make liberty-diff``; every pin is listed in the run record of run 20):
+
+====================  ==============  ==============  ============================
+Ports                 SS (ps)         FF (ps)         Arc at SS
+====================  ==============  ==============  ============================
+``rx_i``, ``rx_q``    −22.0           +10.9           setup
+``rx_valid``          +29.0           +12.4           setup
+``rx_frag``           +24.0           +13.7           setup
+``str_i``             +135.7          +53.9           clock to output
+``str_q``             +90.2           +44.7           clock to output
+``str_valid``         +22.2           +13.0           clock to output
+``str_frag``          −11.7           +2.6            clock to output
+``res_data``          +46.9           +21.5           clock to output
+``res_valid``         +23.1           +14.8           clock to output
+``res_last``          +6.6            +5.4            clock to output
+``res_ready``         +10.4           +10.5           hold
+``ahb_haddr``         −87.6           −39.1           setup
+``ahb_hwdata``        +183.8          +89.1           setup
+``ahb_hwrite``        −71.5           −42.5           setup
+``ahb_hsize``         −64.7           −33.1           setup
+``ahb_hsel``,         −13.4           −15.2           setup
+``ahb_htrans``,
+``ahb_hready``
+``ahb_hrdata``        +69.4           +31.2           clock to output
+``ahb_hresp``         +52.2           +24.2           clock to output
+``ahb_hreadyout``     −10.6           +1.0            clock to output
+``irq``               +22.6           +12.2           clock to output
+``rst_n``             +26.3           −13.3           hold at SS, setup at FF
+``hresetn``           +193.2          +88.1           setup
+``scan_in``           +56.6           +21.7           setup
+``scan_out``          +82.8           −30.9           clock to output
+====================  ==============  ==============  ============================
+
+A positive change is a later output or a longer setup or hold requirement.
+The largest, at ``str_i`` and ``ahb_hwdata``, leave these ports' arcs within
+their budgets: the stream path's last hop keeps 112.7 ps of slack at SS
+(below).
 
 Stream path
 -----------
 
 The stream path has six register stages from ``rx_i`` and ``rx_q`` to
 ``str_i`` and ``str_q``, at a fixed latency of 6 cycles. Its worst slack stage
-by stage at SS, on the sign-off run's parasitics (run 13), is:
+by stage at SS, on the sign-off run's parasitics (run 20), is:
 
 =================================  =========  ==========
 Hop                                Endpoints  Slack (ps)
 =================================  =========  ==========
-``rx_i``, ``rx_q`` to stage 1      16         345.4
-stage 1 to stage 2                 18         679.9
-stage 2 to stage 3                 76         31.3
-stage 3 to stage 4                 40         92.0
-stage 4 to stage 5                 20         168.5
-stage 5 to stage 6                 20         426.5
-stage 6 to ``str_i``, ``str_q``    20         152.5
+``rx_i``, ``rx_q`` to stage 1      16         350.7
+stage 1 to stage 2                 17         682.5
+stage 2 to stage 3                 76         24.0
+stage 3 to stage 4                 40         55.8
+stage 4 to stage 5                 20         194.6
+stage 5 to stage 6                 20         378.8
+stage 6 to ``str_i``, ``str_q``    20         112.7
 =================================  =========  ==========
 
 The input and output hops count the port budgets above.
@@ -237,7 +303,7 @@ Clone record
 
 ``clone_record.csv`` lists the registers that were cloned after global
 placement because they drove more than 16 loads, one row per original
-register (68 rows, written in run 10; the ECO cloned nothing). The columns are:
+register (104 rows, written in run 20). The columns are:
 
 ========================  ===============================================================
 Column                    Meaning
@@ -257,7 +323,7 @@ Caveats
 
 The SRAMs have only a typical abstract timing view. Paths into and out of
 them are timed at every corner with that view and a 10% derate, so the slack
-on those paths, the SRAM power (40.0 mW of the 49.7 mW) and the IR drop are
+on those paths, the SRAM power (12.44 mW of the 19.35 mW) and the IR drop are
 estimates. Read data leaves an SRAM about 240 ps after its clock with the
 derate. Recheck these paths and the power once characterized SRAM views are
 available.
