@@ -1,6 +1,81 @@
 Odiham-CPT release notes
 ========================
 
+Release 1.2
+-----------
+
+Release 1.2 draws 19.35 mW in the sustained workload at TT, against release
+1.1's 49.70 mW, with the same function, registers, outline, pins and pin
+order, and the same port budgets and timing targets. It is a new layout from
+the RTL, signed off in run 20, and it drops into a chip floorplan made for
+release 1.1. Its timing views change, so the chip must be timed again with
+them (Odiham-CPT integration guide, port timing).
+
+Changes in release 1.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each measure below was planned from release 1.1's power tables (run 17)
+and reviewed before the RTL changed (design review, power recovery). The
+savings are those of run 20 against run 13 in the same workload.
+
+======================================  ===========  ================================
+Measure                                 Saved (mW)   Cost
+======================================  ===========  ================================
+each SRAM port clocked through a gate   27.78        10 gates in place of 10
+enabled by its access                                BUFx12f; the SRAM clocks land
+                                                     15 to 21 ps late against the
+                                                     registers (up to 18 before)
+crossings' payload and settings         0.92         6 gates; the payload muxes stay
+registers clocked only when loaded
+register file settings clocked only     0.20         1 gate
+on a write or the fabric reset
+phase tracker's measurement             0.33         1 gate
+registers clocked only after a path
+fragment control's geometry, counters   0.15         3 gates and 1 flop
+and pass sequence gated
+clock tree buffers below the new        0.63         none
+gates stopped with them
+SLVT cells swapped to LVT after         0.08         setup at SS down to +17.2 ps
+routing where 10 ps of setup stays                   from +25.6 ps (with the rest)
+spare cells, 484 in 44 groups           under        572 cells with their ties,
+                                        +0.001       69.9 um2
+======================================  ===========  ================================
+
+The new layout has 49,727 placed standard cells (50,020 in release 1.1) and
+7,954 um2 of cell area (8,013 um2), 104 cloned registers (68) and 2,632 hold
+buffers (2,790). Setup at SS fell from +25.6 to +17.2 ps and hold at FF rose
+from +9.6 to +10.1 ps. The SLVT share fell from 14.3% to 4.6% of cells, and
+the standard cells' leakage at TT from 0.129 to 0.048 mW. The static IR drop
+fell from 0.56% to 0.17%.
+
+Of the 30.35 mW saved, 27.60 mW are in the SRAM views, which charge every
+clock edge at 1.345 pJ whether the port is used or not. That part of the
+saving is an estimate of what a macro without its own clock gating would
+save; a characterized SRAM that gates its clock inside would show less.
+The saving outside the SRAMs is 2.75 mW (9.66 to 6.91 mW), and does not rest
+on the views.
+
+Deliverables and limits of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The deliverables are those of release 1.0 below, with ECO 1 folded into the
+RTL and the testbench, the spare cell list (``runs/spare_cells.csv``), the
+power checks (``make power-check``), and hand-off views written by ``make
+signoff`` into ``build/cpt/views/``. ``cpt.lef`` and the pin order file keep
+release 1.1's outline, pins and pin order, which the views check compares.
+Release 1.2 is a commit of main, named in the README with its release run
+and rebuild, and ``make release-1.1`` rebuilds release 1.1 from its own
+commit.
+
+Release 1.1's known limits below still hold, except the DRC coverage, which
+the run record of run 20 gives for this layout. Two new ones:
+
+- The bench cannot show that the core reset term of the fragment control's
+  count and sequence gates is needed, because a gate enabled by an unknown
+  value clocks its flops to their reset in the four-state simulator.
+- The SRAM clocks are 15 to 21 ps late against the registers, within the
+  project's bound of 30 ps, where release 1.1's were up to 18 ps late.
+
 Release 1.1
 -----------
 
