@@ -10,17 +10,20 @@ phase with a CORDIC and predicts the phase and frequency of the next fragment,
 so that the carrier phase stays continuous over a train of fragments. Settings
 and records are reached over an AHB-Lite slave on the 400 MHz fabric clock.
 
-The current release is 1.1: release 1.0's layout with one functional ECO, by
-which a read of a record that the current train has not written ends with an
-AHB ERROR (Odiham-CPT interface, record reads).
+The current release is 1.2: release 1.1's function, outline, pins and
+timing targets at 19.35 mW in the sustained workload, against release 1.1's
+49.70 mW. Each SRAM port and each idle register group is clocked only when it
+is used, idle SLVT cells are swapped to LVT after routing, and the layout
+carries spare cells for a later fix in metal (Odiham-CPT release notes).
 
 ![Layout of cpt](runs/layout.png)
 ![Placed cells of cpt by unit](runs/units.png)
 
-The first picture is the final layout of release 1.1 (run 13, 149.7 × 115.6
-um) with every wire, the second its placed cells coloured by unit, with the 25
-cells of the ECO ringed in black, both drawn by `make picture`. Samples enter on the west edge, `rx_i` and `rx_q` near the
-north-west corner, and the derotator runs along the north edge from there.
+The first picture is the final layout of release 1.2 (run 20, 149.7 × 115.6
+um) with every wire, the second its placed cells coloured by unit, with the
+spare cells ringed in black and the 21 clock gates new in release 1.2 in red,
+both drawn by `make picture`. Samples enter on the west edge, `rx_i` and
+`rx_q` near the north-west corner, and the derotator sits in that corner.
 The four symbol RAMs stand in a 2 × 2 cluster in the west half with the
 symbol accumulator in the channel between their columns, and the correlator
 lanes wrap round the cluster and fill the southern half. The register file,
@@ -28,85 +31,89 @@ the crossings and the AHB slave lie under the AHB pins in the north centre,
 with the phase tracker and fragment control south of them. The CORDIC and
 first-path detector take the east side round the tap RAM, and the result
 port sits beside the record RAM, next to the stream and result pins on the
-east edge.
+east edge. Each SRAM clock gate stands beside its SRAM's clock pin.
 
 ## Targets and results
 
-Figures are from run 13, the sign-off run of release 1.1 (commit 2ceda3b, the
-ECO on release 1.0's layout of run 10), unless the row names another run. Run
-13 gave `SIGNOFF PASS` for `signoff/cpt_eco1.toml`, and `make signoff` passed
-every project check on the same layout. Its run record is in the runs folder,
-and `runs/signoff.csv` holds its main figures. Slacks on paths through the
-SRAMs, the power and the IR drop rest on the SRAMs' typical-only abstract
-views and are estimates.
+Figures are from run 20, the sign-off run of release 1.2 (commit b10ae7a),
+unless the row names another run. Run 20 gave `SIGNOFF PASS` for
+`signoff/cpt.toml`, and `make signoff` passed every project check on the
+same layout. Its run record is in the runs folder, and `runs/signoff.csv`
+holds its main figures. Slacks on paths through the SRAMs, the power and the
+IR drop rest on the SRAMs' typical-only abstract views and are estimates.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock | 890 ps, setup at SS with 5% OCV and 27 ps uncertainty | +25.6 ps at SS (+174.0 ps at TT) | sign-off slack |
-| Hold | 8 ps uncertainty, SS and FF | +9.6 ps at FF, +23.5 ps at SS | sign-off slack |
-| Fabric and scan clocks | 2.5 ns; 5 ns in shift | met (+1,582 ps in shift at SS) | sign-off slack |
-| Size | about 50,000 placed cells | 50,020 placed standard cells (release 1.0's 50,003, 25 added and 8 removed by the ECO), six SRAMs | sign-off placement, frozen |
+| Power | at most 22.0 mW at the workload (own goal) | 19.35 mW at TT (release 1.1: 49.70), 12.44 mW of it in the SRAMs | sign-off power, goals |
+| Power outside the SRAMs | at most 8.2 mW (own goal) | 6.91 mW (release 1.1: 9.66) | sign-off power, goals |
+| Core clock | 890 ps, setup at SS with 5% OCV and 27 ps uncertainty | +17.2 ps at SS (+162.3 ps at TT) | sign-off slack |
+| Hold | 8 ps uncertainty, SS and FF | +10.1 ps at FF, +26.9 ps at SS | sign-off slack |
+| Fabric and scan clocks | 2.5 ns; 5 ns in shift | met (+1,560 ps in shift at SS) | sign-off slack |
+| Size | about 50,000 placed cells | 49,727 placed standard cells with 572 spare and tie cells, six SRAMs | sign-off placement |
 | Lane count | 24 to 56, allowed set | 35 | runs 01, 03 |
-| Stream latency | fixed, at most 8 cycles | 6, spread 0 | bench on the RTL and both netlists |
+| Stream latency | fixed, at most 8 cycles | 6, spread 0 | bench on the RTL and the final netlist |
 | Result latency | 2,400 cycles at 40 lanes | 2,641 cycles at 35 lanes, 2,311 scaled to 40 | bench |
-| Outline | rectangle, 1.3:1, 54% at the start; die 17,130 to 17,480 um2 | 1.295:1, 53.9%; 17,298 um2, unchanged by the ECO | floorplan check, sign-off goals, frozen |
-| Pin edges | samples W, stream and results E, AHB N, clocks S | as specified; mirrored copies keep pins on the tracks; LEF equal to release 1.0's | floorplan check, views check |
+| Throughput | sustained at the minimum spacing | 0.6808 samples a cycle, no overrun | bench |
+| Outline | release 1.1's: 149.688 × 115.560 um, die 17,130 to 17,480 um2 | 149.688 × 115.560 um, 17,298 um2, 63.2% utilization | sign-off goals, floorplan check |
+| Pins | release 1.1's pins and pin order | equal to release 1.1's LEF and pin order | views check (drop-in) |
 | Routing layers | M1 to M7 | M1 to M7 | sign-off routing, routing-layer check |
-| SLVT share | at most 28% of cells | 14.3% (7,146 of 50,020) | SLVT check |
-| Static IR drop | within 2% per rail | 0.56% (3.9 mV) on VDD | sign-off ir |
-| Fanout after placement | at most 16 in feed, sequencer, control | 0 over 16 on the routed database | fanout check |
-| Scan | 8 chains, full scan, clock gating | 8 chains of 1,205 or 1,206 flops, 29 clock gates, unchanged by the ECO | scan check, scan shift simulation |
-| SRAM clocks | within 30 ps of the register mean (own bound) | +18.0 ps late, +6.0 ps early on sign-off RC; clock tree unchanged since run 10 (+26.5 ps on router RC) | clock report, frozen |
-| DRC and LVS | no class of error beyond a stock block's | 0 markers beyond a stock block's in 32 draws; LVS clean | sign-off drc, lvs |
-| Power | reported at the workload | 49.7 mW at TT, 40.0 mW of it in the SRAMs | sign-off power |
-| ECO 1 | patched cones only; release 1.0's ports, pins, outline, clock tree and placement kept | 25 cells added, 8 removed, 0 resized or moved, 105 nets rerouted (86 predicted); proved equal to the patched netlist | sign-off frozen, goals, equiv |
+| SLVT share | at most 28% of cells | 4.6% (2,279 of 49,727), 11.8% before the Vt recovery | SLVT check, recovery stage |
+| Static IR drop | within 2% per rail | 0.17% (1.17 mV) | sign-off ir |
+| Fanout after placement | at most 16 in feed, sequencer, control | 0 over 16 on the routed database; 104 registers cloned | fanout check, clone record |
+| Scan | 8 chains, full scan, clock gating | 8 chains of 1,211 or 1,212 flops, 50 clock gates; 88 spare flops tied off outside the chains | scan check, scan shift simulation |
+| SRAM clocks | within 30 ps of the register mean (own bound) | +14.9 to +21.2 ps late at SS, +5.5 to +12.4 ps early at FF, on sign-off RC | clock report |
+| DRC and LVS | no class of error beyond a stock block's | 0 markers beyond a stock block's in the sign-off draw; LVS clean | sign-off drc, lvs |
+| Spare cells | about 1% of the cells, spread evenly | 484 in 44 groups, every kind within 18.9 um of every point of the rows | spares stage |
 
 ## Acceptance
 
 The routed database meets the fixed stream latency and the fanout limit:
 
-- Stream latency: 6 cycles with a spread of 0, on the patched RTL (sign-off
-  bench) and on the netlist written from the ECO's final routed DEF,
-  scan-stitched with `scan_en` and `test_mode` at 0, which the sign-off run's
-  gate simulation ran from three random starts and from all ones (run 13).
+- Stream latency: 6 cycles with a spread of 0, on the RTL (sign-off bench)
+  and on the netlist written from the final routed DEF, scan-stitched with
+  `scan_en` and `test_mode` at 0, which the sign-off run's gate simulation
+  ran from three random starts and from all ones (run 20).
 - Fanout: no register in the feed, the code sequencer or the fragment control
-  drives more than 16 loads, after cloning and on the routed database (4,629
-  registers checked, run 13); 68 registers were cloned (the clone record, run
-  10; the ECO cloned none).
+  drives more than 16 loads, after cloning and on the routed database (4,672
+  registers checked, run 20); 104 registers were cloned (the clone record).
 
 ## Status
 
-The current release is 1.1 (commit 662d4e6): run 13 gave `SIGNOFF PASS` (30
-checks passed, the others not applicable), and `make signoff` in that commit
-passed every project check on the same layout. Main is being developed
-towards release 1.2, a power recovery on a new layout of the same function,
-outline and pins. ECO 1 is folded into `rtl/` and `tb/`, so main's RTL and
-testbench are release 1.1's, and open items are listed in `tb/pending`.
+Main is release 1.2's candidate: run 20 gave `SIGNOFF PASS` (29 checks
+passed, the others not applicable) and `make signoff` passed every project
+check on the same layout. Nothing is listed in `tb/pending`.
 
-Closed in release 1.1:
+Closed:
 
-- every check of the sign-off command on the ECO's layout, both modes, slow,
-  typical and fast corners, with extracted parasitics and 5% OCV, the frozen
-  check against release 1.0's final DEF, the ECO's size goals and the outline
-  goal;
-- the record read rule: stated in the interface with the outcome of every
-  meeting with a snapshot, an arm, a tracker write and either reset, reviewed
-  before the RTL (eight findings, each in the design review), and checked at
-  the ports by the bench, including a core reset swept every 0.25 ns across a
-  record read (170 trials) in which only the two stated outcomes are accepted;
-- the release 1.0 items: the SRAM clock offset bound, the overrun hold, exact
-  checks of every count, record and flag against the model, reset sweeps,
-  benches at 24, 40 and 56 lanes, the sustained throughput at the minimum
-  spacing (0.6808 samples a cycle), and the hand-off views loaded as three
-  copies with Liberty arcs within 0.8 ps of flat timing.
+- the power recovery: 19.35 mW at the workload and 6.91 mW outside the
+  SRAMs, under the goals of 22.0 and 8.2 mW, planned from release 1.1's
+  power tables (run 17) and reviewed before the RTL (14 cases, each in the
+  design review), with every measure's result against its estimate (run 20);
+- the function: the locked testbench passes unchanged, and the power checks
+  run every bench run with each SRAM port's edges checked and the block in
+  lockstep with release 1.1's RTL, with no difference;
+- drop-in: release 1.1's outline, pins and pin order, which the views check
+  compares, and the Liberty arcs that moved, listed in the integration guide;
+- spare cells in every new layout, listed in `runs/spare_cells.csv`;
+- release 1.1 rebuilt and signed off from its commit by `make release-1.1`
+  (run 18);
+- the items of releases 1.0 and 1.1 that still hold: the record read rule,
+  the SRAM clock offset bound, the overrun hold, exact checks of every count,
+  record and flag against the model, reset sweeps, benches at 24, 40 and 56
+  lanes, and the hand-off views loaded as three copies with Liberty arcs
+  within 0.7 ps of flat timing.
 
-Open: release 1.2. Known limits of release 1.1, written down in the
+Open: nothing in `tb/pending`. Known limits, written down in the
 Odiham-CPT release notes and the run records:
 
-- the DRC deck checks a fifth of the die's windows in a sign-off run; 32
-  draws on the ECO's layout checked 165 of its 180 windows with no marker
-  beyond a stock block's, and 3 windows over standard cells and 12 over the
-  tap and record RAMs were not drawn (run 13);
+- the DRC deck checks a fifth of the die's windows in a sign-off run; the
+  draws of run 20's layout are being completed, and the run record will list
+  the windows that stay undrawn;
+- the SRAM power, and so most of the saving, rests on the views, which
+  charge every clock edge; the saving outside the SRAMs (2.75 mW) does not;
+- the bench cannot show that the core reset term of two fragment-control
+  gates is needed (four-state simulation clocks the flops to their reset
+  through an unknown enable);
 - one mutant of the sign-off mutation check survives (the result port's
   output clock-gate enable held high); the project's own proofs
   (`make result-gate`) show that it changes no output;
@@ -160,16 +167,18 @@ folder with room for about 20 GB, or let the Makefile create it.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command (what CI runs), described below |
-| `make gds` | synthesis to GDS, one script per stage in `flow/` with a checkpoint after each |
+| `make gds` | synthesis to GDS, one script per stage in `flow/` with a checkpoint after each, the spare cells after the clock tree and the Vt recovery last |
 | `make signoff` | everything from a clean checkout: the layout, the whole sign-off run of `signoff/cpt.toml` and every project check on the same layout; `SIGNOFF_ARGS=--release` or `--record`, `SIGNOFF_JOBS=N` |
 | `make release-1.1` | release 1.1 rebuilt and signed off from its commit in `build/release-1.1/` |
-| `make views`, `make views-check` | hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC, pin order, clone record), and the check that they load together and agree |
+| `make views`, `make views-check` | hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC, pin order, clone record), and the check that they load together, agree, and keep release 1.1's outline, pins and pin order |
+| `make liberty-diff` | the views' port arcs against release 1.1's, per corner |
+| `make power-table` | the power tables of the last whole sign-off run: by part, SRAM port, unit, clock gate, tree level and Vt |
 | `make check`, `make scan-sim`, `make xcheck`, `make xcheck-netlist` | the project checks of a stage (`CHECK_STAGE`), the scan shift simulation and the four-state reset checks |
 | `make bench-sim`, `make bench-lanes` | the testbench in the four-state simulator, and at 24, 40 and 56 lanes with cases the model made for each |
 | `make power-check` | every testbench run with the SRAM clock gates checked at each edge and the block run in lockstep with release 1.1 |
 | `make model-check` | the model's self-check, and the test cases and the amplitude table written again and compared |
 | `make result-gate` | the proofs that the result port's output gate is open at every load of its register |
-| `make picture` | the two pictures above; `PICTURE_MARK` rings the cells whose names match a pattern |
+| `make picture` | the two pictures above; `PICTURE_MARK` and `PICTURE_MARK2` ring the cells whose names match a pattern, the spare cells and the new clock gates unless given |
 
 The documents are the Odiham-CPT specification, the Odiham-CPT interface, the
 Odiham-CPT integration guide, the design review and the Odiham-CPT release
@@ -191,7 +200,7 @@ steps run in this order, and the first failure ends the run.
 | `make equiv` | the placed netlist against the RTL |
 | `make early` | constraints and taps of the placed design |
 | `make check` at `stitch` | the project's checks of the stitched design (below) |
-| `make xcheck bench-sim result-gate bench-lanes` | the four-state reset check, the bench in the four-state simulator, the result-gate proofs and the bench at 24, 40 and 56 lanes |
+| `make xcheck bench-sim result-gate bench-lanes power-check` | the four-state reset check, the bench in the four-state simulator, the result-gate proofs, the bench at 24, 40 and 56 lanes, and the power checks (SRAM clock edges, lockstep with release 1.1) |
 
 CI checks the stitch stage because it is the first stage that has the cloned
 registers and the scan chains. There the checks hold the floorplan, the pin
