@@ -572,7 +572,10 @@ frozen at commit 925cf9c, with ``LANES`` = 35, and has changed once since, at
 commit c76a117: the test case ``late_addition`` showed that the core took a
 marker before an overrun's phase addition, and the fragment control now holds
 the core until that addition (see Fragment control). A later change to the
-RTL needs a reason from a report, a review or a failing test.
+RTL needs a reason from a report, a review or a failing test. Release 1.1
+changed the record read compare (ECO 1, see Changes after release), and
+release 1.2 added the clock gates of the power recovery, planned from the
+power tables of run 17 (see Power).
 
 Changes after release
 ---------------------
