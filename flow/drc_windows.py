@@ -2,6 +2,7 @@
 """DRC window coverage of sign-off runs"""
 
 import argparse
+import collections
 import glob
 import math
 import os
@@ -32,6 +33,35 @@ def window_cell(path, column_width, row_height):
     raise RuntimeError(f"{path}: no clipped shapes to place the window")
 
 
+# Measure the standard-cell rows under each window, from the DEF's rows
+# The floorplan cuts the rows round the SRAMs and their halos, so a window with no row area lies over
+# SRAMs and margins only.
+def row_area(path, columns, rows, column_width, row_height, site_height):
+    area = collections.Counter()
+    units = None
+    found = 0
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+                units = float(words[3])
+            elif words[:1] == ["ROW"]:
+                if units is None or len(words) < 12 or words[6] != "DO" or words[10] != "STEP":
+                    raise RuntimeError(f"{path}: cannot read {line.strip()}")
+                x, y = float(words[3]) / units, float(words[4]) / units
+                width = int(words[7]) * float(words[11]) / units
+                found += 1
+                for column in range(columns):
+                    for row in range(rows):
+                        overlap_x = min(x + width, (column + 1) * column_width) - max(x, column * column_width)
+                        overlap_y = min(y + site_height, (row + 1) * row_height) - max(y, row * row_height)
+                        if overlap_x > 0 and overlap_y > 0:
+                            area[(column, row)] += overlap_x * overlap_y
+    if not found:
+        raise RuntimeError(f"{path}: no rows")
+    return area
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("runs", nargs="+", help="drc folders of sign-off runs")
@@ -39,6 +69,9 @@ def main():
     parser.add_argument("--height", type=float, required=True, help="die height in um")
     parser.add_argument("--column-width", type=float, default=10.0)
     parser.add_argument("--rows", type=int, default=12)
+    parser.add_argument("--def", dest="def_file", help="final DEF, to tell windows over standard cells "
+                        "from windows over SRAMs and margins only")
+    parser.add_argument("--row-height", type=float, default=0.27, help="height of a row of sites in um")
     arguments = parser.parse_args()
 
     # Windows are 10 um wide and a twelfth of the die tall
@@ -66,10 +99,21 @@ def main():
     missing = [(column, row) for row in range(arguments.rows) for column in range(columns)
                if (column, row) not in covered]
     print(f"windows not drawn: {len(missing)}")
+    area = None
+    if arguments.def_file:
+        area = row_area(arguments.def_file, columns, arguments.rows, arguments.column_width, row_height,
+                        arguments.row_height)
+        cell_windows = [cell for cell in area if area[cell] >= 1.0]
+        print(f"windows over standard cells: {len(cell_windows)}, of them not drawn: "
+              f"{sum(1 for cell in missing if area[cell] >= 1.0)}")
     for column, row in missing:
+        kind = ""
+        if area is not None:
+            kind = (f", {area[(column, row)]:.1f} um2 of rows" if area[(column, row)] >= 1.0
+                    else ", SRAMs and margins only")
         print(f"  column {column}, row {row}: x {column * arguments.column_width:.1f} to "
               f"{min((column + 1) * arguments.column_width, arguments.width):.1f}, "
-              f"y {row * row_height:.2f} to {(row + 1) * row_height:.2f} um")
+              f"y {row * row_height:.2f} to {(row + 1) * row_height:.2f} um{kind}")
 
 
 if __name__ == "__main__":
