@@ -18,6 +18,43 @@ The power fell from 49.7 to 19.5 mW, and to 7.05 mW outside the SRAMs, both
 under their goals (22.0 and 8.2 mW). Setup at SS was +17.8 ps and hold at FF
 +10.3 ps. Two project checks failed, and the layout was made again (run 20).
 
+Power
+-----
+
+``make power-table`` on run 19's sign-off run, against release 1.1 (run 13),
+in mW at the workload:
+
+=====================================  ===========  ======
+Part                                   Release 1.1  Run 19
+=====================================  ===========  ======
+SRAM views                             31.04        3.44
+SRAM fixed figures                     9.00         9.00
+flops and latches                      4.70         2.83
+logic                                  2.64         2.56
+clock tree buffers                     2.09         1.62
+SRAM clock drivers (buffers, gates)    0.21         0.03
+other clock gates                      0.02         0.03
+total                                  49.70        19.49
+=====================================  ===========  ======
+
+=====================  ===========  ======
+Flops by unit          Release 1.1  Run 19
+=====================  ===========  ======
+u_cdc                  0.98         0.06
+u_regs                 0.21         0.006
+u_phase_tracker        0.48         0.15
+u_fragment_ctrl        0.25         0.10
+u_correlator           1.38         1.20
+u_derotator            0.70         0.65
+other units            0.69         0.66
+=====================  ===========  ======
+
+The worst setup path at SS (+17.8 ps) ran in the first-path detector, from
+``u_first_path.absolute_i[1]`` to ``u_first_path.magnitude[23]``, behind its
+magnitude gate. Run 20 replaced this layout and its build folder, so run 19's
+clone record, stream-path table and full power tables were not kept; run
+20's record has them for the layout of the release.
+
 The clock report
 ----------------
 
