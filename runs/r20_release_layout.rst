@@ -38,6 +38,23 @@ total                                  49.70              19.35
 outside the six SRAMs                  9.66               6.91
 =====================================  =================  ===============
 
+The flops by unit, in mW:
+
+=====================  ===========  ===========  ==========================
+Unit                   Release 1.1  Release 1.2  Flops gated (release 1.2)
+=====================  ===========  ===========  ==========================
+u_cdc                  0.98         0.06         954 of 1,046
+u_regs                 0.21         0.006        418 of 429
+u_phase_tracker        0.48         0.15         315 of 429
+u_fragment_ctrl        0.25         0.10         131 of 181
+u_correlator           1.38         1.21         4,163 of 4,211
+u_derotator            0.70         0.65         0 of 292
+u_symbol_accumulator   0.22         0.21         135 of 198
+u_code_sequencer       0.19         0.18         178 of 280
+other units            0.29         0.28
+total                  4.70         2.85         8,767 of 9,798
+=====================  ===========  ===========  ==========================
+
 Leakage is part of each row. It fell from 0.902 to 0.822 mW, of which the
 SRAM views' 0.773 mW is fixed; the standard cells leak 0.048 mW, against
 0.129 mW in release 1.1.
