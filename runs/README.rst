@@ -30,11 +30,13 @@ Run    Lanes  Reached      WNS (ps)    TNS    Hold (ps)   Overflow  DRC      Are
 18     35     sign-off     +25.6       0      +9.6        0         0        8,013
 19     35     sign-off     +17.8       0      +10.3       0         0        7,943
 20     35     sign-off     +17.2       0      +10.1       0         0        7,954
+21     35     release      +17.2       0      +10.1       0         0        7,954
+22     35     sign-off     +17.2       0      +10.1       0         0        7,954
 =====  =====  ===========  ==========  =====  ==========  ========  =======  ==========
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off run, which
 the sign-off command compares with each new run. The sign-off command writes it
-(``--record``); its rows come from run 20, the layout of release 1.2.
+(``--record``); its rows come from run 20, the layout of release 1.2, run 21 its release run and run 22 its rebuild from a fresh clone.
 ``layout.png`` is run 20's final layout with every wire, and ``units.png`` its
 placed cells coloured by unit, with the spare cells ringed in black and the
 21 clock gates new in release 1.2 in red, both drawn by ``make picture``.
@@ -43,5 +45,6 @@ and release 1.2 (``make power-table``), ``liberty_r20.txt`` the change of each
 port arc against release 1.1's views (``make liberty-diff``),
 ``clone_record.csv`` run 20's clone record and ``spare_cells.csv`` its spare
 cells, written by the spares stage. Run 17 measured release 1.1's power, run
-18 rebuilt release 1.1 from its commit, and runs 19 and 20 are the layouts of
-release 1.2.
+18 rebuilt release 1.1 from its commit, runs 19 and 20 are the layouts of
+release 1.2, run 21 its release run and run 22 its rebuild from a fresh
+clone.

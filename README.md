@@ -79,9 +79,12 @@ The routed database meets the fixed stream latency and the fanout limit:
 
 ## Status
 
-Main is release 1.2's candidate: run 20 gave `SIGNOFF PASS` (29 checks
-passed, the others not applicable) and `make signoff` passed every project
-check on the same layout. Nothing is listed in `tb/pending`.
+The design is signed off as release 1.2, commit cca92b7: run 20 gave
+`SIGNOFF PASS` (29 checks passed, the others not applicable) and `make
+signoff` passed every project check on the same layout; the release run
+(run 21, `--release`) gave `SIGNOFF PASS` with 30 checks passed, and a
+rebuild from a fresh clone (run 22) gave the same layout byte for byte and
+passed everything again. Nothing is listed in `tb/pending`.
 
 Closed:
 
@@ -132,7 +135,16 @@ Releases are named by commit. No release tag is kept in the repository.
 | Release | Commit | Layout | Sign-off |
 |---|---|---|---|
 | 1.0 | 9f385dd | run 10 | release run 11, rebuild run 12 |
-| 1.1 | 662d4e6 | run 13, release 1.0's layout with ECO 1 | release run 14, rebuild run 15 |
+| 1.1 | 662d4e6 | run 13, release 1.0's layout with ECO 1 | release run 14, rebuilds runs 15 and 18 |
+| 1.2 | cca92b7 | run 20, a new layout with release 1.1's outline and pins | release run 21, rebuild run 22 |
+
+Release 1.2's release run (`signoff run signoff/cpt.toml --release`, run 21)
+gave `SIGNOFF PASS` under the release bars, and `make signoff` from a fresh
+clone of its commit (run 22) gave `SIGNOFF PASS` with every project check
+passing and the final DEF and netlist equal to run 20's byte for byte. Later
+commits add only records and notes, none of them an input of the build. To
+rebuild release 1.2, check out commit cca92b7, make `build/` a link to a
+folder with room, and run `make signoff SIGNOFF_JOBS=8`.
 
 Release 1.1's release run (`signoff run signoff/cpt_eco1.toml --release`,
 run 14) gave `SIGNOFF PASS` under the release bars, and a rebuild of
@@ -190,7 +202,9 @@ holds the record of each run that decided something.
 
 CI runs `.ci/run`, which installs the Debian packages that the build needs
 beside the installed tools where they are missing, and then runs `make ci`. The
-steps run in this order, and the first failure ends the run.
+steps run in this order, and the first failure ends the run. From a fresh clone of
+commit 9bc7cd1 with an empty `HOME`, `.ci/run` passed in 1,960 s on a
+machine busy with the release runs.
 
 | Step | What it holds |
 |---|---|
