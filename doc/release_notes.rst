@@ -67,8 +67,10 @@ Release 1.2 is a commit of main, named in the README with its release run
 and rebuild, and ``make release-1.1`` rebuilds release 1.1 from its own
 commit.
 
-Release 1.1's known limits below still hold, except the DRC coverage, which
-the run record of run 20 gives for this layout. Two new ones:
+Release 1.1's known limits below still hold, except the DRC coverage: 48
+draws on release 1.2's layout checked 165 of the 180 windows with no marker
+beyond a stock block's, and two windows with standard-cell rows were not
+drawn (run 20). Two limits are new:
 
 - The bench cannot show that the core reset term of the fragment control's
   count and sequence gates is needed, because a gate enabled by an unknown

@@ -218,3 +218,60 @@ checks on the RTL and the netlist, the bench in the four-state simulator and
 at 24, 40 and 56 lanes, the power checks, the result-gate proofs, and the
 views check (38 items, the drop-in item among them: outline, 216 signal pins
 and pin order equal to release 1.1's).
+
+DRC
+---
+
+A sign-off run checks 36 of the die's 180 windows (15 columns of 10 um and 12
+rows of 9.63 um) with the DRC deck. On run 20's layout the deck ran in 48
+draws: the default draw of run 20 and ``signoff run signoff/cpt.toml --only
+drc --seed N`` for N from 1 to 47, each with its own output folder
+(``build/signoff/r12_drc_seedN``), six side by side. The windows that a seed
+draws depend on the layout too: seeds 1 to 3 drew 31 of their 36 windows
+where they had on release 1.1, so every seed was drawn again. Every draw
+passed, with no marker beyond those of rules that stock blocks break too
+(40,867 to 46,520 stock markers a draw).
+
+======================  ===========  =======
+Draws                   New windows  Covered
+======================  ===========  =======
+default                 36           36
+seeds 1 to 5            25, 20, 18,  124
+                        15, 10
+seeds 6 to 13           7, 5, 6, 5,  155
+                        3, 2, 1, 2
+seeds 14 to 26          0 to 3 each  164
+seeds 27 to 38          none         164
+seed 39                 1            165
+seeds 40 to 47          none         165
+======================  ===========  =======
+
+After 48 draws 165 windows had been checked and 15 had not
+(``flow/drc_windows.py`` with the final DEF; ``#`` for a window checked at
+least once, north up)::
+
+    #############..
+    #############..
+    #############..
+    #############..
+    ##############.
+    #############..
+    #############..
+    ###############
+    ##.############
+    ###############
+    ###############
+    #######.#######
+
+Of the 166 windows that hold standard-cell rows, 164 were checked. Two stay
+unchecked by the DRC deck after 48 draws:
+
+- column 7, row 0: x 70.0 to 80.0, y 0.00 to 9.63 um, on the south edge
+  beside the clock and scan pins, 74.7 um2 of rows;
+- column 2, row 3: x 20.0 to 30.0, y 28.89 to 38.52 um, over ``u_sym_ram2``
+  but for 10.7 um2 of rows.
+
+The other 13 windows not drawn lie over the tap and record RAMs and their
+margins only, with no rows. The router's own check found no violation after
+detailed routing, on these windows as on the rest.
+

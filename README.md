@@ -62,7 +62,7 @@ IR drop rest on the SRAMs' typical-only abstract views and are estimates.
 | Fanout after placement | at most 16 in feed, sequencer, control | 0 over 16 on the routed database; 104 registers cloned | fanout check, clone record |
 | Scan | 8 chains, full scan, clock gating | 8 chains of 1,211 or 1,212 flops, 50 clock gates; 88 spare flops tied off outside the chains | scan check, scan shift simulation |
 | SRAM clocks | within 30 ps of the register mean (own bound) | +14.9 to +21.2 ps late at SS, +5.5 to +12.4 ps early at FF, on sign-off RC | clock report |
-| DRC and LVS | no class of error beyond a stock block's | 0 markers beyond a stock block's in the sign-off draw; LVS clean | sign-off drc, lvs |
+| DRC and LVS | no class of error beyond a stock block's | 0 markers beyond a stock block's in 48 draws, 165 of 180 windows checked; LVS clean | sign-off drc, lvs |
 | Spare cells | about 1% of the cells, spread evenly | 484 in 44 groups, every kind within 18.9 um of every point of the rows | spares stage |
 
 ## Acceptance
@@ -109,9 +109,12 @@ Closed:
 Open: nothing in `tb/pending`. Known limits, written down in the
 Odiham-CPT release notes and the run records:
 
-- the DRC deck checks a fifth of the die's windows in a sign-off run; the
-  draws of run 20's layout are being completed, and the run record will list
-  the windows that stay undrawn;
+- the DRC deck checks a fifth of the die's windows in a sign-off run; 48
+  draws on run 20's layout checked 165 of the 180 windows, and 164 of the
+  166 that hold standard-cell rows, with no marker beyond a stock block's.
+  Two windows with rows were not drawn: column 7, row 0 on the south edge,
+  and column 2, row 3, which lies over `u_sym_ram2` but for 10.7 um2 of rows
+  (run 20);
 - the SRAM power, and so most of the saving, rests on the views, which
   charge every clock edge; the saving outside the SRAMs (2.75 mW) does not;
 - the bench cannot show that the core reset term of two fragment-control
