@@ -421,9 +421,11 @@ names the test that shows it.
      - A clock gate in place of the SRAM clock buffer delays the SRAM clock
        past the 30 ps bound, or moves hold into the SRAM inputs.
      - medium
-     - The gate is sized (ICGx5) and taken off the tree like the pin was,
-       and the clock report holds the bound. Run 19 gives the offsets and
-       the hold buffer count against release 1.1.
+     - Held in the first layout (run 19), which missed the bound by up to
+       0.6 ps. The gate is an SLVT ICGx5, taken off the tree like the pin
+       was, and hung on the leaf input that clocks its SRAM nearest +12 ps
+       on the estimated wires. Run 20 gives the offsets (+14.9 to +21.2 ps)
+       and the hold buffer count (2,632 against 2,790).
      - The clock report at SS and FF; sign-off hold at FF.
    * - P8
      - A payload gate enabled a cycle later than the old load, or the type
@@ -469,7 +471,7 @@ names the test that shows it.
        is busy 99% of the time, and the total target rests on all ten SRAM
        gates.
      - low
-     - Run 19 reports each measure's result against its estimate, and the
+     - Run 20 reports each measure's result against its estimate, and the
        SRAM ports' edge rates in the new power table.
      - The power tables of the release run.
    * - P14
