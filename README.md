@@ -205,9 +205,9 @@ holds the record of each run that decided something.
 
 CI runs `.ci/run`, which installs the Debian packages that the build needs
 beside the installed tools where they are missing, and then runs `make ci`. The
-steps run in this order, and the first failure ends the run. From a fresh clone of
-commit 9bc7cd1 with an empty `HOME`, `.ci/run` passed in 1,960 s on a
-machine busy with the release runs.
+steps run in this order, and the first failure ends the run. From a fresh clone with
+an empty `HOME`, `.ci/run` passed in 707 s on commit c72194d, and in 1,960 s
+on commit 9bc7cd1 on a machine busy with the release runs.
 
 | Step | What it holds |
 |---|---|
