@@ -51,7 +51,8 @@ ROUTER_HOOKS := $(ROUTER_HOOK) $(wildcard $(HOOK_DIR)/*.tcl)
 RECOVER_FROM := $(if $(filter 1,$(ECO)),eco,finish)
 LAST := recover
 
-.PHONY: all synth $(STAGES) eco recover gds picture views views-check equiv early check model-check result-gate bench-sim bench-lanes power-check power-table liberty-diff scan-sim xcheck xcheck-netlist ci signoff release-1.1 clean FORCE
+PHONY_ECO := eco2 eco2-src eco2-synth
+.PHONY: all synth $(STAGES) eco recover $(PHONY_ECO) gds picture views views-check equiv early check model-check result-gate bench-sim bench-lanes power-check power-table liberty-diff scan-sim xcheck xcheck-netlist ci signoff release-1.1 clean FORCE
 all: gds
 
 # Rewrite a stamp only when the hash of its inputs changes, so that dates never trigger a rebuild
@@ -60,6 +61,19 @@ define hash_inputs
 	@{ sha256sum $(1); echo "$(2)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $(basename $@)): inputs changed"; fi
 endef
+
+# Metal-only ECO 2 on release 1.2's layout
+# The patches in eco/ change a copy of the RTL and the testbench. The ECO stage starts from release 1.2's
+# final database, which the rules below still build unchanged, and builds the patched logic from its spare
+# cells in the lower metal layers.
+ECO_NAME := eco2
+ECO_BUILD := build/cpt_$(ECO_NAME)
+ECO_SRC := $(ECO_BUILD)/src
+ECO_STAMPS := $(ECO_BUILD)/stamps
+ECO_DESIGN := $(ECO_BUILD)/design.json
+ECO_PATCHES := $(sort $(wildcard eco/$(ECO_NAME)_*.patch))
+ECO_COPIED := rtl tb
+ECO_OPTIONS = BUILD=$(ECO_BUILD) DESIGN_JSON=$(ECO_DESIGN) RTL_ROOT=$(ECO_SRC)
 
 # The flow's rules build the layout in build/cpt only. Other builds (BUILD=...) take their final database as
 # it stands, so that a check of another layout never starts the flow in its folder.
@@ -114,6 +128,32 @@ $(FINAL)/cpt.gds: $(STAMPS)/final.sha256
 	for suffix in odb def v gds; do cp $(RESULTS)/$(LAST).$$suffix $(FINAL)/cpt.$$suffix; done
 
 gds: $(FINAL)/cpt.gds
+
+# Copy the sources and apply the patches
+$(ECO_STAMPS)/src.sha256: FORCE
+	$(call hash_inputs,design.json $(foreach folder,$(ECO_COPIED),$(shell find $(folder) -type f | sort)) $(ECO_PATCHES) flow/eco_design.py,$(ECO_COPIED))
+
+$(ECO_DESIGN): $(ECO_STAMPS)/src.sha256
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r $(ECO_COPIED) $(ECO_SRC)/
+	@test -n "$(ECO_PATCHES)" || { echo "eco: no patches in eco/"; exit 1; }
+	for patch in $(ECO_PATCHES); do echo "eco: applying $$patch"; patch -p1 -s -N --fuzz=0 -d $(ECO_SRC) < $$patch; done
+	python3 flow/eco_design.py --design design.json --copy $(ECO_SRC) --out $@
+
+eco2-src: $(ECO_DESIGN)
+
+# Synthesize the patched RTL as release 1.2's was
+$(ECO_STAMPS)/synth.sha256: $(ECO_DESIGN) FORCE
+	$(call hash_inputs,$(ECO_DESIGN) $$(python3 flow/eco_design.py --files --design $(ECO_DESIGN)) $(SDC_FILES) tools/synth.tcl,$(SYNTH_RUN) LANES=$(LANES) SYNTH_THREADS=$(SYNTH_THREADS) $$($(SYNTH_VERSION)))
+
+$(ECO_BUILD)/synth/cpt.v: $(ECO_STAMPS)/synth.sha256
+	@mkdir -p $(ECO_BUILD)/synth $(ECO_BUILD)/logs
+	@echo "eco synthesis: LANES=$(LANES), $(SYNTH_THREADS) threads"
+	LANES=$(LANES) SYNTH_DIR=$(ECO_BUILD)/synth RTL_FILES="$$(python3 flow/eco_design.py --files --design $(ECO_DESIGN))" \
+	  SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_BLACKBOXES= $(SYNTH_RUN) 2>&1 | tee $(ECO_BUILD)/logs/synth.log
+
+eco2-synth: $(ECO_BUILD)/synth/cpt.v
 
 endif
 
