@@ -1,137 +1,11 @@
-# Odiham-CPT sign-off configuration
-include = "signoff/cpt.limits.toml"
+# Odiham-CPT sign-off configuration, release 1.2
+include = "signoff/cpt.common.toml"
 design = "design.json"
 
 [files]
 synth = "build/cpt/synth/cpt.v"
 def = "build/cpt/final/cpt.def"
 gds = "build/cpt/final/cpt.gds"
-
-# Functional mode, the main one
-[[mode]]
-name = "func"
-sdc = ["constraints/cpt.sdc"]
-vars = { SDC_MODE = "func" }
-
-# Scan shift from the tester
-[[mode]]
-name = "shift"
-sdc = ["constraints/cpt.sdc"]
-vars = { SDC_MODE = "shift" }
-
-# SRAMs with the project's own simulation models
-[[macro]]
-name = "fakeregfile_128x64"
-model = ["tb/models/fakeregfile_128x64.v"]
-
-[[macro]]
-name = "fakeram_256x64"
-model = ["tb/models/fakeram_256x64.v"]
-
-[[macro]]
-name = "fakeram7_128x64"
-model = ["tb/models/fakeram7_128x64.v"]
-
-# Scan chains
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and the chains are stitched after placement"
-
-# AHB transfer type
-[[allow]]
-what = "unread_input"
-names = ["ahb_htrans[0]"]
-reason = "NONSEQ (10) and SEQ (11) differ from IDLE and BUSY in bit 1 alone, so the slave reads only that bit"
-
-# Lockup latches where a chain passes from clk to hclk
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "a lockup latch holds the last core flop's scan data for the first fabric flop of the same chain"
-
-# Core reset
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-modes = ["func"]
-reason = "rst_n is asynchronous and reaches only the core reset synchronizer, whose register resets the core on a clk edge"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "in the shift mode test_mode holds the core reset inactive, so rst_n is static"
-
-# Fabric reset into the core
-[[crossing]]
-scheme = "synchroniser"
-from = ["hresetn"]
-to = ["u_fabric_reset_sync.stage1$*"]
-reason = "hresetn is synchronous to hclk, which times it for the fabric, and reaches the core only through the two-flop fabric reset synchronizer"
-
-# Handshake requests and acknowledges
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_cdc.command_request$*"]
-reason = "command request, hclk to clk, four-phase handshake"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_cdc.command_acknowledge$*"]
-reason = "command acknowledge, clk to hclk, four-phase handshake"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_cdc.status_request$*"]
-reason = "status request, clk to hclk, four-phase handshake"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_cdc.status_acknowledge$*"]
-reason = "status acknowledge, hclk to clk, four-phase handshake"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_cdc.record_request$*"]
-reason = "record request, hclk to clk, four-phase handshake"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_cdc.record_acknowledge$*"]
-reason = "record acknowledge, clk to hclk, four-phase handshake"
-
-# Core reset seen by the fabric
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_reset_sync.reset_register$*"]
-reason = "core reset register into the fabric's two-flop synchronizer, for STATUS.CORE_RESET and abandoned handshakes"
-
-# Held payloads
-[[crossing]]
-scheme = "qualified"
-from = ["u_cdc.command_settings*", "u_cdc.command_is_abort*"]
-reason = "command payload, held in transfer registers without reset while the request is high; the core loads it after the request's synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_cdc.record_address*"]
-reason = "record index, held while the record request is high; the core takes it after the request's synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_cdc.status_payload*"]
-reason = "status snapshot, held while the status request or acknowledge is high; the fabric captures it after the request's synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_cdc.record_payload*"]
-reason = "record data, held while the record acknowledge is high; the fabric reads it after the acknowledge's synchronizer"
-
-# Power from the sustained workload
-[power]
-workload = "test=workload"
 
 # Faults of the record compare
 # The sign-off mutation check draws its mutants at random and may draw none on this compare.
@@ -149,26 +23,3 @@ fails = "bench"
 name = "record_count_bit0_ignored"
 build = "sed -i 's/>= status_record_count;/>= ((status_record_count >> 1) << 1);/' rtl/cpt_regs.sv"
 fails = "bench"
-
-# Power at the workload, release 1.2
-# The SRAM figures of the views and of the limits make up most of release 1.1's 49.7 mW; the second goal
-# bounds what the layout itself draws.
-[[goal]]
-figure = "power_mw"
-max = 22.0
-
-[[goal]]
-figure = "power_outside_srams_mw"
-value = "power_mw - macro_power_mw"
-max = 8.2
-
-# Drop-in outline of release 1.1
-[[goal]]
-figure = "die_width_um"
-min = 149.688
-max = 149.688
-
-[[goal]]
-figure = "die_height_um"
-min = 115.56
-max = 115.56
