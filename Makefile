@@ -42,7 +42,7 @@ SHELL := bash
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_FILES := $(wildcard constraints/*.sdc)
 STAGES := floorplan pdn scan_swap global_place clone stitch detail_place cts spares global_route detail_route finish
-FLOW_SHARED := $(filter-out $(foreach stage,$(STAGES) eco recover views picture,flow/$(stage).tcl),$(wildcard flow/*.tcl))
+FLOW_SHARED := $(filter-out $(foreach stage,$(STAGES) eco recover views picture eco2 eco2_route eco2_final,flow/$(stage).tcl),$(wildcard flow/*.tcl))
 STAGE_EXTRA_floorplan := tests/fixtures/release_1_1_views/cpt.lef
 STAGE_EXTRA_finish := flow/stream_gds.py
 STAGE_EXTRA_eco := flow/stream_gds.py
@@ -74,6 +74,10 @@ ECO_DESIGN := $(ECO_BUILD)/design.json
 ECO_PATCHES := $(sort $(wildcard eco/$(ECO_NAME)_*.patch))
 ECO_COPIED := rtl tb
 ECO_OPTIONS = BUILD=$(ECO_BUILD) DESIGN_JSON=$(ECO_DESIGN) RTL_ROOT=$(ECO_SRC)
+ECO_MAP := eco/$(ECO_NAME)_map.txt
+ECO_HOLD := scan_en=0 test_mode=0
+ECO_MACRO_LEFS := $(foreach macro,fakeregfile_128x64 fakeram_256x64 fakeram7_128x64,$(PLATFORM_DIR)/lef/$(macro).lef)
+ECO_SCRIPTS := flow/eco2.tcl flow/eco2_route.tcl flow/eco2_final.tcl flow/eco_splice.py flow/stream_gds.py
 
 # The flow's rules build the layout in build/cpt only. Other builds (BUILD=...) take their final database as
 # it stands, so that a check of another layout never starts the flow in its folder.
@@ -154,6 +158,45 @@ $(ECO_BUILD)/synth/cpt.v: $(ECO_STAMPS)/synth.sha256
 	  SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_BLACKBOXES= $(SYNTH_RUN) 2>&1 | tee $(ECO_BUILD)/logs/synth.log
 
 eco2-synth: $(ECO_BUILD)/synth/cpt.v
+
+# Check the spare-cell map against the patched RTL's netlist, and write it as the stage's patch
+$(ECO_STAMPS)/patch.sha256: $(ECO_BUILD)/synth/cpt.v $(FINAL)/cpt.gds FORCE
+	$(call hash_inputs,$(FINAL)/cpt.v $(ECO_BUILD)/synth/cpt.v $(ECO_MAP) flow/eco_spares.py flow/eco_logic.py flow/settings.tcl tests/scan_shift/liberty_cells.py tests/scan_shift/netlist.py,$(ECO_HOLD))
+
+$(ECO_BUILD)/$(ECO_NAME)_patch.tcl: $(ECO_STAMPS)/patch.sha256
+	@mkdir -p $(ECO_BUILD)/logs
+	python3 flow/eco_spares.py --map $(ECO_MAP) --start $(FINAL)/cpt.v --new $(ECO_BUILD)/synth/cpt.v \
+	  --lef $(ECO_MACRO_LEFS) --hold $(ECO_HOLD) --ignore 'scan_out*' --prefix $(ECO_NAME) --tcl $@.new \
+	  --report $(ECO_BUILD)/$(ECO_NAME)_patch.json 2>&1 | tee $(ECO_BUILD)/logs/patch.log
+	mv $@.new $@
+
+# Apply the patch to release 1.2's final layout in three router sessions
+# The first binds the spares and rewires the netlist, the second routes the changed nets with every other wire
+# held, and the third reads the spliced DEF and writes the final database. The ECO's folder also gets release
+# 1.2's floorplan and clone record, which the checks read.
+$(ECO_STAMPS)/$(ECO_NAME).sha256: $(ECO_BUILD)/$(ECO_NAME)_patch.tcl FORCE
+	$(call hash_inputs,$(ECO_SCRIPTS) $(FLOW_SHARED) $(SDC_FILES) $(ROUTER_HOOKS) $(ECO_BUILD)/$(ECO_NAME)_patch.tcl $(FINAL)/cpt.def,$(call router_run,RECORD,HOOK) $$($(ROUTER_VERSION)))
+
+$(ECO_BUILD)/final/cpt.gds: $(ECO_STAMPS)/$(ECO_NAME).sha256
+	@mkdir -p $(ECO_BUILD)/results $(ECO_BUILD)/reports $(ECO_BUILD)/logs $(ECO_BUILD)/final
+	rm -f $(ECO_BUILD)/results/$(ECO_NAME)*
+	cp $(RESULTS)/pdn.def $(ECO_BUILD)/results/pdn.def
+	cp $(REPORTS_DIR)/clone_record.csv $(ECO_BUILD)/reports/clone_record.csv
+	@echo "stage $(ECO_NAME): from $(FINAL)/cpt.def"
+	for session in $(ECO_NAME) $(ECO_NAME)_route; do \
+	  STAGE=$$session STAGE_SCRIPT=flow/$$session.tcl RESULTS_DIR=$(ECO_BUILD)/results REPORTS_DIR=$(ECO_BUILD)/reports \
+	    ECO_START_DEF=$(FINAL)/cpt.def ECO_PATCH=$(ECO_BUILD)/$(ECO_NAME)_patch.tcl ECO_NAME=$(ECO_NAME) \
+	    $(call router_run,$(ECO_BUILD)/logs/$$session.json,$(ROUTER_HOOK)) 2>&1 | tee $(ECO_BUILD)/logs/$$session.log; \
+	done
+	python3 flow/eco_splice.py --patched $(ECO_BUILD)/results/$(ECO_NAME)_patched.def \
+	  --routed $(ECO_BUILD)/results/$(ECO_NAME)_routed.def --nets $(ECO_BUILD)/results/$(ECO_NAME)_changed_nets.txt \
+	  --out $(ECO_BUILD)/results/$(ECO_NAME)_spliced.def 2>&1 | tee $(ECO_BUILD)/logs/splice.log
+	STAGE=$(ECO_NAME)_final STAGE_SCRIPT=flow/$(ECO_NAME)_final.tcl RESULTS_DIR=$(ECO_BUILD)/results \
+	  REPORTS_DIR=$(ECO_BUILD)/reports ECO_NAME=$(ECO_NAME) \
+	  $(call router_run,$(ECO_BUILD)/logs/$(ECO_NAME)_final.json,$(ROUTER_HOOK)) 2>&1 | tee $(ECO_BUILD)/logs/$(ECO_NAME)_final.log
+	for suffix in odb def v gds; do cp $(ECO_BUILD)/results/$(ECO_NAME).$$suffix $(ECO_BUILD)/final/cpt.$$suffix; done
+
+eco2: $(ECO_BUILD)/final/cpt.gds
 
 endif
 

@@ -25,3 +25,38 @@ fails = "bench"
 name = "record_count_bit0_ignored"
 build = "sed -i 's/>= status_record_count;/>= ((status_record_count >> 1) << 1);/' build/cpt_eco2/src/rtl/cpt_regs.sv"
 fails = "bench"
+
+# Release 1.2's layout, changed in the lower metal and via layers alone
+[frozen]
+start = "build/cpt/final/cpt.def"
+keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
+layers = ["M6", "M7", "M8", "M9", "Pad", "V5", "V6", "V7", "V8", "V9"]
+# The two spare scan flops that hold IRQ_STATUS.FULL and IRQ_ENABLE bit 5 are new clock sinks
+# (build/cpt_eco2/reports/eco2_binding.csv lists them)
+except = ["spare_g34_sdfh_0", "spare_g34_sdfh_1"]
+reason = "a metal-only ECO: the fix is built from spare cells in M1 to M5 and V1 to V4, and its two new registers take a leaf of the fabric clock tree"
+
+# Size of the ECO against the patch
+# No cell is added, removed, resized or moved. The stage reroutes the 44 nets whose pins change (16 new, 9
+# that the patch reads, 2 rewired, 6 spare ties, 3 clock and scan enable nets and 8 scan links) with every
+# other wire held; the goal leaves room for half as many neighbours again.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+min = 44
+max = 66
