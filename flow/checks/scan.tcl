@@ -7,9 +7,27 @@ load_stage $stage -def
 set block [ord::get_db_block]
 
 # Sort the sequential cells
-# Spare flops, named spare*, stay out of the chains until a fix takes them.
+# Spare flops, named spare*, stay out of the chains until a fix takes them. A spare with no input tied low has
+# been taken by a fix and is then a scan flop like any other.
+# Count the inputs of a cell that tie cells hold low
+proc tied_inputs {inst} {
+  set count 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach driver [[$iterm getNet] getITerms] {
+      if {[$driver isOutputSignal] && [[[$driver getInst] getMaster] getType] eq "CORE_TIELOW"} {
+        incr count
+      }
+    }
+  }
+  return $count
+}
+
 set scan_flops {}
 set spare_flops {}
+set used_spares {}
 set sync_flops {}
 set latches {}
 set plain {}
@@ -20,8 +38,11 @@ foreach inst [$block getInsts] {
     continue
   }
   set name [$inst getName]
-  if {[string match spare* $name]} {
+  if {[string match spare* $name] && [tied_inputs $inst] > 0} {
     lappend spare_flops $inst
+  } elseif {[string match spare* $name]} {
+    lappend scan_flops $inst
+    lappend used_spares $name
   } elseif {[regexp $sync_register_regexp $name]} {
     lappend sync_flops $inst
   } elseif {[string match SDF* $master_name]} {
@@ -67,7 +88,7 @@ foreach inst $spare_flops {
   }
 }
 check_item "spare flops tied" [expr {[llength $untied] == 0}] \
-  "[llength $spare_flops] spare flops, left out of the chains; inputs not tied low: [lrange $untied 0 9]"
+  "[llength $spare_flops] spare flops, left out of the chains; inputs not tied low: [lrange $untied 0 9]; taken by a fix and chained as scan flops: $used_spares"
 
 # Check the chain count against the ports and the settings
 # The specification asks for 8 chains. The ports exist from synthesis on, so this item needs no stitched stage.

@@ -233,12 +233,26 @@ def main():
         progress(f"FAIL: {error}")
         return 1
     # Spare flops, named spare*, stay out of the chains with every input tied low until a fix takes them
-    spare_flops = [instance for instance in netlist.instances
-                   if instance.name.startswith("spare") and cells.get(instance.cell)
-                   and cells[instance.cell].kind == "flop"]
+    # A spare that a fix has taken has no input tied and is then a scan flop like any other.
+    def tied_inputs(instance):
+        tied = []
+        for pin in cells[instance.cell].inputs:
+            driver = design.drivers.get(instance.pins.get(pin))
+            driver_cell = cells.get(driver[0].cell) if driver else None
+            if driver_cell is not None and driver_cell.state is None and not driver_cell.inputs \
+                    and driver_cell.functions[driver[1]].evaluate({}) == 0:
+                tied.append(pin)
+        return tied
+
+    all_spares = [instance for instance in netlist.instances
+                  if instance.name.startswith("spare") and cells.get(instance.cell)
+                  and cells[instance.cell].kind == "flop"]
+    spare_flops = [instance for instance in all_spares if tied_inputs(instance)]
+    used_spares = {instance.name for instance in all_spares if not tied_inputs(instance)}
     scan_flops = {instance.name for instance in netlist.instances
                   if cells.get(instance.cell) and cells[instance.cell].kind == "flop"
-                  and "SI" in cells[instance.cell].inputs and not instance.name.startswith("spare")}
+                  and "SI" in cells[instance.cell].inputs
+                  and (not instance.name.startswith("spare") or instance.name in used_spares)}
     other_flops = sorted(instance.name for instance in netlist.instances
                          if cells.get(instance.cell) and cells[instance.cell].kind == "flop"
                          and "SI" not in cells[instance.cell].inputs)
@@ -251,17 +265,12 @@ def main():
         progress(f"chain {index}: {len(flops)} flops, domain {' then '.join(domains)}{lockups}, "
                  f"scan_out {inversion}")
         chained += [element[1].name for element in flops]
-    untied = []
-    for instance in spare_flops:
-        for pin in cells[instance.cell].inputs:
-            driver = design.drivers.get(instance.pins.get(pin))
-            driver_cell = cells.get(driver[0].cell) if driver else None
-            if driver_cell is None or driver_cell.state is not None or driver_cell.inputs \
-                    or driver_cell.functions[driver[1]].evaluate({}) != 0:
-                untied.append(f"{instance.name}/{pin}")
-    progress(f"{len(spare_flops)} spare flops, counted apart from the scan flops")
+    untied = [f"{instance.name}/{pin}" for instance in spare_flops
+              for pin in cells[instance.cell].inputs if pin not in tied_inputs(instance)]
+    progress(f"{len(spare_flops)} spare flops, counted apart from the scan flops; "
+             f"{len(used_spares)} spare flops taken by a fix, counted as scan flops")
     if untied:
-        failures.append(f"{len(untied)} spare flop inputs are not tied low, such as {untied[0]}")
+        failures.append(f"{len(untied)} inputs of partly tied spare flops are not tied low, such as {untied[0]}")
     spare_names = {instance.name for instance in spare_flops}
     if spare_names & set(chained):
         failures.append(f"spare flop {sorted(spare_names & set(chained))[0]} is in a chain")
