@@ -51,7 +51,7 @@ ROUTER_HOOKS := $(ROUTER_HOOK) $(wildcard $(HOOK_DIR)/*.tcl)
 RECOVER_FROM := $(if $(filter 1,$(ECO)),eco,finish)
 LAST := recover
 
-PHONY_ECO := eco2 eco2-src eco2-synth
+PHONY_ECO := eco2 eco2-src eco2-synth signoff-1.2
 .PHONY: all synth $(STAGES) eco recover $(PHONY_ECO) gds picture views views-check equiv early check model-check result-gate bench-sim bench-lanes power-check power-table liberty-diff scan-sim xcheck xcheck-netlist ci signoff release-1.1 clean FORCE
 all: gds
 
@@ -406,21 +406,36 @@ ci:
 	$(MAKE) ROUTER_STRICT=1 early
 	$(MAKE) ROUTER_STRICT=1 CHECK_STAGE=stitch check
 	$(MAKE) xcheck bench-sim result-gate bench-lanes power-check
+	$(MAKE) eco2-src
+	signoff run signoff/cpt_$(ECO_NAME).toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
+	  --out $(ECO_BUILD)/signoff_ci
+	$(MAKE) $(ECO_OPTIONS) xcheck bench-sim bench-lanes
 	@echo "ci: all steps passed"
 
 # Sign-off from a clean checkout to GDS
-# The whole sign-off runs first, then every own check on the same build. The own checks run also where the
-# sign-off fails, whose exit status is kept for the end. The clock report and the stream-path table read the
-# sign-off run's parasitics. SIGNOFF_ARGS can add --release or --record.
+# make signoff builds release 1.2, applies ECO 2 and signs off the ECO's layout; make signoff-1.2 signs off
+# release 1.2 alone. Each runs the whole sign-off first, then every own check on the same build. The own
+# checks run also where the sign-off fails, whose exit status is kept for the end. The clock report and the
+# stream-path table read the sign-off run's parasitics. SIGNOFF_ARGS can add --release or --record.
+# The power check's lockstep with release 1.1 holds for release 1.2's RTL only, since FULL changes the read
+# data and irq on purpose, so the ECO's sign-off runs it on release 1.2's sources, which the patch leaves
+# but for the three files that it changes.
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF_CONFIG ?= signoff/cpt.toml
 SIGNOFF_OUT := build/signoff/$(notdir $(basename $(SIGNOFF_CONFIG)))
+POWER_CHECK_DESIGN ?= $(DESIGN_JSON)
+POWER_CHECK_ROOT ?= $(RTL_ROOT)
 
-.PHONY: signoff-run
+.PHONY: signoff-1.2 signoff-run
 signoff:
 	$(MAKE) gds
-	$(MAKE) signoff-run
+	$(MAKE) eco2
+	$(MAKE) $(ECO_OPTIONS) SIGNOFF_CONFIG=signoff/cpt_$(ECO_NAME).toml POWER_CHECK_DESIGN=design.json POWER_CHECK_ROOT=. signoff-run
+
+signoff-1.2:
+	$(MAKE) gds
+	$(MAKE) SIGNOFF_CONFIG=signoff/cpt.toml signoff-run
 
 signoff-run:
 	@mkdir -p $(LOGS)
@@ -433,7 +448,7 @@ signoff-run:
 	$(MAKE) scan-sim || failed="$$failed scan-sim"; \
 	$(MAKE) xcheck xcheck-netlist || failed="$$failed xcheck"; \
 	$(MAKE) bench-sim bench-lanes || failed="$$failed bench-sim"; \
-	$(MAKE) power-check || failed="$$failed power-check"; \
+	$(MAKE) DESIGN_JSON=$(POWER_CHECK_DESIGN) RTL_ROOT=$(POWER_CHECK_ROOT) power-check || failed="$$failed power-check"; \
 	$(MAKE) result-gate || failed="$$failed result-gate"; \
 	$(MAKE) views views-check || failed="$$failed views"; \
 	echo "$$failed" > $(LOGS)/own_checks.status

@@ -508,3 +508,56 @@ The mix follows the netlist's most used functions (inverters 10,960, scan
 flops 9,691, buffers 3,471, OAI22 2,411, NOR2 1,822), with NAND2 and AOI21
 kept as general gates. ``runs/spare_cells.csv`` lists each spare's name,
 cell and place.
+
+FULL interrupt
+--------------
+
+Release 1.3 adds ``IRQ_STATUS.FULL`` and its enable (Odiham-CPT interface,
+interrupts) as a metal-only ECO on release 1.2's layout, so that the base
+masks are reused. The RTL change is three lines of width and one line of
+logic in the crossings: the status event compares bit 7 of the snapshot's
+record count with bit 7 of the previous snapshot's, as the other events
+compare their counts.
+
+ECO plan
+~~~~~~~~
+
+The patched logic is built from the spare cells alone, in M1 to M5 and V1 to
+V4. ``eco/eco2_map.txt`` gives each gate's kind and nets, and
+``flow/eco_spares.py`` checks the patched netlist against the netlist of the
+patched RTL before the layout changes.
+
+=================  ======  ========================================================
+Function           Spares  Built on
+=================  ======  ========================================================
+FULL event         1       NAND2 of the snapshot's count bit 7 and the previous
+                           snapshot's bit 7 inverted (both flops' existing nets)
+FULL register      5       SDFH; AO22 for keep or clear (the existing write select
+                           of ``IRQ_STATUS`` and write data bit 5), NAND2 for the
+                           next state, AOI21 for the synchronous fabric reset,
+                           INV for write data bit 5
+Enable register    4       SDFH; NOR2 and AOI21 for the write of ``IRQ_ENABLE``
+                           (its existing select), NOR2 for the reset, INV
+``irq``            2       INV of the old next state's complement, OAI22 that ORs
+                           in FULL with its enable; it drives the existing
+                           inverter in front of the ``irq`` register
+Read data bit 5    3       AO22 of the two register words' existing decodes with
+                           the merged next states, AOI21 into the read mux's OR,
+                           INV into the data register's input gate
+=================  ======  ========================================================
+
+- Clocks. Each new flop takes the free-running leaf net of the fabric clock
+  that clocks its scan neighbours, so that its clock arrives with theirs. The
+  ``IRQ_STATUS`` registers also run on the free clock, on another leaf.
+- Scan. Both new flops join the fabric's chain, next to fabric flops of the
+  same leaf, and take the next flop's scan enable net. That chain then holds
+  two flops more than the shortest, so two core flops move from it into two
+  of the shortest chains, each between two flops of its own leaf where one is
+  near. The 8 chains stay within one flop of each other.
+- Routing. Only the nets whose pins change are routed again: the new nets, the
+  nets that the patch reads, the rewired pins' old nets, the spares' tie nets,
+  the clock leaf, the scan enable nets and the scan links. A changed net must
+  not have wires above M5, and the stage stops if one has. Every other wire is
+  held as special wiring while the router runs, so that it moves no neighbour.
+- Timing. The registers run at hclk (2.5 ns). The slowest new path is the read
+  data bit from the address ports, with half the period as input budget.
