@@ -94,8 +94,9 @@ Registers
 Offset   Name                 Kind  Fields
 =======  ===================  ====  ======================================================
 0x000    CTRL                 W     0 ARM, 1 ABORT (both read as 0)
-0x004    IRQ_ENABLE           RW    4:0 enables of the IRQ_STATUS bits
-0x008    IRQ_STATUS           W1C   0 RECORD, 1 OVERRUN, 2 SPACING, 3 SLIP, 4 TRAIN_END
+0x004    IRQ_ENABLE           RW    5:0 enables of the IRQ_STATUS bits
+0x008    IRQ_STATUS           W1C   0 RECORD, 1 OVERRUN, 2 SPACING, 3 SLIP, 4 TRAIN_END,
+                                    5 FULL
 0x00C    STATUS               R     0 ARMED, 1 COMMAND_BUSY, 2 CORE_RESET, 15:8 RECORD_COUNT
 0x010    EVENTS               R     7:0 OVERRUN_COUNT, 15:8 SPACING_COUNT, 23:16 SLIP_COUNT
 0x014    CONFIG               R     7:0 LANES
@@ -125,12 +126,59 @@ set that the arm carried until the next arm. A setting written while the core
 is armed takes effect at the next arm. ``STATUS`` and ``EVENTS`` are a
 snapshot that the core refreshes every few ``hclk`` cycles. The core clears
 its counts when it takes an arm, and the fabric shows them cleared from the
-first snapshot after that. An ``IRQ_STATUS`` bit is set when a snapshot shows a count that has
-risen since the previous snapshot (``TRAIN_END``: ``ARMED`` has fallen), and
-``irq`` is high while any set bit is enabled. A write of 1 clears a bit in the
-write's data phase, and a bit that a snapshot sets in that cycle stays set. A
-bit set in the write's address phase is cleared with it, so write 1 only to
-bits that you have read as set.
+first snapshot after that.
+
+Interrupts
+----------
+
+``irq`` is high while any set bit of ``IRQ_STATUS`` is enabled in
+``IRQ_ENABLE``. Each status snapshot is compared with the one before it, and
+sets the bits whose event the comparison shows:
+
+=============  ===============================================================
+Bit            Set when the snapshot shows, against the previous one
+=============  ===============================================================
+0 RECORD       ``RECORD_COUNT`` risen
+1 OVERRUN      ``OVERRUN_COUNT`` risen
+2 SPACING      ``SPACING_COUNT`` risen
+3 SLIP         ``SLIP_COUNT`` risen
+4 TRAIN_END    ``ARMED`` fallen
+5 FULL         bit 7 of ``RECORD_COUNT`` risen, which is the count reaching
+               128, the only count with bit 7 set
+=============  ===============================================================
+
+A write of 1 clears a bit in the write's data phase, and a bit that a snapshot
+sets in that cycle stays set. A bit set in the write's address phase is
+cleared with it, so write 1 only to bits that you have read as set.
+
+``FULL`` is new in release 1.3. In release 1.2 bit 5 of ``IRQ_ENABLE`` and
+``IRQ_STATUS`` reads as 0 and is ignored on writes, and a train that filled
+its record space ends with ``TRAIN_END`` alone, as after an abort, so you
+learn of it only from ``STATUS.RECORD_COUNT``.
+
+The core disarms when it writes the 128th record of a train, and accepts no
+later fragment. Its count reaches 128 one ``clk`` cycle before ``ARMED``
+falls. Every count below 128 has bit 7 clear, so a snapshot that sets
+``FULL`` also shows the count risen, and ``FULL`` is always set together with
+``RECORD``. When that snapshot was taken decides when ``TRAIN_END`` follows:
+
+=================================================  ==================================================
+Snapshot that first shows ``RECORD_COUNT`` at 128  Outcome
+=================================================  ==================================================
+taken after the core disarmed                      ``FULL``, ``RECORD`` and ``TRAIN_END`` are set
+                                                   together
+taken in the ``clk`` cycle between the count's     ``FULL`` and ``RECORD`` are set, and
+rise and the disarm, so it shows ``ARMED`` set     ``TRAIN_END`` is set by the next snapshot
+=================================================  ==================================================
+
+Either way ``FULL`` is set by the time ``TRAIN_END`` is, unless you clear it
+in between. Only the count's rise to 128 sets ``FULL``. An arm and a core
+reset bring the count to 0, and an abort leaves it as it was, so none of them
+sets ``FULL``. A fragment that finishes after an abort still writes its
+record, however, and if that is the 128th record, ``FULL`` is set with
+``TRAIN_END`` or after it. After a fabric reset the first snapshot is
+compared with counts of zero, so a core that still holds 128 records sets
+``RECORD`` and ``FULL`` again.
 
 Record reads
 ------------
