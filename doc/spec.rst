@@ -294,8 +294,10 @@ fragment in progress.
 
 The core disarms when it writes the 128th record of a train. A marker up to the
 third cycle before word 0 of that fragment is valid is counted as an overrun,
-and a later one is not counted. Counts (overrun, spacing error, slip) saturate
-at 255 and clear at arm.
+and a later one is not counted. From release 1.3 the fabric also sets
+``IRQ_STATUS.FULL`` when a status snapshot first shows the count at 128
+(Odiham-CPT interface, interrupts). Counts (overrun, spacing error, slip)
+saturate at 255 and clear at arm.
 
 Result port
 -----------
@@ -575,7 +577,9 @@ the core until that addition (see Fragment control). A later change to the
 RTL needs a reason from a report, a review or a failing test. Release 1.1
 changed the record read compare (ECO 1, see Changes after release), and
 release 1.2 added the clock gates of the power recovery, planned from the
-power tables of run 17 (see Power).
+power tables of run 17 (see Power). Release 1.3 adds the ``FULL`` interrupt
+(ECO 2, see Changes after release), because software could tell a train that
+filled its record space from an aborted one only by reading ``STATUS``.
 
 Changes after release
 ---------------------
@@ -586,7 +590,8 @@ final database, described below. Release 1.2 is a new layout from the RTL,
 since its clock gates change the clock tree: the outline, the pins and the
 pin order stay release 1.1's, and the views check compares them with release
 1.1's LEF. A functional fix after release 1.2 can use the spare cells that
-every layout carries from release 1.2 on (see Spare cells).
+every layout carries from release 1.2 on (see Spare cells), and release 1.3
+is such a fix.
 
 Release 1.1's ECO worked as follows. Release 1.0's RTL, flow scripts and
 settings stayed as they were, so that make rebuilt its layout exactly. The
@@ -612,6 +617,13 @@ ECO 1 (release 1.1) refuses record reads past the record count (Odiham-CPT
 interface, record reads). It changes the next state of two registers of the
 slave, ``ahb_hresp`` and ``record_wait``, and adds no register, so the scan
 chains are unchanged.
+
+ECO 2 (release 1.3) adds a sixth interrupt cause, ``FULL``, in bit 5 of
+``IRQ_STATUS``, with its enable in bit 5 of ``IRQ_ENABLE`` (Odiham-CPT
+interface, interrupts). Release 1.2's RTL stays in ``rtl/``, and the change
+is a patch that make applies to a copy, as for ECO 1. The two new register
+bits and their logic are built from release 1.2's spare cells, so only the
+metal layers of release 1.2's layout change.
 
 Design for test
 ---------------
