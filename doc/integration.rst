@@ -16,7 +16,9 @@ for a later fix in metal. A chip floorplan made with release 1.1 takes
 release 1.2 unchanged. The timing views change, so time the chip again with
 release 1.2's views (see Port timing). Release 1.1 differed from release 1.0
 by one function: a read of a record that the current train has not written
-ends with an AHB ERROR (Odiham-CPT interface, record reads).
+ends with an AHB ERROR (Odiham-CPT interface, record reads). Release 1.3 adds
+one function to release 1.2 by a change in the metal layers of its layout, an
+interrupt for a full record space (see Interrupts).
 
 Hand-off views
 --------------
@@ -183,6 +185,33 @@ interface (resets). A power-on sequence is:
 2. release ``hresetn`` on an ``hclk`` edge, then ``rst_n`` at any time;
 3. wait until ``STATUS.CORE_RESET`` reads 0, then program the settings and
    write ``CTRL.ARM``.
+
+Interrupts
+----------
+
+Release 1.3 adds a sixth interrupt cause, ``FULL``, in bit 5 of
+``IRQ_STATUS`` and ``IRQ_ENABLE``. It is set when a status snapshot first
+shows the record count at 128 (Odiham-CPT interface, interrupts). A driver
+written for release 1.2 meets these changes:
+
+- A write of all ones to ``IRQ_ENABLE`` now enables ``FULL`` as well.
+- Bit 5 of ``IRQ_STATUS`` can read as 1.
+- A clear with 0x1F leaves ``FULL`` set, and ``irq`` then stays high while
+  ``FULL`` is enabled. Clear with the bits that you read from ``IRQ_STATUS``,
+  or with 0x3F where the driver clears every bit at once.
+
+In release 1.2 the core disarmed at its 128th record with ``TRAIN_END``
+alone, as after an abort, and you had to read ``STATUS.RECORD_COUNT`` to learn
+that later fragments were lost for want of record space. In release 1.3
+``TRAIN_END`` with ``FULL`` tells you that the train ended with its record
+space full, and ``TRAIN_END`` without ``FULL`` that the core disarmed with
+room left, by an abort or a core reset. ``FULL`` is set in the same snapshot
+as ``TRAIN_END`` or in the one before it, so if you clear ``FULL`` on its own
+interrupt, keep the fact until ``TRAIN_END`` arrives. A fragment that
+finishes after an abort still writes its record, so an aborted train can
+fill the record space too, and ``FULL`` then comes with ``TRAIN_END`` or
+after it. In release 1.2 bit 5 reads as 0, so a driver that runs on both
+releases still needs ``STATUS.RECORD_COUNT`` there.
 
 Port timing
 -----------
