@@ -634,7 +634,10 @@ domain, or has a lockup latch where it changes domain. The flops of the
 synchronizers (``cpt_sync``) and of the core reset synchronizer
 (``cpt_reset_sync``) are neither scanned nor gated, so no chain starts or ends
 on a synchronizer stage. Every other flop is in a chain, but for the spare
-flops, whose clocks are tied off. Clock gates are the
+flops, whose inputs are tied off. A spare flop that a fix takes joins a chain
+like any other flop. In release 1.3 the two flops of ECO 2 join the fabric's
+chain, and two core flops move from it into two shorter chains, so that the
+8 chains stay within one flop of each other. Clock gates are the
 kit's latch-based cells behind ``cpt_clock_gate``, with their test enable on
 ``scan_en``.
 
@@ -655,7 +658,7 @@ behind it had before, so the gates change no register's value.
 =============================================  ========================================================
 Gate                                           Enable
 =============================================  ========================================================
-``u_sym_ram0..3.u_read_gate``, ``u_write_gate``  the port's read or write enable at the same edge
+``u_sym_ram0..3`` read and write gates         the port's read or write enable at the same edge
 ``u_tap_ram.u_gate``, ``u_rec_ram.u_gate``     the macro's chip enable at the same edge
 ``u_cdc.u_command_gate`` (hclk)                an arm or abort sent: the command payload
 ``u_cdc.u_settings_gate``                      the arm that the core takes: the core's settings
