@@ -77,7 +77,7 @@ ECO_OPTIONS = BUILD=$(ECO_BUILD) DESIGN_JSON=$(ECO_DESIGN) RTL_ROOT=$(ECO_SRC)
 ECO_MAP := eco/$(ECO_NAME)_map.txt
 ECO_HOLD := scan_en=0 test_mode=0
 ECO_MACRO_LEFS := $(foreach macro,fakeregfile_128x64 fakeram_256x64 fakeram7_128x64,$(PLATFORM_DIR)/lef/$(macro).lef)
-ECO_SCRIPTS := flow/eco2.tcl flow/eco2_route.tcl flow/eco2_final.tcl flow/eco_splice.py flow/stream_gds.py
+ECO_SCRIPTS := flow/eco2.tcl flow/eco2_route.tcl flow/eco2_final.tcl flow/eco_splice.py flow/spare_record.py flow/stream_gds.py
 
 # The flow's rules build the layout in build/cpt only. Other builds (BUILD=...) take their final database as
 # it stands, so that a check of another layout never starts the flow in its folder.
@@ -195,6 +195,9 @@ $(ECO_BUILD)/final/cpt.gds: $(ECO_STAMPS)/$(ECO_NAME).sha256
 	  REPORTS_DIR=$(ECO_BUILD)/reports ECO_NAME=$(ECO_NAME) \
 	  $(call router_run,$(ECO_BUILD)/logs/$(ECO_NAME)_final.json,$(ROUTER_HOOK)) 2>&1 | tee $(ECO_BUILD)/logs/$(ECO_NAME)_final.log
 	for suffix in odb def v gds; do cp $(ECO_BUILD)/results/$(ECO_NAME).$$suffix $(ECO_BUILD)/final/cpt.$$suffix; done
+	python3 flow/spare_record.py --spares $(REPORTS_DIR)/spare_cells.csv --binding $(ECO_BUILD)/reports/$(ECO_NAME)_binding.csv \
+	  --def $(ECO_BUILD)/final/cpt.def --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	  --out $(ECO_BUILD)/reports/spare_cells.csv --coverage $(ECO_BUILD)/reports/spare_coverage.csv 2>&1 | tee $(ECO_BUILD)/logs/spare_record.log
 
 eco2: $(ECO_BUILD)/final/cpt.gds
 
