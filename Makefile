@@ -52,7 +52,7 @@ RECOVER_FROM := $(if $(filter 1,$(ECO)),eco,finish)
 LAST := recover
 
 PHONY_ECO := eco2 eco2-src eco2-synth
-.PHONY: all synth $(STAGES) eco recover $(PHONY_ECO) gds picture views views-check equiv early check model-check result-gate bench-sim bench-lanes power-check power-table liberty-diff scan-sim xcheck xcheck-netlist ci signoff release-1.1 clean FORCE
+.PHONY: all synth $(STAGES) eco recover $(PHONY_ECO) gds picture views views-check equiv early check model-check result-gate bench-sim bench-lanes power-check power-table liberty-diff scan-sim xcheck xcheck-netlist ci signoff release-1.1 release-1.1-views clean FORCE
 all: gds
 
 # Rewrite a stamp only when the hash of its inputs changes, so that dates never trigger a rebuild
@@ -399,17 +399,32 @@ signoff-run:
 	@echo "signoff: the sign-off run and every own check passed"
 
 # Rebuild and sign off an earlier release from its commit
-# The commit is exported into its own folder under build/, which runs its own make signoff. A release's
-# build never reads main's files.
+# The commit is exported into its own folder under build/, which runs its own make. A release's build never
+# reads main's files. make release-1.1 runs its whole sign-off; make release-1.1-views builds only the hand-off
+# views that its sign-off writes, those of the ECO 1 layout.
 RELEASE_1_1 := 662d4e6
 RELEASE_DIR := build/release-1.1
-release-1.1:
-	@git cat-file -e $(RELEASE_1_1)^{commit} || { echo "release-1.1: commit $(RELEASE_1_1) is not in this clone"; exit 1; }
+RELEASE_MAKE := env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL make
+RELEASE_ECO_BUILD := build/cpt_eco1
+RELEASE_ECO_OPTIONS := BUILD=$(RELEASE_ECO_BUILD) DESIGN_JSON=$(RELEASE_ECO_BUILD)/design.json RTL_ROOT=$(RELEASE_ECO_BUILD)/src
+
+define export_release_1_1
+	@git cat-file -e $(RELEASE_1_1)^{commit} || { echo "$@: commit $(RELEASE_1_1) is not in this clone"; exit 1; }
 	rm -rf $(RELEASE_DIR)
 	mkdir -p $(RELEASE_DIR)/build
 	git archive $(RELEASE_1_1) | tar -x -C $(RELEASE_DIR)
+endef
+
+release-1.1:
+	$(export_release_1_1)
 	@echo "release-1.1: make signoff in $(RELEASE_DIR), from commit $(RELEASE_1_1)"
-	cd $(RELEASE_DIR) && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL make signoff SIGNOFF_JOBS=$(SIGNOFF_JOBS) 2>&1 | tee signoff.log
+	cd $(RELEASE_DIR) && $(RELEASE_MAKE) signoff SIGNOFF_JOBS=$(SIGNOFF_JOBS) 2>&1 | tee signoff.log
+
+release-1.1-views:
+	$(export_release_1_1)
+	@echo "release-1.1-views: make gds, eco1 and views in $(RELEASE_DIR), from commit $(RELEASE_1_1)"
+	cd $(RELEASE_DIR) && { $(RELEASE_MAKE) gds && $(RELEASE_MAKE) eco1 && \
+	  $(RELEASE_MAKE) $(RELEASE_ECO_OPTIONS) views; } 2>&1 | tee views.log
 
 clean:
 	rm -rf $(BUILD)

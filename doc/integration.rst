@@ -25,7 +25,8 @@ Hand-off views
 final database, and checks that they load together, agree, and keep release
 1.1's outline, pins and pin order (see below). ``make views`` and ``make
 views-check`` do the same alone. ``make release-1.1`` writes release 1.1's
-views into ``build/release-1.1/build/cpt_eco1/views/``.
+views into ``build/release-1.1/build/cpt_eco1/views/``, and ``make
+release-1.1-views`` builds those views alone.
 
 =====================  ==========================================================  ===============================
 File                   Contents                                                    You use it for
