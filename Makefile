@@ -43,7 +43,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 SDC_FILES := $(wildcard constraints/*.sdc)
 STAGES := floorplan pdn scan_swap global_place clone stitch detail_place cts spares global_route detail_route finish
 FLOW_SHARED := $(filter-out $(foreach stage,$(STAGES) eco recover views picture,flow/$(stage).tcl),$(wildcard flow/*.tcl))
-STAGE_EXTRA_floorplan := tests/fixtures/release_1_1_views/cpt.lef
+STAGE_EXTRA_floorplan := tests/cases/release_1_1_views/pins.csv
 STAGE_EXTRA_finish := flow/stream_gds.py
 STAGE_EXTRA_eco := flow/stream_gds.py
 STAGE_EXTRA_recover := flow/stream_gds.py
@@ -52,7 +52,7 @@ RECOVER_FROM := $(if $(filter 1,$(ECO)),eco,finish)
 LAST := recover
 
 PHONY_ECO := eco2 eco2-src eco2-synth
-.PHONY: all synth $(STAGES) eco recover $(PHONY_ECO) gds picture views views-check equiv early check model-check result-gate bench-sim bench-lanes power-check power-table liberty-diff scan-sim xcheck xcheck-netlist ci signoff release-1.1 release-1.1-views clean FORCE
+.PHONY: all synth $(STAGES) eco recover $(PHONY_ECO) gds picture views views-check equiv early check model-check result-gate bench-sim bench-lanes power-check power-table liberty-diff scan-sim xcheck xcheck-netlist ci signoff release-1.1 release-1.1-views release-1.1-tables clean FORCE
 all: gds
 
 # Rewrite a stamp only when the hash of its inputs changes, so that dates never trigger a rebuild
@@ -174,8 +174,9 @@ views: $(FINAL)/cpt.gds
 	@echo "views: $$(ls $(VIEWS) | tr '\n' ' ')"
 
 # Load the hand-off views together and check that they agree
-# The views must also keep the outline, pins and pin order of the release that they replace.
-VIEWS_REFERENCE := tests/fixtures/release_1_1_views
+# The views must also keep the outline, pins and pin order of the release that they replace, as the tables
+# of its views give them.
+VIEWS_REFERENCE := tests/cases/release_1_1_views
 # The check reads whatever views make views last wrote and rebuilds none of them.
 views-check:
 	@mkdir -p $(LOGS)
@@ -187,7 +188,7 @@ views-check:
 liberty-diff:
 	@mkdir -p $(LOGS)
 	for corner in ss tt ff; do \
-	  python3 tests/views/liberty_diff.py $(VIEWS_REFERENCE)/cpt_$$corner.lib $(VIEWS)/cpt_$$corner.lib || exit 1; \
+	  python3 tests/views/liberty_diff.py $(VIEWS_REFERENCE)/arcs_$$corner.csv $(VIEWS)/cpt_$$corner.lib || exit 1; \
 	done 2>&1 | tee $(LOGS)/liberty_diff.log
 
 # Layout pictures of a DEF, the final one unless given
@@ -291,7 +292,8 @@ check: $(CHECK_DB)
 
 # Model self-check, and the generated files written again from a copy of model/ and compared byte for byte
 # Each generator writes relative to its own folder, so the copy writes only into the scratch tree. The model's
-# checks are asserts, so an inherited PYTHONOPTIMIZE is cleared.
+# checks are asserts, so an inherited PYTHONOPTIMIZE is cleared. The tables of release 1.1's views in
+# tests/cases have a generator of their own (make release-1.1-tables) and are left out of the comparison.
 REGENERATED := $(BUILD)/regenerated
 model-check:
 	@mkdir -p $(LOGS)
@@ -302,7 +304,7 @@ model-check:
 	cp -r model $(REGENERATED)/model
 	@echo "model: test cases written again"
 	PYTHONOPTIMIZE= python3 $(REGENERATED)/model/gen_cases.py > $(LOGS)/gen_cases.log 2>&1 || { tail -20 $(LOGS)/gen_cases.log; exit 1; }
-	diff -rq $(REGENERATED)/tests/cases tests/cases
+	diff -rq -x release_1_1_views $(REGENERATED)/tests/cases tests/cases
 	@echo "model: amplitude table written again"
 	cp rtl/cpt_derotator.sv $(REGENERATED)/rtl/cpt_derotator.sv
 	python3 $(REGENERATED)/model/gen_sine_table.py
@@ -425,6 +427,11 @@ release-1.1-views:
 	@echo "release-1.1-views: make gds, eco1 and views in $(RELEASE_DIR), from commit $(RELEASE_1_1)"
 	cd $(RELEASE_DIR) && { $(RELEASE_MAKE) gds && $(RELEASE_MAKE) eco1 && \
 	  $(RELEASE_MAKE) $(RELEASE_ECO_OPTIONS) views; } 2>&1 | tee views.log
+
+# Write the reference tables from release 1.1's views, as either target above left them
+release-1.1-tables:
+	python3 tests/views/release_tables.py --views $(RELEASE_DIR)/$(RELEASE_ECO_BUILD)/views --release 1.1 \
+	  --commit $(RELEASE_1_1) --out $(VIEWS_REFERENCE)
 
 clean:
 	rm -rf $(BUILD)

@@ -211,40 +211,40 @@ foreach port [get_ports *] {
 
 # Place pins
 # A release that replaces another keeps its pins: each port takes the layer, centre and size of its pin in
-# that release's LEF. Without one, the pin placer chooses within the edges' constraints.
-if {$pin_reference_lef eq ""} {
+# the pin table of that release's views. Without one, the pin placer chooses within the edges' constraints.
+if {$pin_reference_table eq ""} {
   place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 } else {
-  set kept 0
-  set pin ""
-  set lef [open $pin_reference_lef]
-  while {[gets $lef line] >= 0} {
-    set words [regexp -all -inline {\S+} [string map {";" " ; "} $line]]
-    switch -- [lindex $words 0] {
-      PIN { set pin [lindex $words 1]; set layer ""; set boxes {} }
-      LAYER { set layer [lindex $words 1] }
-      RECT { lappend boxes [lrange $words 1 4] }
-      END {
-        if {$pin ne "" && [lindex $words 1] eq $pin} {
-          if {[get_ports -quiet $pin] ne ""} {
-            if {[llength $boxes] != 1} {
-              error "pin $pin of $pin_reference_lef has [llength $boxes] shapes, one expected"
-            }
-            lassign [lindex $boxes 0] x1 y1 x2 y2
-            place_pin -pin_name $pin -layer $layer -location [list [expr {($x1 + $x2) / 2.0}] \
-              [expr {($y1 + $y2) / 2.0}]] -pin_size [list [expr {abs($x2 - $x1)}] [expr {abs($y2 - $y1)}]]
-            incr kept
-          }
-          set pin ""
-        }
-      }
+  set kept {}
+  set header ""
+  set table [open $pin_reference_table]
+  while {[gets $table line] >= 0} {
+    if {$line eq "" || [string index $line 0] eq "#"} {
+      continue
     }
+    if {$header eq ""} {
+      set header [split $line ,]
+      if {$header ne {pin layer x_low_um y_low_um x_high_um y_high_um}} {
+        error "$pin_reference_table has the header $line"
+      }
+      continue
+    }
+    lassign [split $line ,] pin layer x1 y1 x2 y2
+    if {[get_ports -quiet $pin] eq ""} {
+      continue
+    }
+    if {$pin in $kept} {
+      error "pin $pin of $pin_reference_table has more than one shape, one expected"
+    }
+    place_pin -pin_name $pin -layer $layer -location [list [expr {($x1 + $x2) / 2.0}] \
+      [expr {($y1 + $y2) / 2.0}]] -pin_size [list [expr {abs($x2 - $x1)}] [expr {abs($y2 - $y1)}]]
+    lappend kept $pin
   }
-  close $lef
-  if {$kept != [llength $placed_ports]} {
-    error "$pin_reference_lef places $kept of the [llength $placed_ports] ports"
+  close $table
+  if {[llength $kept] != [llength $placed_ports]} {
+    error "$pin_reference_table places [llength $kept] of the [llength $placed_ports] ports"
   }
-  puts "placed $kept pins as $pin_reference_lef has them"
+  puts "placed [llength $kept] pins as $pin_reference_table has them"
 }
 
 # Report and save

@@ -104,7 +104,7 @@ set core_margin 2.16
 # Release 1.1's core (die 149.688 x 115.560 um), kept by every later release
 set core_size {145.368 111.240}
 # Release 1.1's pins, kept by every later release
-set pin_reference_lef tests/fixtures/release_1_1_views/cpt.lef
+set pin_reference_table tests/cases/release_1_1_views/pins.csv
 # The platform's M4 and M5 tracks, which hold the pins, start 0.012 um from the die's edge.
 set pin_track_offset 0.012
 set pin_track_pitch 0.048

@@ -1,8 +1,13 @@
 # Port arcs of two releases' Liberty views
 
 import argparse
+import os
 import re
 import sys
+
+sys.dont_write_bytecode = True
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import tables  # noqa: E402
 
 GROUP = re.compile(r'^\s*(pin|bus|timing|cell_rise|cell_fall|rise_constraint|fall_constraint|'
                    r'rise_transition|fall_transition)\s*\(\s*"?([^")]*)"?\s*\)\s*\{')
@@ -128,6 +133,51 @@ def read_arcs(path, cell):
     return arcs
 
 
+# Arc table of a view: a row for each arc of each pin, in the view's order, and a row with arc 0 for a pin
+# without arcs. A clock tree arc has no related pin, whose field is left empty. A comment line names the
+# working point, so that a table written at another is refused.
+ARC_HEADER = ["pin", "arc", "related_pin", "timing_type", *TABLES]
+
+
+def working_point():
+    return "working point: " + ", ".join(f"{variable} {value:g}" for variable, value in POINT.items())
+
+
+def write_arc_table(path, arcs, note):
+    rows = []
+    for pin, pin_arcs in arcs.items():
+        if not pin_arcs:
+            rows.append([pin, 0, "", ""] + [""] * len(TABLES))
+        for index, arc in enumerate(pin_arcs, start=1):
+            rows.append([pin, index, arc["related"] or "", arc["type"] or ""]
+                        + [tables.number(arc["tables"][table]) if table in arc["tables"] else "" for table in TABLES])
+    tables.write_table(path, [note, working_point()], ARC_HEADER, rows)
+
+
+def read_arc_table(path):
+    try:
+        comments, rows = tables.read_table(path, ARC_HEADER)
+    except tables.TableError as error:
+        raise LibertyError(str(error))
+    if working_point() not in comments:
+        raise LibertyError(f"{path}: written at another working point than this script's ({working_point()})")
+    arcs = {}
+    for pin, index, related, kind, *values in rows:
+        pin_arcs = arcs.setdefault(pin, [])
+        if index == "0" and not pin_arcs and not related and not kind and not any(values):
+            continue
+        if index != str(len(pin_arcs) + 1):
+            raise LibertyError(f"{path}: pin {pin}: arc {index} out of order")
+        try:
+            pin_arcs.append({"related": related or None, "type": kind or None,
+                             "tables": {table: float(value) for table, value in zip(TABLES, values) if value}})
+        except ValueError:
+            raise LibertyError(f"{path}: pin {pin}: arc {index} has the values {values}")
+    if not arcs:
+        raise LibertyError(f"{path}: no pins")
+    return arcs
+
+
 # Compare every arc of every port, and give the largest change of each port
 def compare(old, new):
     rows = []
@@ -163,14 +213,14 @@ def compare(old, new):
 
 def main():
     parser = argparse.ArgumentParser(description="Compare the port arcs of two Liberty views of one cell.")
-    parser.add_argument("old")
-    parser.add_argument("new")
+    parser.add_argument("old", help="Liberty view, or its arc table (.csv)")
+    parser.add_argument("new", help="Liberty view, or its arc table (.csv)")
     parser.add_argument("--cell", default="cpt")
     parser.add_argument("--threshold", type=float, default=5.0, help="change (ps) from which a pin is listed")
     arguments = parser.parse_args()
     try:
-        old = read_arcs(arguments.old, arguments.cell)
-        new = read_arcs(arguments.new, arguments.cell)
+        old, new = (read_arc_table(path) if path.endswith(".csv") else read_arcs(path, arguments.cell)
+                    for path in (arguments.old, arguments.new))
     except (OSError, LibertyError, ValueError) as error:
         print(f"liberty-diff: FAIL: {error}")
         return 1

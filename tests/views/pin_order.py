@@ -46,20 +46,25 @@ class Pin:
 def read_csv(path):
     rows = {}
     with open(path, newline="") as handle:
-        reader = csv.reader(handle)
-        header = next(reader, None)
-        if header != ["edge", "order", "pin", "layer", "position_um"]:
-            raise PinFileError(f"{path}: unexpected header {header}")
-        for number, row in enumerate(reader, start=2):
-            if len(row) != 5 or row[0] not in EDGES:
-                raise PinFileError(f"{path} line {number}: cannot read {row}")
-            edge, order, name, layer, position = row
-            if name in rows:
-                raise PinFileError(f"{path} line {number}: pin {name} listed twice")
-            try:
-                rows[name] = {"edge": edge, "order": int(order), "layer": layer, "position": float(position)}
-            except ValueError:
-                raise PinFileError(f"{path} line {number}: cannot read {row}")
+        lines = handle.readlines()
+    # Skip the note of a generated copy
+    skipped = 0
+    while skipped < len(lines) and lines[skipped].startswith("#"):
+        skipped += 1
+    reader = csv.reader(lines[skipped:])
+    header = next(reader, None)
+    if header != ["edge", "order", "pin", "layer", "position_um"]:
+        raise PinFileError(f"{path}: unexpected header {header}")
+    for number, row in enumerate(reader, start=skipped + 2):
+        if len(row) != 5 or row[0] not in EDGES:
+            raise PinFileError(f"{path} line {number}: cannot read {row}")
+        edge, order, name, layer, position = row
+        if name in rows:
+            raise PinFileError(f"{path} line {number}: pin {name} listed twice")
+        try:
+            rows[name] = {"edge": edge, "order": int(order), "layer": layer, "position": float(position)}
+        except ValueError:
+            raise PinFileError(f"{path} line {number}: cannot read {row}")
     return rows
 
 

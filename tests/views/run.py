@@ -12,6 +12,7 @@ sys.dont_write_bytecode = True
 HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, HERE)
 import pin_order  # noqa: E402
+import tables  # noqa: E402
 
 DESIGN = "cpt"
 CORNERS = (("slow", "ss"), ("typical", "tt"), ("fast", "ff"))
@@ -298,8 +299,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="DEF of the final layout")
     parser.add_argument("--work", default="build/views_check")
     parser.add_argument("--reader", default="sta", help="second timer that reads the Liberty views")
-    parser.add_argument("--reference", help="folder with the LEF and pin order of the release that these views "
-                        "replace, whose outline, pins and pin order they must keep")
+    parser.add_argument("--reference", help="folder with the outline, pin and pin order tables of the release that "
+                        "these views replace, which they must keep")
     arguments = parser.parse_args()
     arguments.router_run = os.environ.get("ROUTER_RUN", "")
     arguments.work = os.path.abspath(arguments.work)
@@ -403,18 +404,19 @@ def main():
 def compare_release(reference, view_files, verdicts):
     faults = []
     try:
-        old_pins, old_size = pin_order.read_lef(os.path.join(reference, f"{DESIGN}.lef"), DESIGN)
+        old_size = tables.read_outline(reference, DESIGN)
+        old_pins = tables.read_pins(reference)
+        old_order = tables.read_pin_order(reference)
         new_pins, new_size = pin_order.read_lef(view_files["lef"], DESIGN)
-        old_order = pin_order.read_csv(os.path.join(reference, f"{DESIGN}_pins.csv"))
         new_order = pin_order.read_csv(view_files["pins"])
-    except (OSError, pin_order.PinFileError, ValueError, IndexError) as error:
+    except (OSError, pin_order.PinFileError, tables.TableError, ValueError, IndexError) as error:
         verdicts.item("drop-in", False, f"not read: {error}")
         return
     if any(abs(a - b) > pin_order.POSITION_TOLERANCE_UM for a, b in zip(old_size, new_size)):
         faults.append(f"size {new_size[0]} x {new_size[1]} against {old_size[0]} x {old_size[1]}")
     for name in sorted(set(old_pins) | set(new_pins)):
         if name not in new_pins or name not in old_pins:
-            faults.append(f"pin {name} only in the {'reference' if name in old_pins else 'new'} LEF")
+            faults.append(f"pin {name} only in the {'reference' if name in old_pins else 'new LEF'}")
             continue
         old_shapes = sorted(zip(old_pins[name].layers, old_pins[name].boxes))
         new_shapes = sorted(zip(new_pins[name].layers, new_pins[name].boxes))

@@ -165,9 +165,12 @@ commit. To rebuild and sign off release 1.1 from main, run
 `build/release-1.1/` and runs that commit's own `make signoff` there, which
 builds release 1.0's layout, applies the ECO, signs off the ECO's layout and
 writes its hand-off views into `build/release-1.1/build/cpt_eco1/views/`.
-The export has no `../shared` beside it, so its lock check is not
-applicable there. The flow runs at 4 threads (`THREADS`), at which its
-stages repeat exactly.
+`make release-1.1-views` builds only those views in the same export, and
+`make release-1.1-tables` writes from them the tables of release 1.1's
+outline, pins, pin order and port arcs in `tests/cases/release_1_1_views/`,
+which the views checks and the floorplan read. The export has no `../shared`
+beside it, so its lock check is not applicable there. The flow runs at 4
+threads (`THREADS`), at which its stages repeat exactly.
 
 ## Using the repository
 
@@ -185,6 +188,7 @@ folder with room for about 20 GB, or let the Makefile create it.
 | `make gds` | synthesis to GDS, one script per stage in `flow/` with a checkpoint after each, the spare cells after the clock tree and the Vt recovery last |
 | `make signoff` | everything from a clean checkout: the layout, the whole sign-off run of `signoff/cpt.toml` and every project check on the same layout; `SIGNOFF_ARGS=--release` or `--record`, `SIGNOFF_JOBS=N` |
 | `make release-1.1` | release 1.1 rebuilt and signed off from its commit in `build/release-1.1/` |
+| `make release-1.1-views`, `make release-1.1-tables` | release 1.1's hand-off views alone, built from its commit, and the tables of them that the views checks compare with |
 | `make views`, `make views-check` | hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC, pin order, clone record), and the check that they load together, agree, and keep release 1.1's outline, pins and pin order |
 | `make liberty-diff` | the views' port arcs against release 1.1's, per corner |
 | `make power-table` | the power tables of the last whole sign-off run: by part, SRAM port, unit, clock gate, tree level and Vt |
