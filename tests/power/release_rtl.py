@@ -9,7 +9,6 @@ import sys
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.dirname(os.path.dirname(HERE))
-FIXTURES = os.path.join(ROOT, "tests", "fixtures", "release_1_1")
 RELEASE_COMMIT = "662d4e6"
 ECO_PATCH = "eco/eco1_rtl.patch"
 PREFIX = "r11_"
@@ -86,34 +85,16 @@ def release_text(name):
     return text
 
 
-# Gather release 1.1's sources: the fixtures, and main's files where the release has the same text
-def gather(names, check_commit=True):
-    sources = {}
-    for name in names:
-        fixture = os.path.join(FIXTURES, name)
-        path = fixture if os.path.isfile(fixture) else os.path.join(ROOT, "rtl", name)
-        if not os.path.isfile(path):
-            raise ReleaseError(f"no file {path}")
-        with open(path, newline="") as handle:
-            text = handle.read()
-        if check_commit and text != release_text(name):
-            where = "the fixture" if path == fixture else "main's file, which has no fixture,"
-            raise ReleaseError(f"{name}: {where} differs from release 1.1 (commit {RELEASE_COMMIT})")
-        sources[name] = (path, text)
-    return sources
-
-
 # Prefix every module that the sources declare, wherever its name stands
 def rename(sources):
     modules = set()
-    for name, (_, text) in sources.items():
+    for text in sources.values():
         modules.update(MODULE.findall(text))
     clashes = sorted(module for module in modules if module.startswith(PREFIX))
     if clashes:
         raise ReleaseError(f"modules already carry the prefix {PREFIX}: {', '.join(clashes)}")
     pattern = re.compile(r"\b(" + "|".join(sorted(modules, key=len, reverse=True)) + r")\b")
-    renamed = {name: pattern.sub(lambda match: PREFIX + match.group(1), text)
-               for name, (_, text) in sources.items()}
+    renamed = {name: pattern.sub(lambda match: PREFIX + match.group(1), text) for name, text in sources.items()}
     return modules, renamed
 
 
@@ -126,15 +107,14 @@ def commit_present(commit):
     return result.returncode == 0
 
 
-def write_release(design_path, out_dir, check_commit=True):
+def write_release(design_path, out_dir):
     with open(design_path) as handle:
         names = [os.path.basename(path) for path in json.load(handle)["files"]]
-    # A shallow clone lacks the commit, and the fixtures then stand as committed, unchecked against it.
-    if check_commit and not commit_present(RELEASE_COMMIT):
-        print(f"release-rtl: NOTE: commit {RELEASE_COMMIT} is not in this clone, so the fixtures are used "
-              f"as committed, without the check against it", flush=True)
-        check_commit = False
-    sources = gather(names, check_commit)
+    # A shallow clone lacks the commit, and release 1.1's RTL has no other source.
+    if not commit_present(RELEASE_COMMIT):
+        raise ReleaseError(f"commit {RELEASE_COMMIT} is not in this clone, and release 1.1's RTL is read from it; "
+                           f"fetch the whole history (git fetch --unshallow) and run again")
+    sources = {name: release_text(name) for name in names}
     modules, renamed = rename(sources)
     os.makedirs(out_dir, exist_ok=True)
     written = []
@@ -143,8 +123,7 @@ def write_release(design_path, out_dir, check_commit=True):
         with open(path, "w", newline="") as handle:
             handle.write(renamed[name])
         written.append(path)
-    fixtures = sorted(name for name, (path, _) in sources.items() if path.startswith(FIXTURES))
-    return written, sorted(modules), fixtures
+    return written, sorted(modules)
 
 
 def main():
@@ -153,12 +132,12 @@ def main():
     parser.add_argument("--out", required=True, help="folder for the renamed files")
     arguments = parser.parse_args()
     try:
-        written, modules, fixtures = write_release(arguments.design, arguments.out)
+        written, modules = write_release(arguments.design, arguments.out)
     except ReleaseError as error:
         print(f"release-rtl: FAIL: {error}")
         return 1
-    print(f"release-rtl: {len(written)} files, {len(modules)} modules renamed to {PREFIX}*, "
-          f"{len(fixtures)} from the fixtures, every file equal to commit {RELEASE_COMMIT}'s")
+    print(f"release-rtl: {len(written)} files from commit {RELEASE_COMMIT} with {ECO_PATCH} applied, "
+          f"{len(modules)} modules renamed to {PREFIX}*")
     return 0
 
 

@@ -15,7 +15,7 @@ ROOT = os.path.dirname(os.path.dirname(HERE))
 sys.path.insert(0, HERE)
 sys.path.insert(0, os.path.join(ROOT, "tests", "scan_shift"))
 from liberty_cells import CellError, kit_cells_in, read_cells, write_models  # noqa: E402
-from release_rtl import RELEASE_COMMIT, ReleaseError, write_release  # noqa: E402
+from release_rtl import ECO_PATCH, RELEASE_COMMIT, ReleaseError, write_release  # noqa: E402
 
 SRAM_MODELS = ("tb/models/fakeram7_128x64.v", "tb/models/fakeram_256x64.v", "tb/models/fakeregfile_128x64.v")
 CHECKS = ("tests/power/sram_gate_check.sv", "tests/power/release_lockstep.sv")
@@ -138,12 +138,12 @@ def main():
 
     # Write release 1.1's RTL with its modules renamed
     try:
-        release_files, modules, fixtures = write_release(design_path, os.path.join(work, "release_1_1"))
+        release_files, modules = write_release(design_path, os.path.join(work, "release_1_1"))
     except ReleaseError as error:
         progress(f"FAIL: release 1.1's RTL: {error}")
         return 1
-    progress(f"release 1.1: {len(release_files)} files equal to commit {RELEASE_COMMIT}'s, {len(fixtures)} of them "
-             f"from tests/fixtures/release_1_1, {len(modules)} modules renamed r11_*")
+    progress(f"release 1.1: {len(release_files)} files from commit {RELEASE_COMMIT} with {ECO_PATCH} applied, "
+             f"{len(modules)} modules renamed r11_*")
 
     # Write the models of the kit cells that both copies use
     models = os.path.join(work, "cells.v")

@@ -168,9 +168,11 @@ writes its hand-off views into `build/release-1.1/build/cpt_eco1/views/`.
 `make release-1.1-views` builds only those views in the same export, and
 `make release-1.1-tables` writes from them the tables of release 1.1's
 outline, pins, pin order and port arcs in `tests/cases/release_1_1_views/`,
-which the views checks and the floorplan read. The export has no `../shared`
-beside it, so its lock check is not applicable there. The flow runs at 4
-threads (`THREADS`), at which its stages repeat exactly.
+which the views checks and the floorplan read. The power checks read release
+1.1's RTL from its commit, so they need a clone that holds it, not a shallow
+one. The export has no `../shared` beside it, so its lock check is not
+applicable there. The flow runs at 4 threads (`THREADS`), at which its
+stages repeat exactly.
 
 ## Using the repository
 
