@@ -43,7 +43,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 SDC_FILES := $(wildcard constraints/*.sdc)
 STAGES := floorplan pdn scan_swap global_place clone stitch detail_place cts spares global_route detail_route finish
 FLOW_SHARED := $(filter-out $(foreach stage,$(STAGES) eco recover views picture eco2 eco2_route eco2_final,flow/$(stage).tcl),$(wildcard flow/*.tcl))
-STAGE_EXTRA_floorplan := tests/fixtures/release_1_1_views/cpt.lef
+STAGE_EXTRA_floorplan := tests/cases/release_1_1_views/pins.csv
 STAGE_EXTRA_finish := flow/stream_gds.py
 STAGE_EXTRA_eco := flow/stream_gds.py
 STAGE_EXTRA_recover := flow/stream_gds.py
@@ -52,7 +52,7 @@ RECOVER_FROM := $(if $(filter 1,$(ECO)),eco,finish)
 LAST := recover
 
 PHONY_ECO := eco2 eco2-src eco2-synth signoff-1.2
-.PHONY: all synth $(STAGES) eco recover $(PHONY_ECO) gds picture views views-check equiv early check model-check result-gate bench-sim bench-lanes power-check power-table liberty-diff scan-sim xcheck xcheck-netlist ci signoff release-1.1 clean FORCE
+.PHONY: all synth $(STAGES) eco recover $(PHONY_ECO) gds picture views views-check equiv early check model-check result-gate bench-sim bench-lanes power-check power-table liberty-diff scan-sim xcheck xcheck-netlist ci signoff release-1.1 release-1.1-views release-1.1-tables clean FORCE
 all: gds
 
 # Rewrite a stamp only when the hash of its inputs changes, so that dates never trigger a rebuild
@@ -220,8 +220,9 @@ views: $(FINAL)/cpt.gds
 	@echo "views: $$(ls $(VIEWS) | tr '\n' ' ')"
 
 # Load the hand-off views together and check that they agree
-# The views must also keep the outline, pins and pin order of the release that they replace.
-VIEWS_REFERENCE := tests/fixtures/release_1_1_views
+# The views must also keep the outline, pins and pin order of the release that they replace, as the tables
+# of its views give them.
+VIEWS_REFERENCE := tests/cases/release_1_1_views
 # The check reads whatever views make views last wrote and rebuilds none of them.
 views-check:
 	@mkdir -p $(LOGS)
@@ -233,7 +234,7 @@ views-check:
 liberty-diff:
 	@mkdir -p $(LOGS)
 	for corner in ss tt ff; do \
-	  python3 tests/views/liberty_diff.py $(VIEWS_REFERENCE)/cpt_$$corner.lib $(VIEWS)/cpt_$$corner.lib || exit 1; \
+	  python3 tests/views/liberty_diff.py $(VIEWS_REFERENCE)/arcs_$$corner.csv $(VIEWS)/cpt_$$corner.lib || exit 1; \
 	done 2>&1 | tee $(LOGS)/liberty_diff.log
 
 # Layout pictures of a DEF, the final one unless given
@@ -337,7 +338,8 @@ check: $(CHECK_DB)
 
 # Model self-check, and the generated files written again from a copy of model/ and compared byte for byte
 # Each generator writes relative to its own folder, so the copy writes only into the scratch tree. The model's
-# checks are asserts, so an inherited PYTHONOPTIMIZE is cleared.
+# checks are asserts, so an inherited PYTHONOPTIMIZE is cleared. The tables of release 1.1's views in
+# tests/cases have a generator of their own (make release-1.1-tables) and are left out of the comparison.
 REGENERATED := $(BUILD)/regenerated
 model-check:
 	@mkdir -p $(LOGS)
@@ -348,7 +350,7 @@ model-check:
 	cp -r model $(REGENERATED)/model
 	@echo "model: test cases written again"
 	PYTHONOPTIMIZE= python3 $(REGENERATED)/model/gen_cases.py > $(LOGS)/gen_cases.log 2>&1 || { tail -20 $(LOGS)/gen_cases.log; exit 1; }
-	diff -rq $(REGENERATED)/tests/cases tests/cases
+	diff -rq -x release_1_1_views $(REGENERATED)/tests/cases tests/cases
 	@echo "model: amplitude table written again"
 	cp rtl/cpt_derotator.sv $(REGENERATED)/rtl/cpt_derotator.sv
 	python3 $(REGENERATED)/model/gen_sine_table.py
@@ -460,17 +462,37 @@ signoff-run:
 	@echo "signoff: the sign-off run and every own check passed"
 
 # Rebuild and sign off an earlier release from its commit
-# The commit is exported into its own folder under build/, which runs its own make signoff. A release's
-# build never reads main's files.
+# The commit is exported into its own folder under build/, which runs its own make. A release's build never
+# reads main's files. make release-1.1 runs its whole sign-off; make release-1.1-views builds only the hand-off
+# views that its sign-off writes, those of the ECO 1 layout.
 RELEASE_1_1 := 662d4e6
 RELEASE_DIR := build/release-1.1
-release-1.1:
-	@git cat-file -e $(RELEASE_1_1)^{commit} || { echo "release-1.1: commit $(RELEASE_1_1) is not in this clone"; exit 1; }
+RELEASE_MAKE := env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL make
+RELEASE_ECO_BUILD := build/cpt_eco1
+RELEASE_ECO_OPTIONS := BUILD=$(RELEASE_ECO_BUILD) DESIGN_JSON=$(RELEASE_ECO_BUILD)/design.json RTL_ROOT=$(RELEASE_ECO_BUILD)/src
+
+define export_release_1_1
+	@git cat-file -e $(RELEASE_1_1)^{commit} || { echo "$@: commit $(RELEASE_1_1) is not in this clone"; exit 1; }
 	rm -rf $(RELEASE_DIR)
 	mkdir -p $(RELEASE_DIR)/build
 	git archive $(RELEASE_1_1) | tar -x -C $(RELEASE_DIR)
+endef
+
+release-1.1:
+	$(export_release_1_1)
 	@echo "release-1.1: make signoff in $(RELEASE_DIR), from commit $(RELEASE_1_1)"
-	cd $(RELEASE_DIR) && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL make signoff SIGNOFF_JOBS=$(SIGNOFF_JOBS) 2>&1 | tee signoff.log
+	cd $(RELEASE_DIR) && $(RELEASE_MAKE) signoff SIGNOFF_JOBS=$(SIGNOFF_JOBS) 2>&1 | tee signoff.log
+
+release-1.1-views:
+	$(export_release_1_1)
+	@echo "release-1.1-views: make gds, eco1 and views in $(RELEASE_DIR), from commit $(RELEASE_1_1)"
+	cd $(RELEASE_DIR) && { $(RELEASE_MAKE) gds && $(RELEASE_MAKE) eco1 && \
+	  $(RELEASE_MAKE) $(RELEASE_ECO_OPTIONS) views; } 2>&1 | tee views.log
+
+# Write the reference tables from release 1.1's views, as either target above left them
+release-1.1-tables:
+	python3 tests/views/release_tables.py --views $(RELEASE_DIR)/$(RELEASE_ECO_BUILD)/views --release 1.1 \
+	  --commit $(RELEASE_1_1) --out $(VIEWS_REFERENCE)
 
 clean:
 	rm -rf $(BUILD)
