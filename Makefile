@@ -338,8 +338,8 @@ check: $(CHECK_DB)
 
 # Model self-check, and the generated files written again from a copy of model/ and compared byte for byte
 # Each generator writes relative to its own folder, so the copy writes only into the scratch tree. The model's
-# checks are asserts, so an inherited PYTHONOPTIMIZE is cleared. The tables of release 1.1's views in
-# tests/cases have a generator of their own (make release-1.1-tables) and are left out of the comparison.
+# checks are asserts, so an inherited PYTHONOPTIMIZE is cleared. Release 1.1's RTL and the tables of its
+# views in tests/cases have generators of their own and are left out of the comparison.
 REGENERATED := $(BUILD)/regenerated
 model-check:
 	@mkdir -p $(LOGS)
@@ -350,7 +350,7 @@ model-check:
 	cp -r model $(REGENERATED)/model
 	@echo "model: test cases written again"
 	PYTHONOPTIMIZE= python3 $(REGENERATED)/model/gen_cases.py > $(LOGS)/gen_cases.log 2>&1 || { tail -20 $(LOGS)/gen_cases.log; exit 1; }
-	diff -rq -x release_1_1_views $(REGENERATED)/tests/cases tests/cases
+	diff -rq -x release_1_1 -x release_1_1_views $(REGENERATED)/tests/cases tests/cases
 	@echo "model: amplitude table written again"
 	cp rtl/cpt_derotator.sv $(REGENERATED)/rtl/cpt_derotator.sv
 	python3 $(REGENERATED)/model/gen_sine_table.py

@@ -593,9 +593,9 @@ def write_readme(rows):
         "again. Each case folder holds one case, and every file is ``$readmemh`` text with",
         "one hexadecimal word per line.",
         "",
-        "The folder ``release_1_1_views`` holds no case. It holds the tables of release",
-        "1.1's views that the views checks compare with, and its own README says how they",
-        "are written.",
+        "The folders ``release_1_1`` and ``release_1_1_views`` hold no case. They hold",
+        "release 1.1's RTL for the lockstep check and the tables of release 1.1's views",
+        "that the views checks compare with, and each README says how they are written.",
         "",
     ]
     lines += table(["File", "Contents"], FILES)

@@ -10,6 +10,7 @@ import sys
 HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.dirname(os.path.dirname(HERE))
 RELEASE_COMMIT = "662d4e6"
+CASES = os.path.join(ROOT, "tests", "cases", "release_1_1")
 ECO_PATCH = "eco/eco1_rtl.patch"
 PREFIX = "r11_"
 
@@ -107,14 +108,22 @@ def commit_present(commit):
     return result.returncode == 0
 
 
+# Take release 1.1's text of each file: the copy in tests/cases where main's file differs, else main's
+# Where the clone holds the commit, every text must equal the commit's, so a stale copy fails. A shallow
+# clone lacks the commit; the copies are then used as committed, and the summary says that they went unchecked.
 def write_release(design_path, out_dir):
     with open(design_path) as handle:
         names = [os.path.basename(path) for path in json.load(handle)["files"]]
-    # A shallow clone lacks the commit, and release 1.1's RTL has no other source.
-    if not commit_present(RELEASE_COMMIT):
-        raise ReleaseError(f"commit {RELEASE_COMMIT} is not in this clone, and release 1.1's RTL is read from it; "
-                           f"fetch the whole history (git fetch --unshallow) and run again")
-    sources = {name: release_text(name) for name in names}
+    checked = commit_present(RELEASE_COMMIT)
+    sources = {}
+    for name in names:
+        copy = os.path.join(CASES, name)
+        path = copy if os.path.isfile(copy) else os.path.join(ROOT, "rtl", name)
+        with open(path, newline="") as handle:
+            sources[name] = handle.read()
+        if checked and sources[name] != release_text(name):
+            raise ReleaseError(f"{os.path.relpath(path, ROOT)} differs from release 1.1's {name}; "
+                               f"write the copies again with --write-cases")
     modules, renamed = rename(sources)
     os.makedirs(out_dir, exist_ok=True)
     written = []
@@ -123,21 +132,55 @@ def write_release(design_path, out_dir):
         with open(path, "w", newline="") as handle:
             handle.write(renamed[name])
         written.append(path)
-    return written, sorted(modules)
+    return written, sorted(modules), checked
+
+
+# Write the copies of the files where release 1.1 differs from main
+def write_cases(design_path):
+    with open(design_path) as handle:
+        names = [os.path.basename(path) for path in json.load(handle)["files"]]
+    if not commit_present(RELEASE_COMMIT):
+        raise ReleaseError(f"commit {RELEASE_COMMIT} is not in this clone, and the copies are written from it; "
+                           f"fetch the whole history (git fetch --unshallow) and run again")
+    os.makedirs(CASES, exist_ok=True)
+    written = []
+    for name in names:
+        text = release_text(name)
+        with open(os.path.join(ROOT, "rtl", name), newline="") as handle:
+            same = handle.read() == text
+        path = os.path.join(CASES, name)
+        if same:
+            if os.path.exists(path):
+                os.remove(path)
+            continue
+        with open(path, "w", newline="") as handle:
+            handle.write(text)
+        written.append(name)
+    return written
 
 
 def main():
     parser = argparse.ArgumentParser(description="Write release 1.1's RTL with every module renamed.")
     parser.add_argument("--design", default=os.path.join(ROOT, "design.json"))
-    parser.add_argument("--out", required=True, help="folder for the renamed files")
+    parser.add_argument("--out", help="folder for the renamed files")
+    parser.add_argument("--write-cases", action="store_true",
+                        help="write the copies in tests/cases/release_1_1 from the commit and stop")
     arguments = parser.parse_args()
     try:
-        written, modules = write_release(arguments.design, arguments.out)
+        if arguments.write_cases:
+            written = write_cases(arguments.design)
+            print(f"release-rtl: wrote {len(written)} copies from commit {RELEASE_COMMIT} into "
+                  f"{os.path.relpath(CASES, ROOT)}: {', '.join(written)}")
+            return 0
+        if not arguments.out:
+            raise ReleaseError("--out is needed")
+        written, modules, checked = write_release(arguments.design, arguments.out)
     except ReleaseError as error:
         print(f"release-rtl: FAIL: {error}")
         return 1
-    print(f"release-rtl: {len(written)} files from commit {RELEASE_COMMIT} with {ECO_PATCH} applied, "
-          f"{len(modules)} modules renamed to {PREFIX}*")
+    origin = (f"equal to commit {RELEASE_COMMIT} with {ECO_PATCH} applied" if checked else
+              f"as committed in tests/cases/release_1_1, unchecked, since commit {RELEASE_COMMIT} is not in this clone")
+    print(f"release-rtl: {len(written)} files {origin}, {len(modules)} modules renamed to {PREFIX}*")
     return 0
 
 

@@ -138,12 +138,14 @@ def main():
 
     # Write release 1.1's RTL with its modules renamed
     try:
-        release_files, modules = write_release(design_path, os.path.join(work, "release_1_1"))
+        release_files, modules, checked = write_release(design_path, os.path.join(work, "release_1_1"))
     except ReleaseError as error:
         progress(f"FAIL: release 1.1's RTL: {error}")
         return 1
-    progress(f"release 1.1: {len(release_files)} files from commit {RELEASE_COMMIT} with {ECO_PATCH} applied, "
-             f"{len(modules)} modules renamed r11_*")
+    origin = (f"equal to commit {RELEASE_COMMIT} with {ECO_PATCH} applied" if checked else
+              f"as committed in tests/cases/release_1_1, not checked against commit {RELEASE_COMMIT}, "
+              f"which this clone lacks")
+    progress(f"release 1.1: {len(release_files)} files {origin}, {len(modules)} modules renamed r11_*")
 
     # Write the models of the kit cells that both copies use
     models = os.path.join(work, "cells.v")
