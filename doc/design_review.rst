@@ -536,7 +536,7 @@ FULL register      5       SDFH; AO22 for keep or clear (the existing write sele
                            of ``IRQ_STATUS`` and write data bit 5), NAND2 for the
                            next state, AOI21 for the synchronous fabric reset,
                            INV for write data bit 5
-Enable register    4       SDFH; NOR2 and AOI21 for the write of ``IRQ_ENABLE``
+Enable register    5       SDFH; NOR2 and AOI21 for the write of ``IRQ_ENABLE``
                            (its existing select), NOR2 for the reset, INV
 ``irq``            2       INV of the old next state's complement, OAI22 that ORs
                            in FULL with its enable; it drives the existing
@@ -561,3 +561,102 @@ Read data bit 5    3       AO22 of the two register words' existing decodes with
   held as special wiring while the router runs, so that it moves no neighbour.
 - Timing. The registers run at hclk (2.5 ns). The slowest new path is the read
   data bit from the address ports, with half the period as input budget.
+
+Review of the plan
+~~~~~~~~~~~~~~~~~~
+
+The plan was reviewed before the layout changed, from the specification,
+the interface and the plan with the RTL patch, for faults that the change
+could cause. Where the fix says that the case did not hold, the design or the
+stage already met it, and the row names the test or run that shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - X1
+     - Clock, scan enable and reset nets that the patch touches may run above
+       M5, so the ECO either stops or routes them again lower down, which
+       moves the clock arrival at every sink of a leaf.
+     - high
+     - Did not hold as feared. The stage picks only nets wired no higher than
+       M5 (the fabric reset is taken from a buffer of the reset tree that
+       stays below M6) and stops otherwise. The rerouted leaf's sinks are
+       timed with every other path.
+     - Sign-off ``frozen`` (layers), ``slack`` and ``clocks`` on the ECO's
+       layout; the clock arrivals in the ECO's run record.
+   * - X2
+     - The new and moved scan links and the FULL event path are short and
+       may miss hold at FF, in either mode.
+     - high
+     - Each new or moved flop sits between two flops of its own domain on one
+       leaf where one is near; spare buffers are left for hold. Sign-off
+       times hold at SS and FF in both modes.
+     - Sign-off ``slack`` (hold, ``func`` and ``shift``); ``make scan-sim``.
+   * - X3
+     - A new fabric flop on the core side of the lockup latch, or a core flop
+       moved between flops of another domain, needs a lockup latch, and no
+       spare latch exists. The balance holds only with two chains at the
+       shortest length.
+     - medium
+     - Did not hold. Links are taken only where both ends are registers of
+       the flop's own clock, so the new flops sit behind the latch. Five
+       chains were at the shortest length (1,211).
+     - The project's scan check (domain change without a latch, balance);
+       ``make scan-sim``. No ATPG is run (see Known limits in the README).
+   * - X4
+     - ``irq`` and the read data must take the merged next states, with the
+       reset where the RTL has it, or ``irq`` lags a cycle or is high in
+       reset.
+     - medium
+     - Did not hold. ``irq`` takes the new flops' D nets, which carry the
+       reset, and the read data the merged next states, as the RTL does.
+     - ``flow/eco_spares.py``; sign-off ``equiv`` and ``rtl``; the patched
+       bench.
+   * - X5
+     - The plan's cell table did not add up, and the map's polarities could
+       not be checked from it.
+     - medium
+     - The table was corrected (16 spares). The map's check was seen to fail
+       on a map with the clear's select taken from ``IRQ_ENABLE``'s.
+     - ``flow/eco_spares.py`` (fails on that map); sign-off ``equiv``.
+   * - X6
+     - An abort or fabric reset in the 128th fragment lets it finish, so
+       ``FULL`` can come after ``TRAIN_END``, or after a new ``ARM``.
+     - medium
+     - The interface states it, and the rule for state read after ``ARM``
+       now covers ``FULL``.
+     - Interface, interrupts and record reads. No bench run drives an abort
+       in the 128th fragment.
+   * - X7
+     - A release 1.2 driver that clears with ``0x1F`` leaves ``FULL`` set and
+       ``irq`` high; software cannot tell the releases apart by ``CONFIG``.
+     - medium
+     - The interface and the integration guide state both, and how to tell
+       the releases apart.
+     - Interface, interrupts; integration guide, interrupts.
+   * - X8
+     - The documents did not define ``FULL``.
+     - medium
+     - The interface and the specification define it for release 1.3.
+     - Interface, registers and interrupts.
+   * - X9
+     - A core reset around the 128th record write may leave ``FULL`` unset,
+       or set with the count back at 0.
+     - low
+     - Both outcomes are stated in the interface. No case sets ``FULL``
+       twice.
+     - Interface, interrupts. The bench's core reset runs do not sweep the
+       reset across the 128th write.
+   * - X10
+     - The new gates slow the existing read data bit 5 paths.
+     - low
+     - Every path to the read data register and the new flops is timed at
+       sign-off.
+     - Sign-off ``slack``; the worst paths through the patch in the ECO's
+       run record.

@@ -178,7 +178,15 @@ sets ``FULL``. A fragment that finishes after an abort still writes its
 record, however, and if that is the 128th record, ``FULL`` is set with
 ``TRAIN_END`` or after it. After a fabric reset the first snapshot is
 compared with counts of zero, so a core that still holds 128 records sets
-``RECORD`` and ``FULL`` again.
+``RECORD`` and ``FULL`` again, and ``irq`` rises as soon as you enable either.
+A core reset after the 128th record clears the count. If no snapshot showed
+128 before it, ``FULL`` is not set for that train; if one did, ``FULL`` stays
+set until you clear it, although the count has returned to 0.
+
+A driver for release 1.2 that clears ``IRQ_STATUS`` with ``0x1F`` leaves
+``FULL`` set, so ``irq`` stays high after a full train if it enabled all bits.
+``CONFIG`` is the same in both releases. To tell release 1.3 from 1.2, write 1
+to bit 5 of ``IRQ_ENABLE`` and read it back.
 
 Record reads
 ------------
@@ -237,8 +245,9 @@ read in the first cycle after ``hresetn`` rises    ERROR, since the count is 0 u
                                                    snapshot after the fabric reset
 =================================================  ==================================================
 
-After you write ``ARM``, treat ``RECORD_COUNT`` and ``IRQ_STATUS.RECORD`` as
-the new train's only once a ``STATUS`` read shows ``ARMED`` set. Until then the
+After you write ``ARM``, treat ``RECORD_COUNT``, ``IRQ_STATUS.RECORD`` and
+``IRQ_STATUS.FULL`` as the new train's only once a ``STATUS`` read shows
+``ARMED`` set. Until then the
 count is the previous train's. An arm from the disarmed state waits until the
 core is idle, and a record that a finishing fragment of the previous train
 writes in that time is counted and readable as the previous train's. The two
