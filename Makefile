@@ -76,6 +76,7 @@ ECO_COPIED := rtl tb
 ECO_OPTIONS = BUILD=$(ECO_BUILD) DESIGN_JSON=$(ECO_DESIGN) RTL_ROOT=$(ECO_SRC)
 ECO_MAP := eco/$(ECO_NAME)_map.txt
 ECO_HOLD := scan_en=0 test_mode=0
+ECO_BIAS := ahb_haddr[11:2]=1,2
 ECO_MACRO_LEFS := $(foreach macro,fakeregfile_128x64 fakeram_256x64 fakeram7_128x64,$(PLATFORM_DIR)/lef/$(macro).lef)
 ECO_SCRIPTS := flow/eco2.tcl flow/eco2_route.tcl flow/eco2_final.tcl flow/eco_splice.py flow/spare_record.py flow/stream_gds.py
 
@@ -161,12 +162,12 @@ eco2-synth: $(ECO_BUILD)/synth/cpt.v
 
 # Check the spare-cell map against the patched RTL's netlist, and write it as the stage's patch
 $(ECO_STAMPS)/patch.sha256: $(ECO_BUILD)/synth/cpt.v $(FINAL)/cpt.gds FORCE
-	$(call hash_inputs,$(FINAL)/cpt.v $(ECO_BUILD)/synth/cpt.v $(ECO_MAP) flow/eco_spares.py flow/eco_logic.py flow/settings.tcl tests/scan_shift/liberty_cells.py tests/scan_shift/netlist.py,$(ECO_HOLD))
+	$(call hash_inputs,$(FINAL)/cpt.v $(ECO_BUILD)/synth/cpt.v $(ECO_MAP) flow/eco_spares.py flow/eco_logic.py flow/settings.tcl tests/scan_shift/liberty_cells.py tests/scan_shift/netlist.py,$(ECO_HOLD) $(ECO_BIAS))
 
 $(ECO_BUILD)/$(ECO_NAME)_patch.tcl: $(ECO_STAMPS)/patch.sha256
 	@mkdir -p $(ECO_BUILD)/logs
 	python3 flow/eco_spares.py --map $(ECO_MAP) --start $(FINAL)/cpt.v --new $(ECO_BUILD)/synth/cpt.v \
-	  --lef $(ECO_MACRO_LEFS) --hold $(ECO_HOLD) --ignore 'scan_out*' --prefix $(ECO_NAME) --tcl $@.new \
+	  --lef $(ECO_MACRO_LEFS) --hold $(ECO_HOLD) --bias '$(ECO_BIAS)' --ignore 'scan_out*' --prefix $(ECO_NAME) --tcl $@.new \
 	  --report $(ECO_BUILD)/$(ECO_NAME)_patch.json 2>&1 | tee $(ECO_BUILD)/logs/patch.log
 	mv $@.new $@
 

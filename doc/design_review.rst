@@ -541,9 +541,9 @@ Enable register    5       SDFH; NOR2 and AOI21 for the write of ``IRQ_ENABLE``
 ``irq``            2       INV of the old next state's complement, OAI22 that ORs
                            in FULL with its enable; it drives the existing
                            inverter in front of the ``irq`` register
-Read data bit 5    3       AO22 of the two register words' existing decodes with
-                           the merged next states, AOI21 into the read mux's OR,
-                           INV into the data register's input gate
+Read data bit 5    3       AO22 of the existing read loads of the two register
+                           words with the merged next states, NOR2 with the read
+                           mux's OR, INV into the data register's input gate
 =================  ======  ========================================================
 
 - Clocks. Each new flop takes the free-running leaf net of the fabric clock
@@ -623,7 +623,11 @@ stage already met it, and the row names the test or run that shows it.
        not be checked from it.
      - medium
      - The table was corrected (16 spares). The map's check was seen to fail
-       on a map with the clear's select taken from ``IRQ_ENABLE``'s.
+       on a map with the clear's select taken from ``IRQ_ENABLE``'s. A first
+       map ORed the read data term in without the read's load condition; the
+       sign-off equivalence check failed it on the read data register, and the
+       map's check, whose weighted patterns had missed it, now drives the
+       address bus to the two words in most patterns and fails it too.
      - ``flow/eco_spares.py`` (fails on that map); sign-off ``equiv``.
    * - X6
      - An abort or fabric reset in the 128th fragment lets it finish, so

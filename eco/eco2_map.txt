@@ -29,9 +29,10 @@ gate  irq_old       inv    irq_old        A=_46068_
 gate  irq_next_n    oai22  irq_next_n     A1=irq_old A2=status_d B1=irq_old B2=enable_d
 rewire _77791_ A irq_next_n
 
-# Read data bit 5 of IRQ_ENABLE and IRQ_STATUS: _10716_ with _10733_ decodes word 1, with _10879_ word 2
-gate  read_select   ao22   read_select    A1=_10733_ A2=enable_next B1=_10879_ B2=status_next
-gate  read_n        aoi21  read_n         A1=_10716_ A2=read_select B=_11386_
+# Read data bit 5 of IRQ_ENABLE and IRQ_STATUS: _11088_ and _11110_ load a read of word 1 and word 2 into the
+# read data register, whose input ANDs the read mux's OR (_11386_) with a select that such a load implies
+gate  read_select   ao22   read_select    A1=_11088_ A2=enable_next B1=_11110_ B2=status_next
+gate  read_n        nor2   read_n         A=_11386_ B=read_select
 gate  read          inv    read           A=read_n
 rewire _47657_ A2 read
 rewire _47657_ A3 read

@@ -58,3 +58,38 @@ foreach corner $flow_corners {
       -format full_clock_expanded
   }
 }
+
+# Write the clock arrival at the new flops and at the interrupt registers
+# The arrival is the clock path's time at the flop's clock pin, read from the report of a path that it starts.
+proc clock_arrival {inst corner} {
+  set name [string map {\\ {}} [$inst getName]]
+  with_output_to_variable text {
+    report_checks -from [get_pins [$inst getName]/CLK] -corner $corner -path_delay max -format full_clock_expanded
+  }
+  foreach line [split $text \n] {
+    if {[string first "$name/CLK (" $line] >= 0} {
+      return [lindex $line 1]
+    }
+  }
+  error "eco: no clock arrival for $name at $corner"
+}
+set flops {}
+foreach spare $spares {
+  set inst [$block findInst $spare]
+  if {[[$inst getMaster] isSequential]} {
+    lappend flops $inst
+  }
+}
+foreach inst [$block getInsts] {
+  if {[string match {u_regs.irq_status*} [$inst getName]] || [string match {u_regs.irq_enable*} [$inst getName]]} {
+    lappend flops $inst
+  }
+}
+set record [open $reports_dir/${eco_name}_clock_arrivals.csv w]
+puts $record "flop,clock_net,[join [lmap corner $flow_corners {expr {"${corner}_ps"}}] ,]"
+foreach inst $flops {
+  set arrivals [lmap corner $flow_corners {clock_arrival $inst $corner}]
+  puts $record "[string map {\\ {}} [$inst getName]],[[[$inst findITerm CLK] getNet] getName],[join $arrivals ,]"
+}
+close $record
+puts "eco: wrote $reports_dir/${eco_name}_clock_arrivals.csv"

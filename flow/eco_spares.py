@@ -2,6 +2,7 @@
 # Spare-cell map of a metal-only ECO
 
 import argparse
+import hashlib
 import json
 import os
 import re
@@ -72,6 +73,9 @@ def main():
     parser.add_argument("--ignore", nargs="*", default=[], help="output ports that only the layout drives")
     parser.add_argument("--prefix", default="eco")
     parser.add_argument("--patterns", type=int, default=65536)
+    parser.add_argument("--bias", nargs="*", default=[],
+                        help="BUS[HIGH:LOW]=V1,V2: drive a bus in two thirds of the patterns to these values, "
+                             "or to one of them with one bit flipped")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--report", required=True)
     arguments = parser.parse_args()
@@ -142,8 +146,34 @@ def main():
         instance.pins[rewire["pin"]] = net_of(rewire["net"])
 
     # Compare every endpoint of the patched start netlist with the patched RTL's
+    # The weighted patterns seldom reach a full address decode, so a biased bus drives both netlists' ports
+    # to the decoded words in most patterns.
     start_simulation = Simulation(start, arguments.patterns)
     new_simulation = Simulation(new, arguments.patterns)
+    for item in arguments.bias:
+        match = re.match(r"^(\w+)\[(\d+):(\d+)\]=([\d,]+)$", item)
+        if not match:
+            raise NetlistError(f"cannot read the bias {item}")
+        bus, high, low = match.group(1), int(match.group(2)), int(match.group(3))
+        values = [int(value) for value in match.group(4).split(",")]
+        width = high - low + 1
+        bits = [start_simulation.value(f"{bus}[{low + index}]") for index in range(width)]
+        for pattern in range(arguments.patterns):
+            digest = hashlib.sha256(f"{item}/{pattern}".encode()).digest()
+            if digest[0] % 3 == 0:
+                continue
+            word = values[digest[1] % len(values)]
+            if digest[0] % 3 == 2:
+                word ^= 1 << (digest[2] % width)
+            for index in range(width):
+                if (word >> index) & 1:
+                    bits[index] |= 1 << pattern
+                else:
+                    bits[index] &= ~(1 << pattern)
+        for index in range(width):
+            start_simulation.values[f"{bus}[{low + index}]"] = bits[index]
+            new_simulation.values[f"{bus}[{low + index}]"] = bits[index]
+        progress(f"{bus}[{high}:{low}] driven to {item.split('=')[1]} or a bit away in about two thirds of the patterns")
     # Spare flops that the map leaves unused stay tied and are no endpoints
     mapped = {flop["register"] for flop in flops}
     for key in [key for key in start.endpoints if key[0] == "flop" and plain(key[1]).startswith("spare")]:
