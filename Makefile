@@ -51,8 +51,8 @@ ROUTER_HOOKS := $(ROUTER_HOOK) $(wildcard $(HOOK_DIR)/*.tcl)
 RECOVER_FROM := $(if $(filter 1,$(ECO)),eco,finish)
 LAST := recover
 
-PHONY_ECO := eco2 eco2-src eco2-synth signoff-1.2
-.PHONY: all synth $(STAGES) eco recover $(PHONY_ECO) gds picture views views-check equiv early check model-check result-gate bench-sim bench-lanes power-check power-table liberty-diff scan-sim xcheck xcheck-netlist ci signoff release-1.1 release-1.1-views release-1.1-tables clean FORCE
+PHONY_ECO := eco2 eco2-src eco2-synth eco2-picture signoff-1.2
+.PHONY: all synth $(STAGES) eco recover $(PHONY_ECO) gds picture views views-check equiv early check model-check result-gate bench-sim bench-lanes power-check power-table liberty-diff scan-sim xcheck xcheck-netlist ci signoff release-1.1 release-1.1-views release-1.1-tables release-1.2-tables clean FORCE
 all: gds
 
 # Rewrite a stamp only when the hash of its inputs changes, so that dates never trigger a rebuild
@@ -259,6 +259,12 @@ picture: $(PICTURE_DEF)
 	  $(if $(PICTURE_MARK),--mark '$(PICTURE_MARK)' --mark-title '$(PICTURE_MARK_TITLE)') \
 	  $(if $(PICTURE_MARK2),--mark '$(PICTURE_MARK2)' --mark-title '$(PICTURE_MARK2_TITLE)') \
 	  2>&1 | tee -a $(LOGS)/picture.log
+
+# Pictures of the ECO's layout, with every spare ringed and the spares that the ECO used ringed again
+eco2-picture: $(ECO_BUILD)/final/cpt.gds
+	$(MAKE) BUILD=$(ECO_BUILD) PICTURE_MARK='^spare_' PICTURE_MARK_TITLE='Spare cells' \
+	  PICTURE_MARK2="^($$(tail -n +2 $(ECO_BUILD)/reports/$(ECO_NAME)_binding.csv | cut -d, -f3 | paste -sd'|'))$$" \
+	  PICTURE_MARK2_TITLE='Spares used by ECO 2' picture
 
 # Power tables of the last whole sign-off run
 # The tables split the sign-off power by part, SRAM port, unit, clock gate, tree level and threshold voltage.
@@ -494,6 +500,14 @@ release-1.1-views:
 release-1.1-tables:
 	python3 tests/views/release_tables.py --views $(RELEASE_DIR)/$(RELEASE_ECO_BUILD)/views --release 1.1 \
 	  --commit $(RELEASE_1_1) --out $(VIEWS_REFERENCE)
+
+# Tables of release 1.2's views as this tree builds them, for the ECO's views check and Liberty comparison
+# They are written into the build folder from release 1.2's hand-off views and are not committed.
+RELEASE_1_2_TABLES := $(RELEASE_BUILD)/release_1_2_tables
+release-1.2-tables:
+	$(MAKE) BUILD=$(RELEASE_BUILD) views
+	python3 tests/views/release_tables.py --views $(RELEASE_BUILD)/views --release 1.2 \
+	  --commit $$(git rev-parse --short HEAD) --out $(RELEASE_1_2_TABLES)
 
 clean:
 	rm -rf $(BUILD)

@@ -37,8 +37,8 @@ except = ["spare_g34_sdfh_0", "spare_g34_sdfh_1"]
 reason = "a metal-only ECO: the fix is built from spare cells in M1 to M5 and V1 to V4, and its two new registers take a leaf of the fabric clock tree"
 
 # Size of the ECO against the patch
-# No cell is added, removed, resized or moved. The stage reroutes the 44 nets whose pins change (16 new, 9
-# that the patch reads, 2 rewired, 6 spare ties, 3 clock and scan enable nets and 8 scan links) with every
+# No cell is added, removed, resized or moved. The stage reroutes the 42 nets whose pins change (16 new, 8
+# that the patch reads, 2 rewired, 5 spare ties, 3 clock and scan enable nets and 8 scan links) with every
 # other wire held; the goal leaves room for half as many neighbours again.
 [[goal]]
 figure = "cells_added"
@@ -58,5 +58,5 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-min = 44
-max = 66
+min = 42
+max = 63
