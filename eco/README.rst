@@ -16,7 +16,7 @@ shows the record space full (Odiham-CPT interface, interrupts).
 Patch                  Files it changes in the copy
 =====================  ==========================================================
 ``eco2_rtl.patch``     ``rtl/cpt.sv``, ``rtl/cpt_cdc.sv``, ``rtl/cpt_regs.sv``
-``eco2_tb.patch``      ``tb/cpt_tb.sv``, ``tb/cpt_tb_pkg.sv``
+``eco2_tb.patch``      ``tb/README.rst``, ``tb/cpt_tb.sv``, ``tb/cpt_tb_pkg.sv``
 =====================  ==========================================================
 
 ``build/cpt_eco2/design.json`` names the patched files in place of the originals, and the ECO's sign-off

@@ -1,3 +1,176 @@
+--- a/tb/README.rst
++++ b/tb/README.rst
+@@ -34,7 +34,10 @@
+ 
+ Every pass of a case ends with the design's counts compared with the model's. After a
+ whole pass ``STATUS.ARMED``, ``STATUS.RECORD_COUNT`` and the three counts of ``EVENTS``
+-must equal meta words 8, 6, 3, 4 and 5 of the case. A pass that a fabric reset or an
++must equal meta words 8, 6, 3, 4 and 5 of the case. After a pass from reset ``IRQ_STATUS``
++must hold the bit of every count that is not 0, ``TRAIN_END`` where ``ARMED`` is 0 and
++``FULL`` where the count is 128, and nothing else, and ``irq`` must be high exactly while a
++set bit is enabled. A pass that a fabric reset or an
+ abort cuts short is compared with counts derived from the case up to the cut: every
+ marker that starts no case fragment is an overrun, the distance between accepted
+ markers mod ``SPACING`` gives the spacing errors, and bit 62 of word 0 of each fragment
+@@ -93,10 +96,13 @@
+ ``records``       records       as short, over 128 records, with an overrun in the last cycle
+                                 before the disarm and a marker not counted in the first cycle
+                                 after it, ``RECORD_COUNT`` 128, ``ARMED`` 0, ``RECORD``,
+-                                ``OVERRUN`` and ``TRAIN_END`` interrupts, record 127 read while
+-                                the count rises to 128, then a core reset, a train of constant
+-                                fragments with reads across each count, and ARMs over the old
+-                                records (see Record reads)
++                                ``OVERRUN``, ``TRAIN_END`` and ``FULL`` interrupts, record 127
++                                and ``FULL`` read while the count rises to 128, clears of
++                                ``FULL`` across twelve fabric resets with the core full and
++                                ``FULL`` against its enable, then a core reset, a train of
++                                constant fragments with reads across each count, ARMs over the
++                                old records (see Record reads), and a second train of 128
++                                records with an ARM over it (see FULL interrupt)
+ ``backpressure``  backpressure  as short with ``res_ready`` from the case, held words
+ ``events``        events        as short, on a case with overruns, spacing errors, a slip and a
+                                 fragment without a path
+@@ -157,10 +163,14 @@
+ Figures
+ -------
+ 
+-The sign-off bench check (``signoff run signoff/cpt.toml --only bench``) passed all twelve
+-runs on the RTL of this version. The runs took 5.9 s of simulation under Verilator, 53 s with
+-the build. The coverage check (``--only coverage,mutants``) covered 1,292 of 1,292 lines and
+-611 of 611 branches.
++The sign-off bench check of ECO 2 (``signoff run signoff/cpt_eco2.toml --only bench``)
++passed all twelve runs on the patched RTL, in 44 s and 52 s with the build in two runs, and
++``make bench-sim`` on the patched copy passed them in the four-state simulator with the same
++figures for ``records``. The coverage check (``--only coverage,mutants``) covered 1,298 of 1,298 lines and
++607 of 613 branches. The six branches left are the implicit else arms of registers in
++``cpt_cdc`` whose clock gate opens on the same condition, so they run only with ``scan_en``
++high. Release 1.2's RTL and bench give the same two figures under the same version of the
++sign-off command.
+ 
+ =================================  ================  ======================
+ Run                                Core clock edges  Worst result latency
+@@ -169,7 +179,7 @@
+ ``short``                          4,026             253
+ ``long``                           153,661           2,641
+ ``boundary``                       33,276            721
+-``records``                        93,169            245
++``records``                        149,683           245
+ ``backpressure``                   20,225            705
+ ``events``                         21,596            550
+ ``reset_core``                     187,596           387
+@@ -241,11 +251,17 @@
+ =============================  ================  ===================================================
+ Sweep                          Run               Result printed by the sign-off bench run
+ =============================  ================  ===================================================
+-record 127 at the last counts  ``records``       refused 27, 56 and 54 times at counts 125, 126 and
+-                                                 127, served 8 times at 128, 2 reads undecided
+-reads across each count        ``records``       16 fragments, 640 reads (124 OKAY, 516 ERROR), an
+-                                                 address phase at the landing edge (refused) in 7
+-                                                 fragments and one edge after it (served) in 5, 4
++record 127 at the last counts  ``records``       refused 24, 50 and 49 times at counts 125, 126 and
++                                                 127, served 7 times at 128, 2 reads undecided
++``FULL`` at the last counts    ``records``       clear in 4, 9 and 8 reads at counts 125, 126 and
++                                                 127, set in 2 reads at 128
++``FULL`` clears                ``records``       12 fabric resets, set in the data phase of a clear
++                                                 in 3 (kept in 3), in its address phase in 3 (kept
++                                                 in 0), after a clear in 3 and before the first
++                                                 clear in 3
++reads across each count        ``records``       16 fragments, 640 reads (127 OKAY, 513 ERROR), an
++                                                 address phase at the landing edge (refused) in 4
++                                                 fragments and one edge after it (served) in 8, 4
+                                                  reads of the record before served with the count
+                                                  landing during their wait
+ ARM over old records           ``records``       105 reads, 39 served before the arm showed, 60
+@@ -272,6 +288,76 @@
+ rise in a data phase) and in which the record window is decoded from address bit 10 alone
+ (0xC00 and 0xC04 served).
+ 
++FULL interrupt
++--------------
++
++``IRQ_STATUS.FULL`` (bit 5) is set by the snapshot that first shows a ``RECORD_COUNT`` of 128,
++and ``IRQ_ENABLE`` bit 5 enables it on ``irq``. Only a train of 128 records reaches that count,
++so the ``records`` run checks the bit around the full train of the case and then with the core
++held full:
++
++==========================  ===================================================================
++Step                        Checks
++==========================  ===================================================================
++count rising to 128         each list of the reads of record 127 starts with an ``IRQ_STATUS``
++                            read right before a ``STATUS`` read and ends with one right after
++                            a ``STATUS`` read, and ``FULL`` must be clear before a count below
++                            128 and set after a count of 128
++end of the case             ``IRQ_STATUS`` 0x33, then cleared, and still 0 with ``irq`` low 60
++                            ``hclk`` cycles later, which take several snapshots of 128
++fabric resets, core full    twelve trials of the clear sweep with writes of ``FULL`` alone
++                            (see below)
++fabric reset, no write      ``IRQ_STATUS`` 0x23 with ``irq`` low, since ``IRQ_ENABLE`` is back
++                            at 0, and 0x20 after a write of 0x1F. ``irq`` must be low with
++                            ``IRQ_ENABLE`` 0x1F and high with 0x20, which must read back.
++                            After a write of 0x20, ``IRQ_STATUS`` must stay 0 for 60 cycles.
++core reset, core full       ``IRQ_STATUS`` 0 once the core has left the reset
++record rule                 ``FULL`` still clear after the trains, ARMs and aborts of Record
++                            reads
++second train                128 fragments of constant samples with ``IRQ_ENABLE`` 0x20, each
++                            marker sent once the words of the fragment before it are taken.
++                            After each fragment ``STATUS`` must show its count, and ``irq``
++                            must be low below 128 and high at 128, with ``IRQ_STATUS`` 0x35
++                            (``SPACING`` counts, since the markers are about 430 cycles
++                            apart). An ARM over the full count must then set no bit, and the
++                            abort after it ``TRAIN_END`` alone.
++==========================  ===================================================================
++
++The first snapshot after a fabric reset is compared with counts of zero, so with the core full
++it sets ``RECORD``, ``OVERRUN`` and ``FULL`` again. In both simulators it lands a fixed number
++of cycles after the release. The ``STATUS`` read in the fifth address phase of the list shows
++128, and the bits are set at the edge that ends that address phase. The list that releases the reset writes
++``IRQ_ENABLE`` with ``FULL`` alone, reads ``CONFIG`` 0 to 3 times, then sends ``STATUS`` and
++the groups of the clear sweep (see Record reads) with writes of ``FULL`` alone. The reads move
++the groups by one cycle from one trial to the next, so the bit is set in the data phase of a
++clear, in its address phase, after a clear and before the first clear in turn. The rules of the
++clear sweep apply to ``FULL``, and bits 4:0 must read 0x03 wherever the ``STATUS`` read before
++shows 128. The run would go on to 40 trials while fewer than three fell in a data phase or none
++in an address phase.
++
++A set of ``FULL`` against a clear is placed only at this snapshot. Within a train the count
++reaches 128 once, so the landing of the 128th record is never placed against a clear, and a
++design that set ``FULL`` differently there than after a fabric reset would not show it.
++
++On release 1.2's RTL the patched bench fails in ``records`` (28 failed checks, the
++first on the ``IRQ_STATUS`` read after a count of 128) and in ``ahb_errors`` and ``reset_core``
++(21 and 2, on the read-back of ``IRQ_ENABLE`` bit 5), in the four-state simulator. The faults
++of ``FULL`` in the ECO's sign-off configuration fail on scratch copies of the patched RTL in
++the same simulator:
++
++=================================  ===============================================================
++Fault                              First failure
++=================================  ===============================================================
++``FULL`` on count bit 6            ``records``, ``FULL`` set before a count of 125 (108 failures)
++no previous-snapshot term          ``records``, ``FULL`` set again after the clear at the end of
++                                   the case (30)
++clear wins over a set              ``records``, each fabric reset that sets ``FULL`` in the data
++                                   phase of a clear (3)
++``irq`` from ``FULL`` not enabled  ``records``, ``irq`` high after the fabric reset with
++                                   ``IRQ_ENABLE`` at 0 (2)
++``IRQ_ENABLE`` bit 5 not written   ``records`` (22), ``ahb_errors`` (21) and ``reset_core`` (2)
++=================================  ===============================================================
++
+ Reset sweeps
+ ------------
+ 
+@@ -433,8 +519,10 @@
+ free. A full result of 162 words is not covered, since a cover that deep did not finish
+ within 20 minutes, so the induction, not a trace, carries the claim for later words. The
+ sign-off check's own equivalence proof still times out on this mutant, so it stays a
+-survivor there. The mutation check on this version caught 29 of 30 drawn mutants and 20 of
+-20 in control logic, and this mutant was the one survivor.
++survivor there. The mutation check on the RTL of ECO 2 caught 29 of 30 drawn mutants and 20
++of 20 in control logic, and this mutant was the one survivor. None of the drawn mutants lies
++in the ``FULL`` logic, which the faults of the ECO's sign-off configuration cover instead (see
++FULL interrupt).
+ 
+ Files
+ -----
 --- a/tb/cpt_tb.sv
 +++ b/tb/cpt_tb.sv
 @@ -49,6 +49,9 @@
