@@ -62,6 +62,44 @@ def row_area(path, columns, rows, column_width, row_height, site_height):
     return area
 
 
+# Find the windows that hold wires of the named nets
+# Every point of a net's routing counts, so a straight wire marks the windows at its two ends and between.
+def changed_windows(path, nets_path, column_width, row_height):
+    with open(nets_path) as handle:
+        names = {line.split()[0].replace("\\", "") for line in handle if line.strip()}
+    with open(path) as handle:
+        text = handle.read()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    start = text.index("\nNETS ")
+    body = text[start:text.index("\nEND NETS", start)]
+    windows = set()
+    found = set()
+    for match in re.finditer(r"^    - (\S+) (.*?);\s*$", body, re.S | re.M):
+        name = match.group(1).replace("\\", "")
+        if name not in names:
+            continue
+        found.add(name)
+        for segment in re.split(r"\bNEW\b|\+ ROUTED", match.group(2))[1:]:
+            points = []
+            for x, y in re.findall(r"\( (\S+) (\S+)(?: \S+)? \)", segment):
+                if x == "*" and points:
+                    x = points[-1][0]
+                if y == "*" and points:
+                    y = points[-1][1]
+                points.append((x, y))
+            coordinates = [(float(x) / units, float(y) / units) for x, y in points if x != "*" and y != "*"]
+            if not coordinates:
+                continue
+            xs = [point[0] for point in coordinates]
+            ys = [point[1] for point in coordinates]
+            for column in range(int(min(xs) / column_width), int(max(xs) / column_width) + 1):
+                for row in range(int(min(ys) / row_height), int(max(ys) / row_height) + 1):
+                    windows.add((column, row))
+    if found != names:
+        raise RuntimeError(f"{path}: nets not found: {sorted(names - found)[:5]}")
+    return windows
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("runs", nargs="+", help="drc folders of sign-off runs")
@@ -72,6 +110,8 @@ def main():
     parser.add_argument("--def", dest="def_file", help="final DEF, to tell windows over standard cells "
                         "from windows over SRAMs and margins only")
     parser.add_argument("--row-height", type=float, default=0.27, help="height of a row of sites in um")
+    parser.add_argument("--changed-nets", help="file of nets that a fix rerouted, one a line (first word), whose "
+                        "wires the DEF holds")
     arguments = parser.parse_args()
 
     # Windows are 10 um wide and a twelfth of the die tall
@@ -106,6 +146,14 @@ def main():
         cell_windows = [cell for cell in area if area[cell] >= 1.0]
         print(f"windows over standard cells: {len(cell_windows)}, of them not drawn: "
               f"{sum(1 for cell in missing if area[cell] >= 1.0)}")
+    if arguments.changed_nets:
+        if not arguments.def_file:
+            sys.exit("--changed-nets needs --def")
+        changed = changed_windows(arguments.def_file, arguments.changed_nets, arguments.column_width, row_height)
+        print(f"windows with changed wires: {len(changed)}, of them not drawn: "
+              f"{sum(1 for cell in changed if cell not in covered)}")
+        for column, row in sorted(changed, key=lambda cell: (cell[1], cell[0])):
+            print(f"  column {column}, row {row}: {'drawn' if (column, row) in covered else 'not drawn'}")
     for column, row in missing:
         kind = ""
         if area is not None:
