@@ -664,3 +664,30 @@ stage already met it, and the row names the test or run that shows it.
        sign-off.
      - Sign-off ``slack``; the worst paths through the patch in the ECO's
        run record.
+
+Spares after ECO 2
+~~~~~~~~~~~~~~~~~~
+
+ECO 2 took 16 spares from groups 34, 38 and 41, round the register file
+and the AHB slave (``runs/spare_cells.csv`` marks each with the function it
+took). The spares left leave every kind within 35.1 um of every point of the
+rows, on the 2 um grid that the spares stage used (``flow/spare_record.py``).
+The largest distances now lie at the north edge above the register file,
+where the used groups were the nearest:
+
+=========  ====  ===========  =====================
+Kind       Left  Used         Largest distance (um)
+=========  ====  ===========  =====================
+inv        85    3            17.5
+sdfh       86    2            22.5
+buf        44    0            18.9
+nand2      42    2            27.0
+nor2       41    3            35.1
+aoi21      42    2            27.1
+oai22      43    1            23.5
+mux        42    2 AO22, 1    27.0
+                 INV
+=========  ====  ===========  =====================
+
+A later fix near the register file would reach the next groups, 28, 33 and
+27, 14 to 25 um from it.
