@@ -44,3 +44,26 @@ cpt_eco1,stream_latency_spread_cycles,0
 cpt_eco1,synth_cells,42501
 cpt_eco1,timed_endpoints,39823
 cpt_eco1,wire_length_um,274616
+cpt_eco2,bench_cycles,60450
+cpt_eco2,bench_lanes,35
+cpt_eco2,bench_result_latency_cycles,2625
+cpt_eco2,bench_stream_latency_cycles,6
+cpt_eco2,bench_sustained_fragments,5
+cpt_eco2,bench_sustained_overruns,0
+cpt_eco2,bench_sustained_samples_per_cycle,0.6808
+cpt_eco2,cell_area_um2,7954.21
+cpt_eco2,core_area_um2,16170.7
+cpt_eco2,die_area_um2,17297.9
+cpt_eco2,excepted_endpoints,2036
+cpt_eco2,exceptions,18
+cpt_eco2,hold_slack_ns,0.010115
+cpt_eco2,max_delays_ns,18.03
+cpt_eco2,period_ns,0.89
+cpt_eco2,power_mw,19.3499
+cpt_eco2,power_outside_srams_mw,6.91314
+cpt_eco2,result_latency_at_40_lanes_cycles,2310.88
+cpt_eco2,setup_slack_ns,0.017215
+cpt_eco2,stream_latency_spread_cycles,0
+cpt_eco2,synth_cells,41557
+cpt_eco2,timed_endpoints,40053
+cpt_eco2,wire_length_um,275046
