@@ -1,6 +1,78 @@
 Odiham-CPT release notes
 ========================
 
+Release 1.3
+-----------
+
+Release 1.3 adds one function to release 1.2 by a change in the metal layers
+of its layout: a sixth interrupt cause, ``FULL``, bit 5 of ``IRQ_STATUS`` and
+``IRQ_ENABLE``, set when a status snapshot shows the record space full
+(Odiham-CPT interface, interrupts). In release 1.2 a train that filled its 128
+records ended with ``TRAIN_END`` alone, as after an abort, and software had to
+read ``STATUS`` to learn that fragments were lost for want of record space.
+Everything else is release 1.2's: registers, outline, pins, pin order, port
+budgets, timing and power. The layout is run 23.
+
+The change reuses release 1.2's base layers. No cell was added, removed,
+resized or moved: the new logic is 14 spare gates and 2 spare scan flops of
+release 1.2's layout, taken off their ties and wired in M1 to M5. The masks
+that the fix recuts are M1 to M5 and V1 to V4; M6 to M9, the pad layer and V5
+up are release 1.2's, which the sign-off's frozen check compared. 42 nets were
+routed again, with every other wire held. The two new registers take a leaf of
+the fabric clock tree beside their scan neighbours, and join the fabric's scan
+chain; two core flops moved into two shorter chains, so that the 8 chains stay
+within one flop of each other.
+
+Changes in release 1.3
+~~~~~~~~~~~~~~~~~~~~~~
+
+- ``IRQ_STATUS.FULL`` is set by the snapshot that first shows
+  ``RECORD_COUNT`` at 128, with ``RECORD``, and ``TRAIN_END`` follows in the
+  same snapshot or the next one. A write of 1 clears it, and a snapshot that
+  sets it in the write's data phase wins.
+- ``IRQ_ENABLE`` bit 5 enables it. A driver that enables with all ones now
+  enables ``FULL``, and one that clears with ``0x1F`` leaves it set, so
+  ``irq`` stays high (Odiham-CPT integration guide, interrupts).
+- After a fabric reset a core that still holds 128 records sets ``RECORD``
+  and ``FULL`` again.
+- Setup at the chip's ports changed on the new paths: that of
+  ``ahb_hwdata[5]`` rose by 84.5 ps and that of ``ahb_haddr[3:2]`` by up to
+  54.5 ps at SS, within the ports' 1,250 ps budget (``runs/liberty_r23.txt``).
+  Power rose by 0.002 mW (19.350 mW), and setup and hold kept release 1.2's
+  +17.2 and +10.1 ps.
+
+Deliverables and limits of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The deliverables are release 1.2's, with the ECO's patches and spare map in
+``eco/``, its stage in ``flow/eco2.tcl``, ``flow/eco2_route.tcl`` and
+``flow/eco2_final.tcl``, its sign-off configuration ``signoff/cpt_eco2.toml``,
+and hand-off views written from the ECO's database by ``make signoff`` into
+``build/cpt_eco2/views/``. ``make signoff-1.2`` signs off release 1.2 alone
+from the same commit. ``cpt.lef`` equals release 1.2's but for the supply
+pins, which stand first in it. ``runs/spare_cells.csv`` marks the 16 spares
+that the fix took.
+
+The spares left can still build a fix of the same size anywhere in the rows:
+every kind stays within 35.1 um of every point, the farthest at the north
+edge above the register file, where this fix took the nearest groups (design
+review, spares after ECO 2). A larger fix near the register file would reach
+groups 28, 33 and 27, or would need new cells and so new base masks.
+
+Release 1.2's known limits still hold, with these additions:
+
+- The patched bench tests a clear against ``FULL`` only after a fabric
+  reset, since a train reaches 128 records once, and no mutant of the sign-off
+  check landed on the new logic; five planted faults of it each fail the
+  bench.
+- The bench drives no abort in the 128th fragment and no core reset swept
+  across the 128th record write; the interface states both outcomes.
+- The power check's lockstep with release 1.1 runs on release 1.2's sources,
+  since ``FULL`` changes the read data and ``irq`` on purpose; the patch
+  changes no SRAM port or clock gate.
+- No ATPG pattern set is made for the moved chains; the scan shift
+  simulation checks every chain's length and data.
+
 Release 1.2
 -----------
 

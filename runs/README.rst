@@ -32,19 +32,24 @@ Run    Lanes  Reached      WNS (ps)    TNS    Hold (ps)   Overflow  DRC      Are
 20     35     sign-off     +17.2       0      +10.1       0         0        7,954
 21     35     release      +17.2       0      +10.1       0         0        7,954
 22     35     sign-off     +17.2       0      +10.1       0         0        7,954
+23     35     ECO 2        +17.2       0      +10.1       0         0        7,954
 =====  =====  ===========  ==========  =====  ==========  ========  =======  ==========
 
-``signoff.csv`` holds the main figures of the last recorded sign-off run, which
-the sign-off command compares with each new run. The sign-off command writes it
-(``--record``); its rows come from run 20, the layout of release 1.2, run 21 its release run and run 22 its rebuild from a fresh clone.
-``layout.png`` is run 20's final layout with every wire, and ``units.png`` its
-placed cells coloured by unit, with the spare cells ringed in black and the
-21 clock gates new in release 1.2 in red, both drawn by ``make picture``.
-``power_r13.rst`` and ``power_r20.rst`` are the power tables of release 1.1
-and release 1.2 (``make power-table``), ``liberty_r20.txt`` the change of each
-port arc against release 1.1's views (``make liberty-diff``),
-``clone_record.csv`` run 20's clone record and ``spare_cells.csv`` its spare
-cells, written by the spares stage. Run 17 measured release 1.1's power, run
-18 rebuilt release 1.1 from its commit, runs 19 and 20 are the layouts of
-release 1.2, run 21 its release run and run 22 its rebuild from a fresh
-clone.
+``signoff.csv`` holds the main figures of the last recorded sign-off run of
+each configuration, which the sign-off command compares with each new run. The
+sign-off command writes it (``--record``); its ``cpt`` rows come from run 20,
+the layout of release 1.2, and its ``cpt_eco2`` rows from run 23, the layout of
+release 1.3. ``layout.png`` is run 23's final layout with every wire, and
+``units.png`` its placed cells coloured by unit, with the spare cells ringed
+in black and the 16 spares that ECO 2 took in red, both drawn by ``make
+eco2-picture``. ``power_r13.rst`` and ``power_r20.rst`` are the power tables
+of release 1.1 and release 1.2 (``make power-table``), ``liberty_r20.txt`` the
+change of each port arc of release 1.2 against release 1.1's views and
+``liberty_r23.txt`` that of release 1.3 against release 1.2's and 1.1's
+(``make liberty-diff``), ``clone_record.csv`` run 20's clone record, which run
+23 keeps, and ``spare_cells.csv`` the spare cells that the spares stage placed,
+with the function that ECO 2 gave each one it took, written by
+``flow/spare_record.py`` in ``make eco2``. Run 17 measured release 1.1's power,
+run 18 rebuilt release 1.1 from its commit, runs 19 and 20 are the layouts of
+release 1.2, run 21 its release run and run 22 its rebuild from a fresh clone,
+and run 23 is ECO 2, the layout of release 1.3.
