@@ -4,31 +4,39 @@ Odiham-CPT integration guide
 ``cpt`` is a hard macro for ASAP7, placed three times on the chip, once for
 each receive antenna. Each copy is independent: it has its own clocks, resets,
 AHB-Lite slave and interrupt, and shares nothing with the others. Figures in
-this guide come from run 20, the sign-off run of release 1.2, unless they name
-another run.
+this guide come from run 23, the sign-off run of release 1.3, unless they name
+another run. Release 1.2's sign-off run (run 20) gave the same figures, except
+where a section compares the two.
 
-Release 1.2 is a drop-in replacement for release 1.1 at less than half the
-power. Its function, registers, outline, pins and pin order are release
-1.1's, and its timing meets the same port budgets, but it is a new layout:
-every SRAM port and every idle register group is clocked only when it is
-used, idle SLVT cells were swapped to LVT, and the layout carries spare cells
-for a later fix in metal. A chip floorplan made with release 1.1 takes
-release 1.2 unchanged. The timing views change, so time the chip again with
-release 1.2's views (see Port timing). Release 1.1 differed from release 1.0
-by one function: a read of a record that the current train has not written
-ends with an AHB ERROR (Odiham-CPT interface, record reads). Release 1.3 adds
-one function to release 1.2 by a change in the metal layers of its layout, an
-interrupt for a full record space (see Interrupts).
+Release 1.3 is the current release. It is release 1.2's layout with one
+function added in the metal layers, an interrupt for a full record space (see
+Interrupts). The masks of M1 to M5 and V1 to V4 are cut again, and the base
+layers and the masks of M6 and above are release 1.2's. The outline, pins and
+pin order have not changed, so a chip floorplan made for release 1.2 or 1.1
+takes release 1.3 unchanged. Replace the layout and the netlist with release
+1.3's. Its timing views differ from release 1.2's by 5 ps or more only in the
+arcs of four AHB pins, so a chip timed with release 1.2's views needs release
+1.3's only where those arcs matter (see Port timing).
+
+Release 1.2 was a new layout with release 1.1's function, registers, outline,
+pins and pin order, at less than half the power, and it brought the spare
+cells that carry ECO 2. Release 1.1 differed from release 1.0 by one
+function: a read of a record that the current train has not written ends
+with an AHB ERROR (Odiham-CPT interface, record reads). A chip timed with
+release 1.1's views must be timed again with release 1.3's.
 
 Hand-off views
 --------------
 
-``make signoff`` writes release 1.2's views into ``build/cpt/views/`` from the
-final database, and checks that they load together, agree, and keep release
-1.1's outline, pins and pin order (see below). ``make views`` and ``make
-views-check`` do the same alone. ``make release-1.1`` writes release 1.1's
-views into ``build/release-1.1/build/cpt_eco1/views/``, and ``make
-release-1.1-views`` builds those views alone.
+``make signoff`` builds release 1.2's layout, applies ECO 2 to it and writes
+release 1.3's views into ``build/cpt_eco2/views/`` from the ECO's final
+database. It then checks that they load together, agree, and keep release
+1.1's outline, pins and pin order (see below). ``make signoff-1.2`` signs off
+release 1.2 alone and writes its views into ``build/cpt/views/``, and ``make
+views`` and ``make views-check`` write and check release 1.2's views alone.
+``make release-1.1`` writes release 1.1's views into
+``build/release-1.1/build/cpt_eco1/views/``, and ``make release-1.1-views``
+builds those views alone.
 
 =====================  ==========================================================  ===============================
 File                   Contents                                                    You use it for
@@ -53,6 +61,10 @@ views carry no driver on the clock ports, so no arc counts a driving cell.
 The SRAM cells in ``cpt.gds`` are empty, as the platform ships them. Merge the
 SRAMs' own layout at the chip, where the foundry provides it.
 
+Release 1.3's ``cpt.lef`` equals release 1.2's but for the order of its pins,
+in which ``VDD`` and ``VSS`` now stand first. ``clone_record.csv`` is release
+1.2's, since ECO 2 cloned no register. Every other file is new.
+
 Outline and pins
 ----------------
 
@@ -71,9 +83,11 @@ south      22    M5     ``clk``, ``hclk``, ``rst_n``, ``hresetn``, scan ports
 ``cpt_pins.csv`` gives every pin's edge, its place along the edge, its layer
 and its position in um. ``make views-check`` reads that file, the LEF and the
 final DEF and compares them pin by pin in name, layer, edge, order along the
-edge and position (to 1 nm); on the views of run 20 all 216 pins agreed. It
-also compares the LEF's size, every signal pin's shapes and the pin order
-with release 1.1's, which the floorplan copies pin by pin; they are equal. It
+edge and position (to 1 nm), and on the views of run 23 all 216 pins agreed.
+It also compares the LEF's size, every signal pin's shapes and the pin order
+with release 1.1's, which the floorplan copies pin by pin. On the views of
+run 23 the whole check passed, 38 of 38 items, against release 1.1's views
+and again against release 1.2's. It
 also reads ``cpt.sdc`` alone, from an empty folder with only the views and
 the kit's libraries, at each corner, and fails on any path, environment
 variable or file name in it. The sample pins sit at mid-height and near the
@@ -116,15 +130,18 @@ Power
 -----
 
 In the sustained workload at TT (``clk`` at 890 ps, ``hclk`` at 2.5 ns), one
-copy draws 19.35 mW, against 49.70 mW in release 1.1:
+copy draws 19.35 mW, as in release 1.2, against 49.70 mW in release 1.1:
 
-====================================  ===========  ===========
-Part (mW)                             Release 1.1  Release 1.2
-====================================  ===========  ===========
-six SRAMs, views and fixed figures    40.04        12.44
-everything outside the SRAMs          9.66         6.91
-total                                 49.70        19.35
-====================================  ===========  ===========
+====================================  ===========  ===========  ===========
+Part (mW)                             Release 1.1  Release 1.2  Release 1.3
+====================================  ===========  ===========  ===========
+six SRAMs, views and fixed figures    40.04        12.44        12.44
+everything outside the SRAMs          9.66         6.91         6.91
+total                                 49.70        19.35        19.35
+====================================  ===========  ===========  ===========
+
+Release 1.3 draws 0.0015 mW more than release 1.2 (19.350 against 19.348 mW
+in run 20), all of it outside the SRAMs.
 
 Outside the SRAMs, 2.85 mW are flops, 2.56 mW logic and 1.51 mW the clock
 tree and its gates, with 0.05 mW of leakage. Three copies draw about 58 mW.
@@ -154,10 +171,13 @@ Clock       Period   Insertion delay
 ``hclk``    2.5 ns   173 / 126 / 99
 ==========  =======  ====================
 
-The sign-off run reads a clock skew of 19.5 ps and a worst clock slew of
-27.3 ps at TT. Inside the macro, 50 clock gates, 21 of them new in
-release 1.2, stop the clocks of idle register groups and SRAM ports. They
-need nothing from the chip, and in shift ``scan_en`` opens every one of them.
+The two flops that release 1.3 adds sit on an existing leaf of the ``hclk``
+tree and move the mean ``hclk`` arrival by less than 0.2 ps, so the figures
+above are release 1.2's as well. The sign-off run reads a clock skew of
+19.5 ps and a worst clock slew of 27.3 ps at TT. Inside the macro, 50 clock
+gates, 21 of them new in release 1.2, stop the clocks of idle register groups
+and SRAM ports. They need nothing from the chip, and in shift ``scan_en``
+opens every one of them.
 
 The insertion delay is the mean clock arrival at the macro's registers, and
 the Liberty views already include it in their arcs. Balance the chip's tree
@@ -233,63 +253,49 @@ Every input goes straight into a register and every output comes straight
 from one, except the marker accept path from ``rx_valid`` and ``rx_frag``.
 
 The Liberty views were compared with the block's flat timing on its SPEF, port
-by port, at each corner (the views check on the views of run 20). Setup,
+by port, at each corner (the views check on the views of run 23). Setup,
 hold and clock-to-output arcs agree within 0.7 ps at every corner. The
 clock-to-output arcs carry no derate, while the flat timing applies the
 block's 5% derate on cells and wires, so apply the chip's own derate to the
 views as well: without it the views read up to 26.9 ps optimistic at SS,
 18.5 ps at TT and 13.6 ps at FF.
 
-The ports kept their places, but the paths behind them are new, so nearly
-every arc of the views moved against release 1.1's: 212 of the 213 pins
-with arcs by 5 ps or more at SS, 190 at FF. Every arc still meets the budgets
-above, since the sign-off run times the block against them. A chip timed
-with release 1.1's views must be timed again with release 1.2's. The largest
-change in each port group, evaluated at a 20 ps edge into 10 fF, is
-(``make liberty-diff``; every pin is listed in the run record of run 20):
+Against release 1.2's views, ECO 2 moved the arcs of four pins by 5 ps or
+more, all through the new read and write paths of ``IRQ_STATUS`` and
+``IRQ_ENABLE``. Evaluated at a 20 ps edge into 10 fF, the changes are:
 
-====================  ==============  ==============  ============================
-Ports                 SS (ps)         FF (ps)         Arc at SS
-====================  ==============  ==============  ============================
-``rx_i``, ``rx_q``    −22.0           +10.9           setup
-``rx_valid``          +29.0           +12.4           setup
-``rx_frag``           +24.0           +13.7           setup
-``str_i``             +135.7          +53.9           clock to output
-``str_q``             +90.2           +44.7           clock to output
-``str_valid``         +22.2           +13.0           clock to output
-``str_frag``          −11.7           +2.6            clock to output
-``res_data``          +46.9           +21.5           clock to output
-``res_valid``         +23.1           +14.8           clock to output
-``res_last``          +6.6            +5.4            clock to output
-``res_ready``         +10.4           +10.5           hold
-``ahb_haddr``         −87.6           −39.1           setup
-``ahb_hwdata``        +183.8          +89.1           setup
-``ahb_hwrite``        −71.5           −42.5           setup
-``ahb_hsize``         −64.7           −33.1           setup
-``ahb_hsel``,         −13.4           −15.2           setup
-``ahb_htrans``,
-``ahb_hready``
-``ahb_hrdata``        +69.4           +31.2           clock to output
-``ahb_hresp``         +52.2           +24.2           clock to output
-``ahb_hreadyout``     −10.6           +1.0            clock to output
-``irq``               +22.6           +12.2           clock to output
-``rst_n``             +26.3           −13.3           hold at SS, setup at FF
-``hresetn``           +193.2          +88.1           setup
-``scan_in``           +56.6           +21.7           setup
-``scan_out``          +82.8           −30.9           clock to output
-====================  ==============  ==============  ============================
+===================  ======  ======  ======  ===============
+Pin                  SS      TT      FF      Arc
+===================  ======  ======  ======  ===============
+``ahb_hwdata[5]``    +84.5   +56.7   +40.4   setup
+``ahb_haddr[3]``     +54.5   +37.1   +23.9   setup
+``ahb_haddr[2]``     +20.9   +24.6   +20.2   setup
+``ahb_hrdata[22]``   +7.4    +4.7    +3.0    clock to output
+===================  ======  ======  ======  ===============
 
-A positive change is a later output or a longer setup or hold requirement.
-The largest, at ``str_i`` and ``ahb_hwdata``, leave these ports' arcs within
-their budgets: the stream path's last hop keeps 112.7 ps of slack at SS
-(below).
+A positive change (ps) is a later output or a longer setup requirement. No
+other arc moved by 5 ps or more at any corner. ``runs/liberty_r23.txt``,
+written by ``make liberty-diff``, gives the largest change in each port group
+at each corner against release 1.2 and release 1.1.
+
+These arcs stay within the 1,250 ps budgets, since the sign-off run times the
+block against them. In the views check, with no delay outside the macro,
+``ahb_haddr[3]`` keeps 1,849.7 ps of setup slack at SS, ``ahb_haddr[2]``
+1,885.8 ps and ``ahb_hwdata[5]`` 2,013.7 ps, and ``ahb_hrdata[22]`` keeps
+2,103.6 ps, each more than the budget leaves outside.
+
+Against release 1.1's views nearly every arc moved, since release 1.2 was a
+new layout: 212 of the 213 pins with arcs by 5 ps or more at SS, 197 at TT
+and 190 at FF, up to +193.0 ps at ``hresetn`` and +183.7 ps at
+``ahb_hwdata[23]`` at SS. Every arc still meets the budgets above.
 
 Stream path
 -----------
 
 The stream path has six register stages from ``rx_i`` and ``rx_q`` to
 ``str_i`` and ``str_q``, at a fixed latency of 6 cycles. Its worst slack stage
-by stage at SS, on the sign-off run's parasitics (run 20), is:
+by stage at SS, on the sign-off run's parasitics (run 23, equal to run 20's in
+every hop), is:
 
 =================================  =========  ==========
 Hop                                Endpoints  Slack (ps)
@@ -347,6 +353,18 @@ Column                    Meaning
                           estimate, SS)
 ``slack_after_ps``        the same after cloning
 ========================  ===============================================================
+
+Spare cells
+-----------
+
+Release 1.2's layout carries 484 spare cells in 44 groups, so that a fix can
+be made in the metal layers alone. ECO 2 used 16 of them, from groups 34, 38
+and 41 near the register file and the AHB slave. The spares left still place
+every kind within 35.1 um of every point of the standard-cell rows (Design
+review, spares after ECO 2). A later fix near the register file would take
+the next groups, 28, 33 and 27. ``runs/spare_cells.csv`` lists each spare
+with its cell, kind, group and place, and names the function that ECO 2 gave
+each one that it used.
 
 Caveats
 -------
