@@ -266,6 +266,30 @@ eco2-picture: $(ECO_BUILD)/final/cpt.gds
 	  PICTURE_MARK2="^($$(tail -n +2 $(ECO_BUILD)/reports/$(ECO_NAME)_binding.csv | cut -d, -f3 | paste -sd'|'))$$" \
 	  PICTURE_MARK2_TITLE='Spares used by ECO 2' picture
 
+# Seeded DRC draws of the ECO's layout
+# A sign-off run's DRC checks 36 of the die's 180 windows; each seed draws others. Every draw runs in a folder
+# of its own, so that make -j runs several side by side, each on DRC_JOBS cores. drc-coverage then maps the
+# windows that the default draw and the seeded draws checked, and lists the windows with changed wires or
+# standard-cell rows left out.
+DRC_CONFIG ?= signoff/cpt_$(ECO_NAME).toml
+DRC_SEEDS ?= $(shell seq 1 47)
+DRC_PREFIX := build/signoff/$(ECO_NAME)_drc_seed
+DRC_DRAWS := $(addprefix drc-draw-,$(DRC_SEEDS))
+DRC_JOBS ?= 4
+DIE_WIDTH := 149.688
+DIE_HEIGHT := 115.56
+.PHONY: drc-draws drc-coverage $(DRC_DRAWS)
+drc-draws: $(DRC_DRAWS)
+$(DRC_DRAWS): drc-draw-%:
+	@mkdir -p $(ECO_BUILD)/logs
+	signoff run $(DRC_CONFIG) -j $(DRC_JOBS) --only drc --seed $* --out $(DRC_PREFIX)$* > $(ECO_BUILD)/logs/drc_seed$*.log 2>&1; \
+	  status=$$?; tail -n 1 $(ECO_BUILD)/logs/drc_seed$*.log; exit $$status
+
+drc-coverage:
+	$${PYTHON_EXE:-python3} flow/drc_windows.py build/signoff/cpt_$(ECO_NAME)/drc \
+	  $$(ls -d $(DRC_PREFIX)*/drc | sort -V) --width $(DIE_WIDTH) --height $(DIE_HEIGHT) \
+	  --def $(ECO_BUILD)/final/cpt.def --changed-nets $(ECO_BUILD)/results/$(ECO_NAME)_changed_nets.txt
+
 # Power tables of the last whole sign-off run
 # The tables split the sign-off power by part, SRAM port, unit, clock gate, tree level and threshold voltage.
 POWER_TABLE ?= $(REPORTS_DIR)/power.rst

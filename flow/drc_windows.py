@@ -4,6 +4,7 @@
 import argparse
 import collections
 import glob
+import json
 import math
 import os
 import re
@@ -100,6 +101,16 @@ def changed_windows(path, nets_path, column_width, row_height):
     return windows
 
 
+# Read a draw's DRC result from its run's report, one folder up
+def drc_result(folder):
+    path = os.path.join(os.path.dirname(os.path.normpath(folder)), "report.json")
+    with open(path) as handle:
+        report = json.load(handle)
+    check = report["checks"]["drc"]
+    figures = check["figures"]
+    return check["status"], figures["drc_violations"]["value"], figures["drc_stock_markers"]["value"]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("runs", nargs="+", help="drc folders of sign-off runs")
@@ -120,6 +131,7 @@ def main():
 
     # Place every window of every run on the grid
     covered = {}
+    failed = []
     for folder in arguments.runs:
         paths = glob.glob(os.path.join(folder, "window*.gds"))
         if not paths:
@@ -130,8 +142,12 @@ def main():
         new = cells - set(covered)
         for cell in cells:
             covered.setdefault(cell, folder)
+        status, violations, stock = drc_result(folder)
+        if status != "pass":
+            failed.append(folder)
         print(f"{folder}: {len(cells)} windows, {len(new)} new, {len(covered)} of "
-              f"{columns * arguments.rows} covered")
+              f"{columns * arguments.rows} covered; drc {status}, {violations} markers beyond stock, "
+              f"{stock} stock markers")
 
     # Draw the grid, north up
     for row in reversed(range(arguments.rows)):
@@ -162,6 +178,8 @@ def main():
         print(f"  column {column}, row {row}: x {column * arguments.column_width:.1f} to "
               f"{min((column + 1) * arguments.column_width, arguments.width):.1f}, "
               f"y {row * row_height:.2f} to {(row + 1) * row_height:.2f} um{kind}")
+    if failed:
+        sys.exit(f"drc did not pass in: {' '.join(failed)}")
 
 
 if __name__ == "__main__":
