@@ -33,6 +33,11 @@ Run    Lanes  Reached      WNS (ps)    TNS    Hold (ps)   Overflow  DRC      Are
 21     35     release      +17.2       0      +10.1       0         0        7,954
 22     35     sign-off     +17.2       0      +10.1       0         0        7,954
 23     35     ECO 2        +17.2       0      +10.1       0         0        7,954
+24     35     release      +17.2       0      +10.1       0         0        7,954
+25     35     ECO 2        +17.2       0      +10.1       0         0        7,954
+26     35     sign-off     +17.2       0      +10.1       0         0        7,954
+27     35     ECO 2        +17.2       0      +10.1       0         0        7,954
+28     35     sign-off     +17.2       0      +10.1       0         0        7,954
 =====  =====  ===========  ==========  =====  ==========  ========  =======  ==========
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off run of
@@ -52,4 +57,7 @@ with the function that ECO 2 gave each one it took, written by
 ``flow/spare_record.py`` in ``make eco2``. Run 17 measured release 1.1's power,
 run 18 rebuilt release 1.1 from its commit, runs 19 and 20 are the layouts of
 release 1.2, run 21 its release run and run 22 its rebuild from a fresh clone,
-and run 23 is ECO 2, the layout of release 1.3.
+and run 23 is ECO 2, the layout of release 1.3. Run 24 is release 1.3's
+release run and run 25 its rebuild from a fresh clone of the release commit;
+runs 26 and 28 signed off release 1.2 alone from main, and run 27 rebuilt
+release 1.3 on main and drew its DRC windows with 47 seeds.

@@ -172,4 +172,7 @@ release 1.2, the setup of ``ahb_hwdata[5]`` rose by 84.5 ps and that of
 paths, and no other arc moved by more than 7.4 ps.
 
 The sign-off's default DRC draw passed with no marker beyond those of rules
-that stock blocks break too. The seeded draws are listed below.
+that stock blocks break too. The seeded draws ran on the same layout rebuilt
+in run 27, whose record lists them: 48 draws checked all 21 windows that hold
+a changed wire and 164 of the 166 that hold standard-cell rows, with no
+marker beyond a stock block's.
