@@ -51,7 +51,10 @@ and hand-off views written from the ECO's database by ``make signoff`` into
 ``build/cpt_eco2/views/``. ``make signoff-1.2`` signs off release 1.2 alone
 from the same commit. ``cpt.lef`` equals release 1.2's but for the supply
 pins, which stand first in it. ``runs/spare_cells.csv`` marks the 16 spares
-that the fix took.
+that the fix took. Release 1.3 is commit f3a2f34 of main: its release run
+(run 24) gave ``SIGNOFF PASS`` under the release bars, and ``make signoff``
+from a fresh clone of it (run 25) reproduced its final DEF and netlist byte
+for byte, with every project check passing.
 
 The spares left can still build a fix of the same size anywhere in the rows:
 every kind stays within 35.1 um of every point, the farthest at the north
@@ -72,6 +75,11 @@ Release 1.2's known limits still hold, with these additions:
   changes no SRAM port or clock gate.
 - No ATPG pattern set is made for the moved chains; the scan shift
   simulation checks every chain's length and data.
+- The sign-off DRC deck checks a fifth of the die's windows in each run. 48
+  draws on the ECO's layout checked all 21 windows that hold a changed wire
+  and 164 of the 166 with standard-cell rows, with no marker beyond a stock
+  block's; the two left, column 7, row 0 and column 2, row 3, hold no changed
+  wire and were not drawn on release 1.2's layout either (run 27).
 
 Release 1.2
 -----------

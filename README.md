@@ -41,8 +41,13 @@ east edge. Each SRAM clock gate stands beside its SRAM's clock pin.
 Figures are from run 23, the sign-off run of release 1.3 (`make signoff
 SIGNOFF_ARGS=--record` on commit cd35e71), unless the row names another run.
 Run 23 gave `SIGNOFF PASS` for `signoff/cpt_eco2.toml`, and every project
-check passed on the same layout. Its run record is in the runs folder, and
-`runs/signoff.csv` holds its main figures beside release 1.2's (run 20).
+check passed on the same layout. The release run on the release commit
+f3a2f34 (run 24) gave `SIGNOFF PASS` under the release bars with the same
+figures, and the rebuilds of runs 25 (a fresh clone of f3a2f34, whose final
+DEF and netlist equal run 23's byte for byte) and 27 (main at 2dd6fe8) gave
+the same figures again. The run records are in the
+runs folder, and `runs/signoff.csv` holds run 23's main figures beside release
+1.2's (run 20).
 Slacks on paths through the SRAMs, the power and the IR drop rest on the
 SRAMs' typical-only abstract views and are estimates.
 
@@ -68,7 +73,7 @@ SRAMs' typical-only abstract views and are estimates.
 | Fanout after placement | at most 16 in feed, sequencer, control | 0 over 16 on the routed database; 104 registers cloned | fanout check, clone record |
 | Scan | 8 chains, full scan, clock gating | 8 chains of 1,211 or 1,212 flops (9,693 with the ECO's two), 50 clock gates; 86 spare flops tied off outside the chains | scan check, scan shift simulation |
 | SRAM clocks | within 30 ps of the register mean (own bound) | +14.9 to +21.2 ps late at SS, +5.5 to +12.4 ps early at FF, on sign-off RC | clock report |
-| DRC and LVS | no class of error beyond a stock block's | 0 markers beyond a stock block's in the default draw; LVS clean | sign-off drc, lvs |
+| DRC and LVS | no class of error beyond a stock block's | 0 markers beyond a stock block's in 48 draws (run 27): all 21 windows with changed wires and 164 of the 166 with standard-cell rows checked; LVS clean | sign-off drc, lvs |
 | Spare cells | about 1% of the cells, spread evenly | 484 in 44 groups, 16 used by ECO 2; every kind within 35.1 um of every point of the rows | spares stage, spare record |
 
 ## Acceptance
@@ -85,9 +90,11 @@ The routed database meets the fixed stream latency and the fanout limit:
 
 ## Status
 
-Release 1.3 is ECO 2 on release 1.2's layout: run 23 gave `SIGNOFF PASS`
-(30 checks passed, the others not applicable) and `make signoff` passed
-every project check on the same layout. Nothing is listed in `tb/pending`.
+Release 1.3 is ECO 2 on release 1.2's layout, released at commit f3a2f34.
+Its release run (run 24) gave `SIGNOFF PASS` under the release bars (31
+checks passed, the others not applicable), and `make signoff` from a fresh
+clone of f3a2f34 (run 25) reproduced it with every project check passing.
+Nothing is listed in `tb/pending`.
 
 Closed:
 
@@ -103,7 +110,8 @@ Closed:
 - every limit and target of release 1.2 on the ECO's layout, and the drop-in
   outline, pins and pin order against release 1.1's and release 1.2's views;
 - release 1.2 rebuilt from this tree with its final DEF and netlist equal to
-  run 20's byte for byte; `make signoff-1.2` signs it off alone;
+  run 20's byte for byte; `make signoff-1.2` signed it off alone from main
+  (runs 26 and 28, `SIGNOFF PASS`, every project check passing);
 - the review findings on release 1.2's fixtures: release 1.1's views are now
   small generated tables of outline, pins, pin order and port arcs
   (`tests/cases/release_1_1_views`, `make release-1.1-tables`), and release
@@ -114,8 +122,13 @@ Closed:
 Open: nothing in `tb/pending`. Known limits, written down in the
 Odiham-CPT release notes and the run records:
 
-- the DRC deck checks a fifth of the die's windows in a sign-off run; the
-  seeded draws on the ECO's layout are in run 23's record;
+- the DRC deck checks a fifth of the die's windows in a sign-off run; 48
+  draws on the ECO's layout (run 27) checked 165 of the 180 windows, all 21
+  that hold changed wires and 164 of the 166 that hold standard-cell rows,
+  with no marker beyond a stock block's. Two windows with rows were not
+  drawn, as on release 1.2's layout: column 7, row 0 on the south edge, and
+  column 2, row 3, which lies over `u_sym_ram2` but for 10.7 um2 of rows;
+  neither holds a changed wire;
 - the patched bench tests a clear against `FULL` only after a fabric reset,
   drives no abort in the 128th fragment and no core reset across the 128th
   record write, and no mutant of the sign-off check landed on the new logic;
@@ -148,8 +161,8 @@ Releases are named by commit. No release tag is kept in the repository.
 |---|---|---|---|
 | 1.0 | 9f385dd | run 10 | release run 11, rebuild run 12 |
 | 1.1 | 662d4e6 | run 13, release 1.0's layout with ECO 1 | release run 14, rebuilds runs 15 and 18 |
-| 1.2 | cca92b7 | run 20, a new layout with release 1.1's outline and pins | release run 21, rebuild run 22; rebuilt byte for byte from main in run 23 |
-| 1.3 | this commit | run 23, release 1.2's layout with ECO 2 in metal | run 23 |
+| 1.2 | cca92b7 | run 20, a new layout with release 1.1's outline and pins | release run 21, rebuild run 22; rebuilt byte for byte from main in run 23, signed off alone from main in runs 26 and 28 |
+| 1.3 | f3a2f34 | run 23, release 1.2's layout with ECO 2 in metal | release run 24, rebuild run 25 |
 
 Main builds releases 1.2 and 1.3. Release 1.2's RTL, testbench and scripts
 stay as they were signed off, and ECO 2 stands in `eco/` as patches to a copy
@@ -159,6 +172,17 @@ the ECO (`make eco2`), signs off the ECO's layout with
 signoff-1.2` signs off release 1.2 alone with `signoff/cpt.toml`. Make
 `build/` a link to a folder with room, and run either with
 `SIGNOFF_JOBS=8`.
+
+Release 1.3's release run (`signoff run signoff/cpt_eco2.toml --release` on
+f3a2f34, run 24) gave `SIGNOFF PASS` under the release bars (31 passed, the
+lock and the record among them), and `make signoff` from a fresh clone of
+f3a2f34 (run 25) gave `SIGNOFF PASS` with every project check passing, its
+ECO's final DEF and netlist and its hand-off LEF, netlist and Liberty views
+equal to run 23's byte for byte.
+`make signoff-1.2` on main signed off release 1.2 alone: from a fresh clone
+of 2dd6fe8 (run 26) and in the working tree with the lock compared (run 28),
+each `SIGNOFF PASS` with every project check passing and every recorded figure
+equal to run 20's.
 
 Release 1.2's release run (`signoff run signoff/cpt.toml --release`, run 21)
 gave `SIGNOFF PASS` under the release bars, and `make signoff` from a fresh
@@ -205,6 +229,7 @@ folder with room for about 20 GB, or let the Makefile create it.
 | `make signoff-1.2` | the same for release 1.2 alone, with `signoff/cpt.toml` |
 | `make eco2-src`, `make eco2-synth`, `make eco2` | the patched copy of the RTL and testbench, its synthesis, and the ECO on release 1.2's final layout: the spare map checked, the spares bound and wired, the changed nets routed in M1 to M5, the final database in `build/cpt_eco2/final/` |
 | `make eco2-picture` | the two pictures above, of the ECO's layout |
+| `make drc-draws`, `make drc-coverage` | seeded DRC draws of the ECO's layout, `signoff run --only drc --seed N` each in its own folder (`DRC_SEEDS`, `DRC_JOBS`; run several with `make -j`), and the map of the windows that the default and the seeded draws checked, with the windows holding changed wires or standard-cell rows that stay undrawn |
 | `make release-1.1` | release 1.1 rebuilt and signed off from its commit in `build/release-1.1/` |
 | `make release-1.1-views`, `make release-1.1-tables` | release 1.1's hand-off views alone, built from its commit, and the tables of them that the views checks compare with |
 | `make release-1.2-tables` | the same tables of release 1.2's views, for comparing the ECO's views (`VIEWS_REFERENCE`) |
@@ -230,7 +255,8 @@ CI runs `.ci/run`, which installs the Debian packages that the build needs
 beside the installed tools where they are missing, and then runs `make ci`. The
 steps run in this order, and the first failure ends the run. The ECO's layout
 needs release 1.2's routed layout, so CI checks the patched copy's function
-and leaves the layout to `make signoff`.
+and leaves the layout to `make signoff`. `.ci/run` from a fresh clone with
+an empty `HOME` last passed on commit 33cf946, in 1,186 s.
 
 | Step | What it holds |
 |---|---|
