@@ -255,8 +255,10 @@ CI runs `.ci/run`, which installs the Debian packages that the build needs
 beside the installed tools where they are missing, and then runs `make ci`. The
 steps run in this order, and the first failure ends the run. The ECO's layout
 needs release 1.2's routed layout, so CI checks the patched copy's function
-and leaves the layout to `make signoff`. `.ci/run` from a fresh clone with
-an empty `HOME` last passed on commit 33cf946, in 1,186 s.
+and leaves the layout to `make signoff`. `.ci/run` with an empty `HOME` passed
+from a fresh clone of commit 33cf946 in 1,186 s, and from a depth-1 clone of
+commit ae27a45 in 971 s, where the power checks use release 1.1's RTL copies
+unchecked against its commit and say so.
 
 | Step | What it holds |
 |---|---|
