@@ -42,7 +42,7 @@ SHELL := bash
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_FILES := $(wildcard constraints/*.sdc)
 STAGES := floorplan pdn scan_swap global_place clone stitch detail_place cts spares global_route detail_route finish
-FLOW_SHARED := $(filter-out $(foreach stage,$(STAGES) eco recover views picture eco2 eco2_route eco2_final,flow/$(stage).tcl),$(wildcard flow/*.tcl))
+FLOW_SHARED := $(filter-out $(foreach stage,$(STAGES) eco recover views picture,flow/$(stage).tcl),$(wildcard flow/*.tcl))
 STAGE_EXTRA_floorplan := tests/cases/release_1_1_views/pins.csv
 STAGE_EXTRA_finish := flow/stream_gds.py
 STAGE_EXTRA_eco := flow/stream_gds.py
@@ -51,8 +51,7 @@ ROUTER_HOOKS := $(ROUTER_HOOK) $(wildcard $(HOOK_DIR)/*.tcl)
 RECOVER_FROM := $(if $(filter 1,$(ECO)),eco,finish)
 LAST := recover
 
-PHONY_ECO := eco2 eco2-src eco2-synth eco2-picture signoff-1.2
-.PHONY: all synth $(STAGES) eco recover $(PHONY_ECO) gds picture views views-check equiv early check model-check result-gate bench-sim bench-lanes power-check power-table liberty-diff scan-sim xcheck xcheck-netlist ci signoff release-1.1 release-1.1-views release-1.1-tables release-1.2-tables clean FORCE
+.PHONY: all synth $(STAGES) eco recover gds picture picture-1.3 views views-check equiv early check model-check result-gate bench-sim bench-lanes power-check power-table liberty-diff scan-sim xcheck xcheck-netlist ci signoff signoff-run release-1.1 release-1.2 release-1.3 release-1.1-views release-1.1-tables release-1.2-tables clean FORCE
 all: gds
 
 # Rewrite a stamp only when the hash of its inputs changes, so that dates never trigger a rebuild
@@ -61,24 +60,6 @@ define hash_inputs
 	@{ sha256sum $(1); echo "$(2)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $(basename $@)): inputs changed"; fi
 endef
-
-# Metal-only ECO 2 on release 1.2's layout
-# The patches in eco/ change a copy of the RTL and the testbench. The ECO stage starts from release 1.2's
-# final database, which the rules below still build unchanged, and builds the patched logic from its spare
-# cells in the lower metal layers.
-ECO_NAME := eco2
-ECO_BUILD := build/cpt_$(ECO_NAME)
-ECO_SRC := $(ECO_BUILD)/src
-ECO_STAMPS := $(ECO_BUILD)/stamps
-ECO_DESIGN := $(ECO_BUILD)/design.json
-ECO_PATCHES := $(sort $(wildcard eco/$(ECO_NAME)_*.patch))
-ECO_COPIED := rtl tb
-ECO_OPTIONS = BUILD=$(ECO_BUILD) DESIGN_JSON=$(ECO_DESIGN) RTL_ROOT=$(ECO_SRC)
-ECO_MAP := eco/$(ECO_NAME)_map.txt
-ECO_HOLD := scan_en=0 test_mode=0
-ECO_BIAS := ahb_haddr[11:2]=1,2
-ECO_MACRO_LEFS := $(foreach macro,fakeregfile_128x64 fakeram_256x64 fakeram7_128x64,$(PLATFORM_DIR)/lef/$(macro).lef)
-ECO_SCRIPTS := flow/eco2.tcl flow/eco2_route.tcl flow/eco2_final.tcl flow/eco_splice.py flow/spare_record.py flow/stream_gds.py
 
 # The flow's rules build the layout in build/cpt only. Other builds (BUILD=...) take their final database as
 # it stands, so that a check of another layout never starts the flow in its folder.
@@ -133,74 +114,6 @@ $(FINAL)/cpt.gds: $(STAMPS)/final.sha256
 	for suffix in odb def v gds; do cp $(RESULTS)/$(LAST).$$suffix $(FINAL)/cpt.$$suffix; done
 
 gds: $(FINAL)/cpt.gds
-
-# Copy the sources and apply the patches
-$(ECO_STAMPS)/src.sha256: FORCE
-	$(call hash_inputs,design.json $(foreach folder,$(ECO_COPIED),$(shell find $(folder) -type f | sort)) $(ECO_PATCHES) flow/eco_design.py,$(ECO_COPIED))
-
-$(ECO_DESIGN): $(ECO_STAMPS)/src.sha256
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r $(ECO_COPIED) $(ECO_SRC)/
-	@test -n "$(ECO_PATCHES)" || { echo "eco: no patches in eco/"; exit 1; }
-	for patch in $(ECO_PATCHES); do echo "eco: applying $$patch"; patch -p1 -s -N --fuzz=0 -d $(ECO_SRC) < $$patch; done
-	python3 flow/eco_design.py --design design.json --copy $(ECO_SRC) --out $@
-
-eco2-src: $(ECO_DESIGN)
-
-# Synthesize the patched RTL as release 1.2's was
-$(ECO_STAMPS)/synth.sha256: $(ECO_DESIGN) FORCE
-	$(call hash_inputs,$(ECO_DESIGN) $$(python3 flow/eco_design.py --files --design $(ECO_DESIGN)) $(SDC_FILES) tools/synth.tcl,$(SYNTH_RUN) LANES=$(LANES) SYNTH_THREADS=$(SYNTH_THREADS) $$($(SYNTH_VERSION)))
-
-$(ECO_BUILD)/synth/cpt.v: $(ECO_STAMPS)/synth.sha256
-	@mkdir -p $(ECO_BUILD)/synth $(ECO_BUILD)/logs
-	@echo "eco synthesis: LANES=$(LANES), $(SYNTH_THREADS) threads"
-	LANES=$(LANES) SYNTH_DIR=$(ECO_BUILD)/synth RTL_FILES="$$(python3 flow/eco_design.py --files --design $(ECO_DESIGN))" \
-	  SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_BLACKBOXES= $(SYNTH_RUN) 2>&1 | tee $(ECO_BUILD)/logs/synth.log
-
-eco2-synth: $(ECO_BUILD)/synth/cpt.v
-
-# Check the spare-cell map against the patched RTL's netlist, and write it as the stage's patch
-$(ECO_STAMPS)/patch.sha256: $(ECO_BUILD)/synth/cpt.v $(FINAL)/cpt.gds FORCE
-	$(call hash_inputs,$(FINAL)/cpt.v $(ECO_BUILD)/synth/cpt.v $(ECO_MAP) flow/eco_spares.py flow/eco_logic.py flow/settings.tcl tests/scan_shift/liberty_cells.py tests/scan_shift/netlist.py,$(ECO_HOLD) $(ECO_BIAS))
-
-$(ECO_BUILD)/$(ECO_NAME)_patch.tcl: $(ECO_STAMPS)/patch.sha256
-	@mkdir -p $(ECO_BUILD)/logs
-	python3 flow/eco_spares.py --map $(ECO_MAP) --start $(FINAL)/cpt.v --new $(ECO_BUILD)/synth/cpt.v \
-	  --lef $(ECO_MACRO_LEFS) --hold $(ECO_HOLD) --bias '$(ECO_BIAS)' --ignore 'scan_out*' --prefix $(ECO_NAME) --tcl $@.new \
-	  --report $(ECO_BUILD)/$(ECO_NAME)_patch.json 2>&1 | tee $(ECO_BUILD)/logs/patch.log
-	mv $@.new $@
-
-# Apply the patch to release 1.2's final layout in three router sessions
-# The first binds the spares and rewires the netlist, the second routes the changed nets with every other wire
-# held, and the third reads the spliced DEF and writes the final database. The ECO's folder also gets release
-# 1.2's floorplan and clone record, which the checks read.
-$(ECO_STAMPS)/$(ECO_NAME).sha256: $(ECO_BUILD)/$(ECO_NAME)_patch.tcl FORCE
-	$(call hash_inputs,$(ECO_SCRIPTS) $(FLOW_SHARED) $(SDC_FILES) $(ROUTER_HOOKS) $(ECO_BUILD)/$(ECO_NAME)_patch.tcl $(FINAL)/cpt.def,$(call router_run,RECORD,HOOK) $$($(ROUTER_VERSION)))
-
-$(ECO_BUILD)/final/cpt.gds: $(ECO_STAMPS)/$(ECO_NAME).sha256
-	@mkdir -p $(ECO_BUILD)/results $(ECO_BUILD)/reports $(ECO_BUILD)/logs $(ECO_BUILD)/final
-	rm -f $(ECO_BUILD)/results/$(ECO_NAME)*
-	cp $(RESULTS)/pdn.def $(ECO_BUILD)/results/pdn.def
-	cp $(REPORTS_DIR)/clone_record.csv $(ECO_BUILD)/reports/clone_record.csv
-	@echo "stage $(ECO_NAME): from $(FINAL)/cpt.def"
-	for session in $(ECO_NAME) $(ECO_NAME)_route; do \
-	  STAGE=$$session STAGE_SCRIPT=flow/$$session.tcl RESULTS_DIR=$(ECO_BUILD)/results REPORTS_DIR=$(ECO_BUILD)/reports \
-	    ECO_START_DEF=$(FINAL)/cpt.def ECO_PATCH=$(ECO_BUILD)/$(ECO_NAME)_patch.tcl ECO_NAME=$(ECO_NAME) \
-	    $(call router_run,$(ECO_BUILD)/logs/$$session.json,$(ROUTER_HOOK)) 2>&1 | tee $(ECO_BUILD)/logs/$$session.log; \
-	done
-	python3 flow/eco_splice.py --patched $(ECO_BUILD)/results/$(ECO_NAME)_patched.def \
-	  --routed $(ECO_BUILD)/results/$(ECO_NAME)_routed.def --nets $(ECO_BUILD)/results/$(ECO_NAME)_changed_nets.txt \
-	  --out $(ECO_BUILD)/results/$(ECO_NAME)_spliced.def 2>&1 | tee $(ECO_BUILD)/logs/splice.log
-	STAGE=$(ECO_NAME)_final STAGE_SCRIPT=flow/$(ECO_NAME)_final.tcl RESULTS_DIR=$(ECO_BUILD)/results \
-	  REPORTS_DIR=$(ECO_BUILD)/reports ECO_NAME=$(ECO_NAME) \
-	  $(call router_run,$(ECO_BUILD)/logs/$(ECO_NAME)_final.json,$(ROUTER_HOOK)) 2>&1 | tee $(ECO_BUILD)/logs/$(ECO_NAME)_final.log
-	for suffix in odb def v gds; do cp $(ECO_BUILD)/results/$(ECO_NAME).$$suffix $(ECO_BUILD)/final/cpt.$$suffix; done
-	python3 flow/spare_record.py --spares $(REPORTS_DIR)/spare_cells.csv --binding $(ECO_BUILD)/reports/$(ECO_NAME)_binding.csv \
-	  --def $(ECO_BUILD)/final/cpt.def --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-	  --out $(ECO_BUILD)/reports/spare_cells.csv --coverage $(ECO_BUILD)/reports/spare_coverage.csv 2>&1 | tee $(ECO_BUILD)/logs/spare_record.log
-
-eco2: $(ECO_BUILD)/final/cpt.gds
 
 endif
 
@@ -260,20 +173,24 @@ picture: $(PICTURE_DEF)
 	  $(if $(PICTURE_MARK2),--mark '$(PICTURE_MARK2)' --mark-title '$(PICTURE_MARK2_TITLE)') \
 	  2>&1 | tee -a $(LOGS)/picture.log
 
-# Pictures of the ECO's layout, with every spare ringed and the spares that the ECO used ringed again
-eco2-picture: $(ECO_BUILD)/final/cpt.gds
-	$(MAKE) BUILD=$(ECO_BUILD) PICTURE_MARK='^spare_' PICTURE_MARK_TITLE='Spare cells' \
-	  PICTURE_MARK2="^($$(tail -n +2 $(ECO_BUILD)/reports/$(ECO_NAME)_binding.csv | cut -d, -f3 | paste -sd'|'))$$" \
+# Pictures of release 1.3's layout, as make release-1.3 built it from its commit, with every spare ringed and
+# the spares that ECO 2 used ringed again
+RELEASE_1_3_ECO := build/release-1.3/build/cpt_eco2
+picture-1.3:
+	@test -s $(RELEASE_1_3_ECO)/final/cpt.def || { echo "$@: no layout in $(RELEASE_1_3_ECO); run make release-1.3 first"; exit 1; }
+	$(MAKE) BUILD=$(RELEASE_1_3_ECO) PICTURE_MARK='^spare_' PICTURE_MARK_TITLE='Spare cells' \
+	  PICTURE_MARK2="^($$(tail -n +2 $(RELEASE_1_3_ECO)/reports/eco2_binding.csv | cut -d, -f3 | paste -sd'|'))$$" \
 	  PICTURE_MARK2_TITLE='Spares used by ECO 2' picture
 
-# Seeded DRC draws of the ECO's layout
+# Seeded DRC draws of release 1.3's layout, in its export
 # A sign-off run's DRC checks 36 of the die's 180 windows; each seed draws others. Every draw runs in a folder
 # of its own, so that make -j runs several side by side, each on DRC_JOBS cores. drc-coverage then maps the
 # windows that the default draw and the seeded draws checked, and lists the windows with changed wires or
 # standard-cell rows left out.
-DRC_CONFIG ?= signoff/cpt_$(ECO_NAME).toml
+DRC_RELEASE := build/release-1.3
+DRC_CONFIG ?= signoff/cpt_eco2.toml
 DRC_SEEDS ?= $(shell seq 1 47)
-DRC_PREFIX := build/signoff/$(ECO_NAME)_drc_seed
+DRC_PREFIX := build/signoff/eco2_drc_seed
 DRC_DRAWS := $(addprefix drc-draw-,$(DRC_SEEDS))
 DRC_JOBS ?= 4
 DIE_WIDTH := 149.688
@@ -281,14 +198,16 @@ DIE_HEIGHT := 115.56
 .PHONY: drc-draws drc-coverage $(DRC_DRAWS)
 drc-draws: $(DRC_DRAWS)
 $(DRC_DRAWS): drc-draw-%:
-	@mkdir -p $(ECO_BUILD)/logs
-	signoff run $(DRC_CONFIG) -j $(DRC_JOBS) --only drc --seed $* --out $(DRC_PREFIX)$* > $(ECO_BUILD)/logs/drc_seed$*.log 2>&1; \
-	  status=$$?; tail -n 1 $(ECO_BUILD)/logs/drc_seed$*.log; exit $$status
+	@test -s $(RELEASE_1_3_ECO)/final/cpt.def || { echo "$@: no layout in $(RELEASE_1_3_ECO); run make release-1.3 first"; exit 1; }
+	@mkdir -p $(RELEASE_1_3_ECO)/logs
+	cd $(DRC_RELEASE) && signoff run $(DRC_CONFIG) -j $(DRC_JOBS) --only drc --seed $* --out $(DRC_PREFIX)$* \
+	  > build/cpt_eco2/logs/drc_seed$*.log 2>&1; \
+	  status=$$?; tail -n 1 build/cpt_eco2/logs/drc_seed$*.log; exit $$status
 
 drc-coverage:
-	$${PYTHON_EXE:-python3} flow/drc_windows.py build/signoff/cpt_$(ECO_NAME)/drc \
-	  $$(ls -d $(DRC_PREFIX)*/drc | sort -V) --width $(DIE_WIDTH) --height $(DIE_HEIGHT) \
-	  --def $(ECO_BUILD)/final/cpt.def --changed-nets $(ECO_BUILD)/results/$(ECO_NAME)_changed_nets.txt
+	$${PYTHON_EXE:-python3} flow/drc_windows.py $(DRC_RELEASE)/build/signoff/cpt_eco2/drc \
+	  $$(ls -d $(DRC_RELEASE)/$(DRC_PREFIX)*/drc | sort -V) --width $(DIE_WIDTH) --height $(DIE_HEIGHT) \
+	  --def $(RELEASE_1_3_ECO)/final/cpt.def --changed-nets $(RELEASE_1_3_ECO)/results/eco2_changed_nets.txt
 
 # Power tables of the last whole sign-off run
 # The tables split the sign-off power by part, SRAM port, unit, clock gate, tree level and threshold voltage.
@@ -442,20 +361,14 @@ ci:
 	$(MAKE) ROUTER_STRICT=1 early
 	$(MAKE) ROUTER_STRICT=1 CHECK_STAGE=stitch check
 	$(MAKE) xcheck bench-sim result-gate bench-lanes power-check
-	$(MAKE) eco2-src
-	signoff run signoff/cpt_$(ECO_NAME).toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
-	  --out $(ECO_BUILD)/signoff_ci
-	$(MAKE) $(ECO_OPTIONS) xcheck bench-sim bench-lanes
 	@echo "ci: all steps passed"
 
-# Sign-off from a clean checkout to GDS
-# make signoff builds release 1.2, applies ECO 2 and signs off the ECO's layout; make signoff-1.2 signs off
-# release 1.2 alone. Each runs the whole sign-off first, then every own check on the same build. The own
-# checks run also where the sign-off fails, whose exit status is kept for the end. The clock report and the
-# stream-path table read the sign-off run's parasitics. SIGNOFF_ARGS can add --release or --record.
-# The power check's lockstep with release 1.1 holds for release 1.2's RTL only, since FULL changes the read
-# data and irq on purpose, so the ECO's sign-off runs it on release 1.2's sources, which the patch leaves
-# but for the three files that it changes.
+# Sign-off
+# Main's RTL is release 1.3's function, and no layout has been made from it yet, so make signoff signs off
+# release 1.3 by exporting its commit (make release-1.3). make signoff-run signs off a layout that this tree
+# built in BUILD, with SIGNOFF_CONFIG: the whole sign-off run first, then every own check on the same build.
+# The own checks run also where the sign-off fails, whose exit status is kept for the end. The clock report
+# and the stream-path table read the sign-off run's parasitics. SIGNOFF_ARGS can add --release or --record.
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF_CONFIG ?= signoff/cpt.toml
@@ -463,15 +376,7 @@ SIGNOFF_OUT := build/signoff/$(notdir $(basename $(SIGNOFF_CONFIG)))
 POWER_CHECK_DESIGN ?= $(DESIGN_JSON)
 POWER_CHECK_ROOT ?= $(RTL_ROOT)
 
-.PHONY: signoff-1.2 signoff-run
-signoff:
-	$(MAKE) gds
-	$(MAKE) eco2
-	$(MAKE) $(ECO_OPTIONS) SIGNOFF_CONFIG=signoff/cpt_$(ECO_NAME).toml POWER_CHECK_DESIGN=design.json POWER_CHECK_ROOT=. signoff-run
-
-signoff-1.2:
-	$(MAKE) gds
-	$(MAKE) SIGNOFF_CONFIG=signoff/cpt.toml signoff-run
+signoff: release-1.3
 
 signoff-run:
 	@mkdir -p $(LOGS)
@@ -494,28 +399,35 @@ signoff-run:
 
 # Rebuild and sign off an earlier release from its commit
 # The commit is exported into its own folder under build/, which runs its own make. A release's build never
-# reads main's files. make release-1.1 runs its whole sign-off; make release-1.1-views builds only the hand-off
-# views that its sign-off writes, those of the ECO 1 layout.
-RELEASE_1_1 := 662d4e6
+# reads main's files, and the export holds no locked files beside it, so its sign-off has no lock to compare.
+# make release-X runs that commit's whole make signoff: release 1.1's builds release 1.0's layout and applies
+# ECO 1, release 1.2's builds its own layout, and release 1.3's builds release 1.2's layout and applies ECO 2.
+# make release-1.1-views builds only the hand-off views that release 1.1's sign-off writes, those of the ECO 1
+# layout.
+RELEASE_COMMIT_1.1 := 662d4e6
+RELEASE_COMMIT_1.2 := cca92b7
+RELEASE_COMMIT_1.3 := f3a2f34
+RELEASE_1_1 := $(RELEASE_COMMIT_1.1)
 RELEASE_DIR := build/release-1.1
 RELEASE_MAKE := env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL make
 RELEASE_ECO_BUILD := build/cpt_eco1
 RELEASE_ECO_OPTIONS := BUILD=$(RELEASE_ECO_BUILD) DESIGN_JSON=$(RELEASE_ECO_BUILD)/design.json RTL_ROOT=$(RELEASE_ECO_BUILD)/src
 
-define export_release_1_1
-	@git cat-file -e $(RELEASE_1_1)^{commit} || { echo "$@: commit $(RELEASE_1_1) is not in this clone"; exit 1; }
-	rm -rf $(RELEASE_DIR)
-	mkdir -p $(RELEASE_DIR)/build
-	git archive $(RELEASE_1_1) | tar -x -C $(RELEASE_DIR)
+# $(1) is the release
+define export_release
+	@git cat-file -e $(RELEASE_COMMIT_$(1))^{commit} || { echo "$@: commit $(RELEASE_COMMIT_$(1)) is not in this clone; fetch the whole history (git fetch --unshallow)"; exit 1; }
+	rm -rf build/release-$(1)
+	mkdir -p build/release-$(1)/build
+	git archive $(RELEASE_COMMIT_$(1)) | tar -x -C build/release-$(1)
 endef
 
-release-1.1:
-	$(export_release_1_1)
-	@echo "release-1.1: make signoff in $(RELEASE_DIR), from commit $(RELEASE_1_1)"
-	cd $(RELEASE_DIR) && $(RELEASE_MAKE) signoff SIGNOFF_JOBS=$(SIGNOFF_JOBS) 2>&1 | tee signoff.log
+release-1.1 release-1.2 release-1.3: release-%:
+	$(call export_release,$*)
+	@echo "release-$*: make signoff in build/release-$*, from commit $(RELEASE_COMMIT_$*)"
+	cd build/release-$* && $(RELEASE_MAKE) signoff SIGNOFF_JOBS=$(SIGNOFF_JOBS) SIGNOFF_ARGS='$(SIGNOFF_ARGS)' 2>&1 | tee signoff.log
 
 release-1.1-views:
-	$(export_release_1_1)
+	$(call export_release,1.1)
 	@echo "release-1.1-views: make gds, eco1 and views in $(RELEASE_DIR), from commit $(RELEASE_1_1)"
 	cd $(RELEASE_DIR) && { $(RELEASE_MAKE) gds && $(RELEASE_MAKE) eco1 && \
 	  $(RELEASE_MAKE) $(RELEASE_ECO_OPTIONS) views; } 2>&1 | tee views.log
@@ -525,13 +437,13 @@ release-1.1-tables:
 	python3 tests/views/release_tables.py --views $(RELEASE_DIR)/$(RELEASE_ECO_BUILD)/views --release 1.1 \
 	  --commit $(RELEASE_1_1) --out $(VIEWS_REFERENCE)
 
-# Tables of release 1.2's views as this tree builds them, for the ECO's views check and Liberty comparison
-# They are written into the build folder from release 1.2's hand-off views and are not committed.
-RELEASE_1_2_TABLES := $(RELEASE_BUILD)/release_1_2_tables
+# Tables of release 1.2's views, as make release-1.2 left them, for comparing other views with
+# They are written into the build folder and are not committed.
+RELEASE_1_2_TABLES := build/release-1.2/tables
 release-1.2-tables:
-	$(MAKE) BUILD=$(RELEASE_BUILD) views
-	python3 tests/views/release_tables.py --views $(RELEASE_BUILD)/views --release 1.2 \
-	  --commit $$(git rev-parse --short HEAD) --out $(RELEASE_1_2_TABLES)
+	@test -d build/release-1.2/build/cpt/views || { echo "$@: no views in build/release-1.2; run make release-1.2 first"; exit 1; }
+	python3 tests/views/release_tables.py --views build/release-1.2/build/cpt/views --release 1.2 \
+	  --commit $(RELEASE_COMMIT_1.2) --out $(RELEASE_1_2_TABLES)
 
 clean:
 	rm -rf $(BUILD)

@@ -98,7 +98,7 @@ module cpt #(
   logic [7:0]         status_overrun_count;
   logic [7:0]         status_spacing_count;
   logic [7:0]         status_slip_count;
-  logic [4:0]         status_events;
+  logic [5:0]         status_events;
   logic [6:0]         setting_code_length;
   logic [3:0]         setting_chip_length;
   logic [3:0]         setting_chip_on;

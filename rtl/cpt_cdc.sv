@@ -28,7 +28,7 @@ module cpt_cdc (
   output logic [7:0]   status_overrun_count,
   output logic [7:0]   status_spacing_count,
   output logic [7:0]   status_slip_count,
-  output logic [4:0]   status_events,
+  output logic [5:0]   status_events,
   input  logic         record_wait,
   input  logic [6:0]   record_index,
   output logic         record_done,
@@ -297,6 +297,8 @@ module cpt_cdc (
   assign status_events[2] = status_spacing_count > previous_spacing_count;
   assign status_events[3] = status_slip_count > previous_slip_count;
   assign status_events[4] = previous_armed & ~status_armed;
+  // The record space is full once the count reaches 128, the only count with bit 7 set.
+  assign status_events[5] = status_record_count[7] & ~previous_record_count[7];
 
   // Request the record
   assign record_launch = record_wait & ~record_request & ~record_acknowledge_sync & ~core_reset;

@@ -26,7 +26,7 @@ module cpt_regs #(
   input  logic [7:0]   status_overrun_count,
   input  logic [7:0]   status_spacing_count,
   input  logic [7:0]   status_slip_count,
-  input  logic [4:0]   status_events,
+  input  logic [5:0]   status_events,
   output logic [6:0]   setting_code_length,
   output logic [3:0]   setting_chip_length,
   output logic [3:0]   setting_chip_on,
@@ -67,11 +67,11 @@ module cpt_regs #(
   localparam logic [6:0] ADDRESS_CODE            = 7'h04;
   localparam logic [1:0] ADDRESS_RECORD          = 2'b01;
 
-  logic [4:0]   irq_enable;
-  logic [4:0]   irq_status;
-  logic [4:0]   irq_enable_next;
-  logic [4:0]   irq_status_next;
-  logic [4:0]   irq_clear;
+  logic [5:0]   irq_enable;
+  logic [5:0]   irq_status;
+  logic [5:0]   irq_enable_next;
+  logic [5:0]   irq_status_next;
+  logic [5:0]   irq_clear;
   logic [6:0]   code_length_next;
   logic [3:0]   chip_length_next;
   logic [3:0]   chip_on_next;
@@ -100,7 +100,7 @@ module cpt_regs #(
   // Merge the data-phase write
   always_comb begin
     irq_enable_next = irq_enable;
-    irq_clear = 5'd0;
+    irq_clear = 6'd0;
     code_length_next = setting_code_length;
     chip_length_next = setting_chip_length;
     chip_on_next = setting_chip_on;
@@ -118,8 +118,8 @@ module cpt_regs #(
     code_next = setting_code;
     if (register_write) begin
       case (data_address)
-        ADDRESS_IRQ_ENABLE: irq_enable_next = write_data[4:0];
-        ADDRESS_IRQ_STATUS: irq_clear = write_data[4:0];
+        ADDRESS_IRQ_ENABLE: irq_enable_next = write_data[5:0];
+        ADDRESS_IRQ_STATUS: irq_clear = write_data[5:0];
         ADDRESS_CODE_LENGTH: code_length_next = write_data[6:0];
         ADDRESS_CHIP_LENGTH: chip_length_next = write_data[3:0];
         ADDRESS_CHIP_ON: chip_on_next = write_data[3:0];
@@ -158,8 +158,8 @@ module cpt_regs #(
   // Store the interrupt registers
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
-      irq_enable <= 5'd0;
-      irq_status <= 5'd0;
+      irq_enable <= 6'd0;
+      irq_status <= 6'd0;
       irq <= 1'b0;
     end else begin
       irq_enable <= irq_enable_next;
@@ -225,8 +225,8 @@ module cpt_regs #(
     case (access_address)
       ADDRESS_CTRL: begin
       end
-      ADDRESS_IRQ_ENABLE: read_data[4:0] = irq_enable_next;
-      ADDRESS_IRQ_STATUS: read_data[4:0] = irq_status_next;
+      ADDRESS_IRQ_ENABLE: read_data[5:0] = irq_enable_next;
+      ADDRESS_IRQ_STATUS: read_data[5:0] = irq_status_next;
       ADDRESS_STATUS: begin
         read_data[0] = status_armed;
         read_data[1] = command_busy;
