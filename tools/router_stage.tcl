@@ -6,11 +6,8 @@ puts "stage $stage: [clock format [clock seconds] -format %T]"
 # Name the checks by which the run ends
 # The grid is whole only while no cell sits off its rows, scan inputs are timed only once the chains are stitched, and placement is legal only from detailed placement on.
 switch -- $stage {
-    floorplan - views - check - eco2_route {
+    floorplan - views - check {
         check_run {}
-    }
-    eco2 {
-        check_run {placement power_grid clocked}
     }
     pdn - scan_swap {
         check_run {power_grid}
