@@ -216,6 +216,11 @@ TEXT_SIZE = 2.6
 PIN_TEXT_SIZE = 2.2
 MARGIN = 7.0
 LEGEND_PITCH = 4.2
+LEGEND_INDENT = 7.0
+LEGEND_GAP = 3.0
+# The viewer's font draws a character about 0.93 of the text size wide; the estimate rounds up so that no
+# title is cut at the picture's edge.
+CHARACTER_WIDTH = 1.0 * TEXT_SIZE
 MARK_RADIUS = 2.0
 MARK_COLOURS = ("#000000", "#d40000")
 MARK_WIDTH = 0.5
@@ -338,16 +343,19 @@ def draw(design, sizes, blocks, labels, source, path, width, mark_sets):
         else:
             text(pin_names, name, middle, die.bottom - offset, valign=0, size=PIN_TEXT_SIZE)
 
-    # Draw the legend under the die
+    # Draw the legend under the die, in two columns as wide as their longest titles
     legend = picture.layer("#000000")
     rows = (len(legend_items) + 1) // 2
-    column_width = die.width() / 2
+    widths = [LEGEND_INDENT + max(len(title) for _, title, _, _ in column) * CHARACTER_WIDTH
+              for column in (legend_items[:rows], legend_items[rows:])]
+    columns = [die.left, die.left + max(die.width() / 2, widths[0] + LEGEND_GAP)]
+    right = max(die.right + MARGIN, columns[1] + widths[1] + LEGEND_GAP)
     top = die.bottom - MARGIN
     for index, (_, title, colour, _) in enumerate(legend_items):
-        x = die.left + (index // rows) * column_width
+        x = columns[index // rows]
         y = top - (index % rows) * LEGEND_PITCH
         picture.layer(colour, "#000000").insert(db.DBox(x, y - 2.6, x + 5.0, y))
-        text(legend, title, x + 7.0, y - 1.3, halign=0)
+        text(legend, title, x + LEGEND_INDENT, y - 1.3, halign=0)
 
     # Name the source under the legend
     bottom = top - rows * LEGEND_PITCH
@@ -355,7 +363,7 @@ def draw(design, sizes, blocks, labels, source, path, width, mark_sets):
     text(caption, f"Drawn by make picture from {os.path.basename(source)}", die.right, bottom, halign=2, valign=0,
          size=PIN_TEXT_SIZE)
     bottom -= PIN_TEXT_SIZE + 1.5
-    frame = db.DBox(die.left - MARGIN, bottom, die.right + MARGIN, die.top + MARGIN)
+    frame = db.DBox(die.left - MARGIN, bottom, right, die.top + MARGIN)
     height = picture.render(path, width, frame)
     print(f"wrote {path}, {width} x {height} px")
     return counts

@@ -10,7 +10,7 @@ stage, the whole sign-off run of ``signoff/cpt_eco1.toml`` and every project
 check on the ECO's layout. It took 33 minutes on 15 cores, beside a layout
 and a partial sign-off run of main, and ended::
 
-    N/A   lock         there is no ../shared/lock, so nothing was compared
+    N/A   lock
     PASS  frozen       7 of 7 items passed, 186 s
     PASS  goals        13 of 13 items passed, 0 s
     PASS  faults       3 of 3 items passed, 97 s
@@ -18,9 +18,9 @@ and a partial sign-off run of main, and ended::
     SIGNOFF PASS cpt_eco1: 30 passed; not applicable: lock, antenna, rebuilt, levels
     signoff: the sign-off run and every own check passed
 
-The lock check has nothing to compare in the export, because no ``../shared``
-stands beside ``build/release-1.1/``. Release 1.1 was signed off with its lock
-compared in run 14.
+An export has no locked copies beside it, so the sign-off's lock check has
+nothing to compare there. Release 1.1 was signed off with its lock compared
+in run 14.
 
 The rebuilt files equal run 13's byte for byte:
 

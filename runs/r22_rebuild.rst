@@ -11,8 +11,8 @@ cores), and ended::
     SIGNOFF PASS cpt: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
     signoff: the sign-off run and every own check passed
 
-The lock check has nothing to compare in a clone with no ``../shared``
-beside it; the release run (run 21) compared it. The record check passed
+A clone has no locked copies beside it, so the sign-off's lock check has
+nothing to compare there; the release run (run 21) compared it. The record check passed
 against ``signoff.csv`` (run 20).
 
 The final DEF and netlist came out byte for byte run 20's, as did the hand-off

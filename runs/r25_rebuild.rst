@@ -12,8 +12,8 @@ draws at a time, and ended::
     SIGNOFF PASS cpt_eco2: 30 passed; not applicable: lock, antenna, rebuilt, levels
     signoff: the sign-off run and every own check passed
 
-The lock check has nothing to compare in a clone with no ``../shared``
-beside it; the release run (run 24) compared it. The record check passed
+A clone has no locked copies beside it, so the sign-off's lock check has
+nothing to compare there; the release run (run 24) compared it. The record check passed
 against ``signoff.csv`` (run 23).
 
 Release 1.2's final DEF and netlist came out byte for byte run 20's, and the

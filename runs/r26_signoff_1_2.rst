@@ -11,8 +11,9 @@ and three DRC draws, and ended::
     SIGNOFF PASS cpt: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
     signoff: the sign-off run and every own check passed
 
-The lock check had nothing to compare in a clone with no ``../shared``
-beside it; run 28 ran the same target in the working tree, where it did.
+A clone has no locked copies beside it, so the sign-off's lock check had
+nothing to compare there; run 28 ran the same target in the working tree,
+where it did.
 ``signoff/cpt.toml`` freezes nothing, so ``frozen`` is not applicable. The
 record check compared the run's 25 main figures with the ``cpt`` rows of
 ``signoff.csv`` (run 20) and passed; every one of the 23 recorded figures

@@ -2,8 +2,8 @@ Run 28: release 1.2 signed off alone in the working tree
 ========================================================
 
 ``make signoff-1.2 SIGNOFF_JOBS=4`` ran in the working tree of main, whose
-build files were those of commit 33cf946, with ``../shared`` beside it so
-that the lock check had the locked files to compare. Release 1.2's layout was
+build files were those of commit 33cf946, with the locked copies beside it,
+so that the lock check had them to compare. Release 1.2's layout was
 the one that run 27 had built on the same files, so ``make gds`` found every
 stage up to date, and the target ran the whole sign-off run of
 ``signoff/cpt.toml`` and every project check on release 1.2's final layout.
