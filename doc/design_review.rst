@@ -523,9 +523,11 @@ ECO plan
 ~~~~~~~~
 
 The patched logic is built from the spare cells alone, in M1 to M5 and V1 to
-V4. ``eco/eco2_map.txt`` gives each gate's kind and nets, and
-``flow/eco_spares.py`` checks the patched netlist against the netlist of the
-patched RTL before the layout changes.
+V4. The ECO's map (``eco/eco2_map.txt`` in release 1.3's commit, f3a2f34)
+gives each gate's kind and nets, and ``flow/eco_spares.py`` in the same
+commit checks the patched netlist against the netlist of the patched RTL
+before the layout changes. Main has since folded the patches into ``rtl/``
+and ``tb/``, and builds release 1.3 from that commit.
 
 =================  ======  ========================================================
 Function           Spares  Built on

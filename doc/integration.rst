@@ -28,15 +28,16 @@ release 1.1's views must be timed again with release 1.3's.
 Hand-off views
 --------------
 
-``make signoff`` builds release 1.2's layout, applies ECO 2 to it and writes
-release 1.3's views into ``build/cpt_eco2/views/`` from the ECO's final
-database. It then checks that they load together, agree, and keep release
-1.1's outline, pins and pin order (see below). ``make signoff-1.2`` signs off
-release 1.2 alone and writes its views into ``build/cpt/views/``, and ``make
-views`` and ``make views-check`` write and check release 1.2's views alone.
-``make release-1.1`` writes release 1.1's views into
-``build/release-1.1/build/cpt_eco1/views/``, and ``make release-1.1-views``
-builds those views alone.
+Each release is built and signed off from its own commit. ``make
+release-1.3`` (which ``make signoff`` runs) exports release 1.3's commit into
+``build/release-1.3/``, builds release 1.2's layout there, applies ECO 2 and
+writes release 1.3's views into ``build/release-1.3/build/cpt_eco2/views/``
+from the ECO's final database. It then checks that they load together, agree,
+and keep release 1.1's outline, pins and pin order (see below). ``make
+release-1.2`` writes release 1.2's views into
+``build/release-1.2/build/cpt/views/`` and ``make release-1.1`` release 1.1's
+into ``build/release-1.1/build/cpt_eco1/views/``. ``make release-1.1-views``
+builds release 1.1's views alone.
 
 =====================  ==========================================================  ===============================
 File                   Contents                                                    You use it for
