@@ -17,6 +17,9 @@ RECORDS = 128
 ALLOWED_LANES = (24, 25, 27, 28, 29, 32, 33, 34, 35, 40, 41, 42, 43, 54, 55, 56)
 LANES = 35
 CORDIC_ANGLES = (8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1, 1, 0)
+SAMPLE_RATE_KHZ = 998_400
+CLOCK_KHZ = 1_123_200
+FAST_CLOCK_KHZ = 1_248_000
 
 # Back end stages in core cycles, from the RTL
 PASS_START_CYCLES = 3
@@ -45,6 +48,34 @@ def round_ties_away(x, shift):
     half = 1 << (shift - 1)
     magnitude = (abs(x) + half) >> shift
     return -magnitude if x < 0 else magnitude
+
+
+# Deliver samples
+
+def cadence(clock_khz):
+    common = math.gcd(SAMPLE_RATE_KHZ, clock_khz)
+    return SAMPLE_RATE_KHZ // common, clock_khz // common
+
+
+# Step a phase accumulator by the sample rate in every clk cycle. A cycle holds a sample when
+# the accumulator passes the clock rate. The two rates have an exact ratio, so the pattern
+# repeats and start only chooses where the gaps fall.
+def valid_cadence(cycles, clock_khz, start=0):
+    assert 0 <= start < clock_khz
+    valid = []
+    phase = start
+    for _ in range(cycles):
+        phase += SAMPLE_RATE_KHZ
+        valid.append(int(phase >= clock_khz))
+        phase -= clock_khz * valid[-1]
+    return valid
+
+
+def check_cadence(valid, clock_khz):
+    samples, block = cadence(clock_khz)
+    totals = np.convolve(np.asarray(valid, dtype=np.int64), np.ones(block, dtype=np.int64), "valid")
+    wrong = np.flatnonzero(totals != samples)
+    assert not wrong.size, f"{totals[wrong[0]]} samples in the {block} cycles from cycle {wrong[0]}, not {samples}"
 
 
 # Derotate
@@ -660,6 +691,23 @@ def check_simulation(settings, stimulus, simulation):
     assert simulation.spacing_count == min(255, spacing_errors), "spacing count"
 
 
+# Mark every listed cycle and draw samples and res_ready at random
+def random_stimulus(rng, valid, markers):
+    stimulus = []
+    for cycle, sample in enumerate(valid):
+        marker = cycle in markers
+        i, q = (int(value) for value in rng.integers(-128, 128, 2))
+        stimulus.append((int(sample or marker), int(marker), i, q, int(rng.integers(0, 4) > 0)))
+    return stimulus
+
+
+def check_simulations(settings, stimulus, lane_counts):
+    for lanes in lane_counts:
+        simulation = simulate(settings, stimulus, lanes)
+        assert len(simulation.accepted) == 4 and simulation.overrun_count == 2, simulation.ignored
+        check_simulation(settings, stimulus, simulation)
+
+
 def run_checks():
     rng = np.random.default_rng(20240101)
     print("checking rounding at ties")
@@ -684,16 +732,32 @@ def run_checks():
     print("checking a cycle-level simulation against closed forms at 24, 35 and 56 lanes")
     settings = Settings(8, 2, 2, 3, 5, 700, 123456789, 10, 128, 16, 128, 100, 2, 0x4000,
                         [int(bits) for bits in rng.integers(0, 4, 127)])
-    stimulus = []
-    for cycle in range(3000):
-        marker = cycle in (4, 30, 706, 1405, 1600, 2105)
-        valid = marker or cycle % 9 != (cycle // 9) % 9
-        i, q = (int(value) for value in rng.integers(-128, 128, 2))
-        stimulus.append((int(valid), int(marker), i, q, int(rng.integers(0, 4) > 0)))
-    for lanes in (min(ALLOWED_LANES), LANES, max(ALLOWED_LANES)):
-        simulation = simulate(settings, stimulus, lanes)
-        assert len(simulation.accepted) == 4 and simulation.overrun_count == 2, simulation.ignored
-        check_simulation(settings, stimulus, simulation)
+    lane_counts = (min(ALLOWED_LANES), LANES, max(ALLOWED_LANES))
+    moving_gaps = [int(cycle % 9 != (cycle // 9) % 9) for cycle in range(3000)]
+    check_simulations(settings, random_stimulus(rng, moving_gaps, (4, 30, 706, 1405, 1600, 2105)), lane_counts)
+
+    print("checking the sample cadence at 1.1232 and 1.248 GHz")
+    assert valid_cadence(18, CLOCK_KHZ) == ([0] + [1] * 8) * 2
+    assert valid_cadence(10, FAST_CLOCK_KHZ) == [0, 1, 1, 1, 1] * 2
+    for clock_khz in (CLOCK_KHZ, FAST_CLOCK_KHZ):
+        block = cadence(clock_khz)[1]
+        for step in range(block):
+            check_cadence(valid_cadence(1000, clock_khz, step * clock_khz // block), clock_khz)
+
+    # Move one gap a cycle later, which the check must reject
+    moved = valid_cadence(100, FAST_CLOCK_KHZ)
+    moved[50:52] = [1, 0]
+    try:
+        check_cadence(moved, FAST_CLOCK_KHZ)
+    except AssertionError as error:
+        print(f"  a gap moved by one cycle is rejected: {error}")
+    else:
+        raise AssertionError("the cadence check passed a gap moved by one cycle")
+
+    print("checking a cycle-level simulation on the 4-of-5 cadence at 24, 35 and 56 lanes")
+    stimulus = random_stimulus(rng, valid_cadence(3000, FAST_CLOCK_KHZ), (4, 31, 706, 1406, 1601, 2106))
+    check_cadence([word[0] for word in stimulus], FAST_CLOCK_KHZ)
+    check_simulations(settings, stimulus, lane_counts)
     print("all model checks passed")
 
 
