@@ -62,6 +62,7 @@ class Design:
     amplitude: float = 40
     fixed_gaps: bool = False
     taken_while_pending: int = 0
+    clock_khz: int = model.CLOCK_KHZ
 
 
 # Build codes
@@ -161,11 +162,25 @@ def fixed_gap_pattern(rng, cycles, forced_valid):
     return valid
 
 
+# Start the cadence at the first phase that leaves every marker on a sample
+def cadence_pattern(cycles, clock_khz, markers):
+    block = model.cadence(clock_khz)[1]
+    for step in range(block):
+        valid = np.array(model.valid_cadence(cycles, clock_khz, step * clock_khz // block), dtype=np.int64)
+        if valid[markers].all():
+            model.check_cadence(valid, clock_khz)
+            return valid
+    raise ValueError(f"no start of the cadence puts every marker on a sample at {clock_khz} kHz")
+
+
 def build_stimulus(design, rng):
     settings = design.settings
     N = settings.symbol_length
     code = np.array(model.expand_code(settings.chips(), settings.chip_length, settings.chip_on))
-    if design.fixed_gaps:
+    if design.clock_khz != model.CLOCK_KHZ:
+        valid = cadence_pattern(design.cycles, design.clock_khz, design.markers + design.gap_markers)
+        noise_i_rng = noise_q_rng = garbage_rng = rng
+    elif design.fixed_gaps:
         gap_rng, noise_i_rng, noise_q_rng, garbage_rng = (np.random.default_rng([SEED, *design.name.encode(), k])
                                                           for k in range(4))
         valid = fixed_gap_pattern(gap_rng, design.cycles, set(design.markers))
@@ -225,13 +240,13 @@ def fixed_segments(markers, paths, amplitude):
     return [Segment(marker, paths, amplitude) for marker in markers]
 
 
-def end_after_last_fragment(markers, settings):
-    return markers[-1] + settings.symbols * settings.symbol_length * BLOCK // 8 + 40
+def end_after_last_fragment(markers, settings, block=BLOCK):
+    return markers[-1] + settings.symbols * settings.symbol_length * block // (block - 1) + 40
 
 
 # Bound a fragment's own length, from its marker to its last sample, with one gap in every block.
-def own_length_bound(samples):
-    return samples + samples // (BLOCK - 1) + 2
+def own_length_bound(samples, block=BLOCK):
+    return samples + samples // (block - 1) + 2
 
 
 # Space markers at the specification's minimum: own length, result latency, the 162 result words
@@ -239,21 +254,34 @@ def own_length_bound(samples):
 WORKLOAD_SHIFTS = (0, -8, 8, -8, 0)
 
 
-def workload(rng):
-    carrier = 0.0021
+def nominal_train(name, fragments, carrier, clock_khz):
+    block = model.cadence(clock_khz)[1]
     latency = model.result_latency(1016, model.LANES, 38, 16)
-    spacing = own_length_bound(8 * 1016) + latency + model.RESULT_WORDS + 8
+    spacing = own_length_bound(8 * 1016, block) + latency + model.RESULT_WORDS + 8
     settings = settings_for(code_field(m_sequence()), 127, 8, 4, 8, 1008, spacing, carrier, 3000, 5000,
                             peak_ratio=80)
     markers = [20]
-    for shift in WORKLOAD_SHIFTS[1:]:
+    for shift in WORKLOAD_SHIFTS[1:fragments]:
         markers.append(markers[-1] + settings.spacing + shift)
     paths = [Path(24, 0.5 * np.exp(0.3j)), Path(30, 1.0 * np.exp(2.1j)), Path(43, 0.3 * np.exp(-1.2j))]
-    summary = (f"nominal settings, five fragments at the minimum spacing of {settings.spacing:,} cycles, some 8 cycles "
-               "early, consumer never stalls")
-    return Design("workload", summary, settings,
-                  end_after_last_fragment(markers, settings), markers, fixed_segments(markers, paths, 40),
-                  carrier, 3.0)
+    return Design(name, "", settings, end_after_last_fragment(markers, settings, block), markers,
+                  fixed_segments(markers, paths, 40), carrier, 3.0, clock_khz=clock_khz)
+
+
+def workload(rng):
+    design = nominal_train("workload", 5, 0.0021, model.CLOCK_KHZ)
+    design.summary = (f"nominal settings, five fragments at the minimum spacing of {design.settings.spacing:,} "
+                      "cycles, some 8 cycles early, consumer never stalls")
+    return design
+
+
+# Keep the carrier of the workload in hertz, so that it turns 0.9 times as far in a cycle of 801 ps.
+def four_in_five(rng):
+    carrier = 0.0021 * model.CLOCK_KHZ / model.FAST_CLOCK_KHZ
+    design = nominal_train("four_in_five", 4, carrier, model.FAST_CLOCK_KHZ)
+    design.summary = (f"as workload for the 1.248 GHz grade, samples in 4 of 5 cycles, four fragments at the "
+                      f"minimum spacing of {design.settings.spacing:,} cycles, some 8 cycles early")
+    return design
 
 
 def short(rng):
@@ -523,6 +551,7 @@ CASES = [
     (lanes40, expect_edges),
     (lanes56, expect_edges),
     (late_addition, expect_late_addition),
+    (four_in_five, expect_plain(4)),
 ]
 
 
@@ -600,7 +629,15 @@ def write_readme(rows):
     ]
     lines += table(["File", "Contents"], FILES)
     lines += ["", "Stream word c holds the output for the sample of stimulus cycle c, which",
-              "leaves 6 cycles later, and its data are 0 when ``rx_valid`` is low.", ""]
+              "leaves 6 cycles later, and its data are 0 when ``rx_valid`` is low.", "",
+              "The front end's 998.4 Msps arrive in 8 of 9 cycles of the 1.1232 GHz core clock. The",
+              "cases for that grade drop one cycle at a random place in every block of 9, never on a",
+              "marker. The case ``four_in_five`` is made for the 1.248 GHz grade, where the samples",
+              "arrive in 4 of 5 cycles. Its ``rx_valid`` comes from a phase accumulator that adds the",
+              "sample rate in every cycle and takes a sample each time it passes the clock rate. The",
+              "ratio is exactly 4 / 5, so that gives one gap in every 5 cycles at a fixed place, and",
+              "the place is chosen so that no marker falls in a gap. A case is given in cycles, so",
+              "the testbench can play it at either clock period.", ""]
     lines += table(["Word", "Meta contents"], META)
     lines += ["", "The model decides which markers the core takes for the lane count of meta word 9, so",
               "a case holds at that ``LANES`` alone."]
