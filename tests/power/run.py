@@ -1,4 +1,4 @@
-# SRAM clock gates and lockstep with release 1.1, over every testbench run
+# SRAM clock gates and lockstep with release 1.1 and the FULL interrupt, over every testbench run
 
 import argparse
 import json
@@ -15,7 +15,7 @@ ROOT = os.path.dirname(os.path.dirname(HERE))
 sys.path.insert(0, HERE)
 sys.path.insert(0, os.path.join(ROOT, "tests", "scan_shift"))
 from liberty_cells import CellError, kit_cells_in, read_cells, write_models  # noqa: E402
-from release_rtl import ECO_PATCH, RELEASE_COMMIT, ReleaseError, write_release  # noqa: E402
+from release_rtl import PREFIX, REFERENCE, ReleaseError, origin_text, write_release  # noqa: E402
 
 SRAM_MODELS = ("tb/models/fakeram7_128x64.v", "tb/models/fakeram_256x64.v", "tb/models/fakeregfile_128x64.v")
 CHECKS = ("tests/power/sram_gate_check.sv", "tests/power/release_lockstep.sv")
@@ -108,7 +108,7 @@ def judge(lines, code):
 
 def main():
     parser = argparse.ArgumentParser(description="Run every testbench run of design.json with the SRAM clock gate "
-                                     "check and the lockstep check against release 1.1 bound into cpt.")
+                                     f"check and the lockstep check against {REFERENCE} bound into cpt.")
     parser.add_argument("--design", default="design.json", help="design description, from the project's root")
     parser.add_argument("--rtl-root", default=ROOT, help="folder that holds the RTL files design.json names")
     parser.add_argument("--work", default="build/power_check")
@@ -136,16 +136,14 @@ def main():
         return 1
     progress(f"RTL under test from {os.path.abspath(arguments.rtl_root)}, {len(design_files)} files")
 
-    # Write release 1.1's RTL with its modules renamed
+    # Write the reference RTL with its modules renamed
     try:
-        release_files, modules, checked = write_release(design_path, os.path.join(work, "release_1_1"))
+        release_files, modules, missing_commits = write_release(design_path, os.path.join(work, "release_1_1"))
     except ReleaseError as error:
-        progress(f"FAIL: release 1.1's RTL: {error}")
+        progress(f"FAIL: {REFERENCE}: {error}")
         return 1
-    origin = (f"equal to commit {RELEASE_COMMIT} with {ECO_PATCH} applied" if checked else
-              f"as committed in tests/cases/release_1_1, not checked against commit {RELEASE_COMMIT}, "
-              f"which this clone lacks")
-    progress(f"release 1.1: {len(release_files)} files {origin}, {len(modules)} modules renamed r11_*")
+    progress(f"{REFERENCE}: {origin_text(len(release_files), missing_commits)}, {len(modules)} modules renamed "
+             f"{PREFIX}*")
 
     # Write the models of the kit cells that both copies use
     models = os.path.join(work, "cells.v")
