@@ -148,8 +148,7 @@ def release_text(name, notes=None):
 
 
 # Text of the copy in tests/cases, or None where the reference equals main's file
-def case_text(name, notes=None):
-    text = release_text(name, notes)
+def case_text(name, text):
     with open(os.path.join(ROOT, "rtl", name), newline="") as handle:
         return None if handle.read() == text else HEADER + text
 
@@ -202,12 +201,14 @@ def write_release(design_path, out_dir):
             sources[name] = handle.read()
         if missing:
             continue
-        expected = case_text(name)
-        if (expected if expected is not None else release_text(name)) != sources[name]:
+        text = release_text(name)
+        expected = case_text(name, text)
+        if path == copy and expected is None:
+            raise ReleaseError(f"tests/cases/release_1_1 holds {name}, whose reference equals main's; "
+                               f"write the copies again with --write-cases")
+        if sources[name] != (text if expected is None else expected):
             raise ReleaseError(f"{os.path.relpath(path, ROOT)} differs from {name} of {REFERENCE} "
                                f"({ORIGIN}); write the copies again with --write-cases")
-        if expected is not None and path != copy:
-            raise ReleaseError(f"tests/cases/release_1_1 lacks {name}; write the copies again with --write-cases")
     if not missing:
         strays = sorted(set(name for name in os.listdir(CASES) if name.endswith(".sv")) - set(names))
         if strays:
@@ -242,7 +243,7 @@ def write_cases(design_path):
     texts = {}
     notes = []
     for name in names:
-        texts[name] = case_text(name, notes)
+        texts[name] = case_text(name, release_text(name, notes))
     os.makedirs(CASES, exist_ok=True)
     written = []
     for name, text in texts.items():
