@@ -1,8 +1,9 @@
-// Lockstep check against release 1.1
+// Lockstep check against release 1.1 with the FULL interrupt
 `timescale 1ns / 1ps
 
 // Compare two values bit for bit in four states
-// Unknown bits must be unknown in both copies, and equal values that hold an unknown bit are counted.
+// Unknown bits must be unknown in both copies. Equal values that hold an unknown bit are counted, and counted
+// apart after start-up, which ends with the first edge of the comparer's clock that sees both resets released.
 package power_compare_pkg;
 
   localparam int PRINT_LIMIT = 10;
@@ -18,7 +19,9 @@ package power_compare_pkg;
     longint compares = 0;
     longint unknowns = 0;
     longint differences = 0;
+    bit     running = 1'b0;
     longint field_unknowns [string];
+    longint field_running_unknowns [string];
     realtime field_last_unknown [string];
 
     function new(input string name);
@@ -32,13 +35,17 @@ package power_compare_pkg;
       if (main_value !== release_value) begin
         differences++;
         if (differences <= PRINT_LIMIT) begin
-          $error("power lockstep: %s: %0.3f ns: %s is %0h in main, %0h in release 1.1", name, $realtime, field,
-                 main_value, release_value);
+          $error("power lockstep: %s: %0.3f ns: %s is %0h in main, %0h in release 1.1 with FULL", name, $realtime,
+                 field, main_value, release_value);
         end
       end else if (^main_value === 1'bx) begin
         unknowns++;
-        if (!field_unknowns.exists(field)) field_unknowns[field] = 0;
+        if (!field_unknowns.exists(field)) begin
+          field_unknowns[field] = 0;
+          field_running_unknowns[field] = 0;
+        end
         field_unknowns[field]++;
+        if (running) field_running_unknowns[field]++;
         field_last_unknown[field] = $realtime;
       end
     endfunction
@@ -52,6 +59,7 @@ module power_stream_compare #(
   parameter bit    READS = 1'b1
 ) (
   input logic        clk,
+  input logic        running,
   input logic        main_enable,
   input logic        main_write,
   input logic [7:0]  main_address,
@@ -73,6 +81,7 @@ module power_stream_compare #(
   // An enable that is unknown in either copy counts as an access, so that its fields are compared too.
   always @(posedge clk) begin
     check.edges++;
+    check.running = running;
     if (read_pending) begin
       check.read_words++;
       check.compare("read data", main_read_data, release_read_data);
@@ -160,7 +169,7 @@ module power_lockstep_check #(
   logic        release_irq;
   logic [7:0]  release_scan_out;
 
-  // Release 1.1 on the same inputs
+  // Release 1.1 with FULL on the same inputs
   r11_cpt #(
     .LANES (LANES)
   ) u_release (
@@ -197,12 +206,27 @@ module power_lockstep_check #(
     .scan_out      (release_scan_out)
   );
 
+  // Note the end of start-up on each clock
+  // The flags change after the edge's compares, so the edge that first sees both resets released still
+  // belongs to start-up, since its compares see the values from before it.
+  logic core_running = 1'b0;
+  logic fabric_running = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b1 && hresetn === 1'b1) core_running <= 1'b1;
+  end
+
+  always @(posedge hclk) begin
+    if (rst_n === 1'b1 && hresetn === 1'b1) fabric_running <= 1'b1;
+  end
+
   // Compare the outputs of each clock at its rising edge
   comparer core_outputs = new("outputs on clk");
   comparer fabric_outputs = new("outputs on hclk");
 
   always @(posedge clk) begin
     core_outputs.edges++;
+    core_outputs.running = core_running;
     core_outputs.compare("str_i", 64'(str_i), 64'(release_str_i));
     core_outputs.compare("str_q", 64'(str_q), 64'(release_str_q));
     core_outputs.compare("str_valid", 64'(str_valid), 64'(release_str_valid));
@@ -215,13 +239,14 @@ module power_lockstep_check #(
 
   always @(posedge hclk) begin
     fabric_outputs.edges++;
+    fabric_outputs.running = fabric_running;
     fabric_outputs.compare("ahb_hrdata", 64'(ahb_hrdata), 64'(release_ahb_hrdata));
     fabric_outputs.compare("ahb_hreadyout", 64'(ahb_hreadyout), 64'(release_ahb_hreadyout));
     fabric_outputs.compare("ahb_hresp", 64'(ahb_hresp), 64'(release_ahb_hresp));
     fabric_outputs.compare("irq", 64'(irq), 64'(release_irq));
   end
 
-  // Gather the symbol RAM pins of release 1.1
+  // Gather the symbol RAM pins of the reference
   logic [3:0]       release_sym_read_enable;
   logic [3:0][6:0]  release_sym_read_address;
   logic [3:0][63:0] release_sym_read_data;
@@ -257,6 +282,7 @@ module power_lockstep_check #(
       .READS (1'b1)
     ) u_read (
       .clk                (clk),
+      .running            (core_running),
       .main_enable        (sym_read_enable[ram]),
       .main_write         (1'b0),
       .main_address       (8'(sym_read_address[ram])),
@@ -274,6 +300,7 @@ module power_lockstep_check #(
       .READS (1'b0)
     ) u_write (
       .clk                (clk),
+      .running            (core_running),
       .main_enable        (sym_write_enable[ram]),
       .main_write         (sym_write_enable[ram]),
       .main_address       (8'(sym_write_address[ram])),
@@ -292,6 +319,7 @@ module power_lockstep_check #(
     .READS (1'b1)
   ) u_tap (
     .clk                (clk),
+    .running            (core_running),
     .main_enable        (tap_enable),
     .main_write         (tap_write),
     .main_address       (tap_address),
@@ -309,6 +337,7 @@ module power_lockstep_check #(
     .READS (1'b1)
   ) u_rec (
     .clk                (clk),
+    .running            (core_running),
     .main_enable        (rec_enable),
     .main_write         (rec_write),
     .main_address       (8'(rec_address)),
@@ -334,8 +363,9 @@ module power_lockstep_check #(
                $sformatf("%0d compares, %0d with unknown bits, %0d differences", item.compares, item.unknowns,
                          item.differences));
       foreach (item.field_unknowns[field]) begin
-        $display("POWER LOCKSTEP %s: unknown in both: %s, %0d compares, the last at %0.3f ns", item.name, field,
-                 item.field_unknowns[field], item.field_last_unknown[field]);
+        $display("POWER LOCKSTEP %s: unknown in both: %s, %0d compares, %0d after start-up, the last at %0.3f ns",
+                 item.name, field, item.field_unknowns[field], item.field_running_unknowns[field],
+                 item.field_last_unknown[field]);
       end
       total += item.differences;
     end

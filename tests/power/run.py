@@ -22,16 +22,13 @@ CHECKS = ("tests/power/sram_gate_check.sv", "tests/power/release_lockstep.sv")
 GATE_PORTS = [f"u_sym_ram{ram} {port}" for ram in range(4) for port in ("read", "write")] + ["u_tap_ram", "u_rec_ram"]
 LOCKSTEP_ITEMS = ["outputs on clk", "outputs on hclk", *GATE_PORTS]
 
-# Both resets have acted before the bench's first configuration at about 53 ns, so unknown values that
-# end before this time are start-up values and are only counted.
-START_UP_NS = 100.0
-
 GATE_LINE = re.compile(r"^POWER GATE (.+): (\d+) clk edges, (\d+) accesses \(([\d.]+)%\), (\d+) clock edges "
                        r"\(([\d.]+)%\), (\d+) unknown, (\d+) faults$")
 GATE_VERDICT = re.compile(r"^POWER GATE (PASS: (\d+) ports|FAIL: (\d+) faults)$")
 LOCKSTEP_LINE = re.compile(r"^POWER LOCKSTEP (.+): (\d+) edges, (\d+) accesses, (\d+) read words, (\d+) compares, "
                            r"(\d+) with unknown bits, (\d+) differences$")
-UNKNOWN_LINE = re.compile(r"^POWER LOCKSTEP (.+): unknown in both: (.+), (\d+) compares, the last at ([\d.]+) ns$")
+UNKNOWN_LINE = re.compile(r"^POWER LOCKSTEP (.+): unknown in both: (.+), (\d+) compares, (\d+) after start-up, "
+                          r"the last at ([\d.]+) ns$")
 LOCKSTEP_VERDICT = re.compile(r"^POWER LOCKSTEP (PASS: (\d+) comparisons|FAIL: (\d+) differences)$")
 
 
@@ -59,7 +56,7 @@ def judge(lines, code):
         elif match := GATE_VERDICT.match(text):
             verdicts["gate"] = match.group(1)
         elif match := UNKNOWN_LINE.match(text):
-            unknown.append((match.group(1), match.group(2), int(match.group(3)), float(match.group(4))))
+            unknown.append((match.group(1), match.group(2), int(match.group(4)), float(match.group(5))))
         elif match := LOCKSTEP_LINE.match(text):
             lockstep[match.group(1)] = {"edges": int(match.group(2)), "accesses": int(match.group(3)),
                                         "reads": int(match.group(4)), "compares": int(match.group(5)),
@@ -174,11 +171,15 @@ def main():
         name = plusargs.replace("+", "").replace(" ", ",")
         log_path = os.path.join(work, f"run{index}.log")
         progress(f"{name}: running ({index + 1} of {len(runs)})")
+        # Give the design's clk period only to a run that names none, since the simulator takes the first
+        # +period_ns and a run may set its own grade.
+        run_arguments = plusargs.split()
+        if not any(argument.startswith("+period_ns=") for argument in run_arguments):
+            run_arguments.append(f"+period_ns={period}")
         started = time.time()
         try:
             with open(log_path, "w") as log:
-                result = subprocess.run(shlex.split(command) + [bench["top"], files, *plusargs.split(),
-                                                                f"+period_ns={period}"],
+                result = subprocess.run(shlex.split(command) + [bench["top"], files, *run_arguments],
                                         stdout=log, stderr=subprocess.STDOUT, timeout=arguments.timeout, cwd=ROOT)
             code = result.returncode
         except subprocess.TimeoutExpired:
@@ -199,9 +200,10 @@ def main():
                  f"({log_path})")
         print(f"  gate check: {len(gate)} ports, {faults} faults; lockstep: {len(lockstep)} comparisons, "
               f"{compares} compares, {differences} differences, {unknowns} with unknown bits in both copies")
-        lasting = [f"{item} {field} (last at {last:.1f} ns)" for item, field, _, last in unknown if last > START_UP_NS]
+        lasting = [f"{item} {field} ({after} compares, the last at {last:.1f} ns)"
+                   for item, field, after, last in unknown if after]
         if lasting:
-            print(f"  unknown in both copies after {START_UP_NS:.0f} ns: {', '.join(lasting)}")
+            print(f"  unknown in both copies after start-up: {', '.join(lasting)}")
         for problem in problems[:8]:
             print(f"  {problem}")
         if len(problems) > 8:
