@@ -166,6 +166,10 @@ def rename(sources):
     return modules, renamed
 
 
+def commit_names(commits):
+    return f"commit{'s' if len(commits) > 1 else ''} {' and '.join(commits)}"
+
+
 # List the commits that the clone lacks
 def missing_commits():
     missing = []
@@ -229,8 +233,8 @@ def write_release(design_path, out_dir):
 def origin_text(count, missing):
     if not missing:
         return f"{count} files equal to {ORIGIN}"
-    return (f"{count} files as committed in tests/cases/release_1_1, not checked against commit "
-            f"{' and '.join(missing)}, which this clone lacks")
+    return (f"{count} files as committed in tests/cases/release_1_1, not checked against "
+            f"{commit_names(missing)}, which this clone lacks")
 
 
 # Write the copies of the files where the reference differs from main
@@ -238,8 +242,9 @@ def write_cases(design_path):
     names = design_names(design_path)
     missing = missing_commits()
     if missing:
-        raise ReleaseError(f"commit {' and '.join(missing)} is not in this clone, and the copies are written from "
-                           f"it; fetch the whole history (git fetch --unshallow) and run again")
+        raise ReleaseError(f"{commit_names(missing)} {'are' if len(missing) > 1 else 'is'} not in this clone, and "
+                           f"the copies are written from {'them' if len(missing) > 1 else 'it'}; fetch the whole "
+                           f"history (git fetch --unshallow) and run again")
     texts = {}
     notes = []
     for name in names:
