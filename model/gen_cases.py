@@ -594,8 +594,9 @@ def write_readme(rows):
         "one hexadecimal word per line.",
         "",
         "The folders ``release_1_1`` and ``release_1_1_views`` hold no case. They hold",
-        "release 1.1's RTL for the lockstep check and the tables of release 1.1's views",
-        "that the views checks compare with, and each README says how they are written.",
+        "release 1.1's RTL with release 1.3's FULL interrupt for the lockstep check and",
+        "the tables of release 1.1's views that the views checks compare with, and each",
+        "README says how they are written.",
         "",
     ]
     lines += table(["File", "Contents"], FILES)
