@@ -205,9 +205,10 @@ writes its hand-off views into `build/release-1.1/build/cpt_eco1/views/`.
 outline, pins, pin order and port arcs in `tests/cases/release_1_1_views/`,
 which the views checks and the floorplan read. `make release-1.2-tables`
 writes the same tables of release 1.2's views, as this tree builds them, into
-the build folder. The power checks take release 1.1's RTL from
-`tests/cases/release_1_1` and compare it with the commit where the clone
-holds it; a shallow clone uses it unchecked and says so. The export has no
+the build folder. The power checks run main in lockstep with release 1.1's RTL
+with release 1.3's FULL interrupt applied, taken from `tests/cases/release_1_1`
+and compared with commits 662d4e6 and f3a2f34 where the clone holds them; a
+shallow clone uses it unchecked and says so. The export has no
 `../shared` beside it, so its lock check is not applicable there. The flow
 runs at 4 threads (`THREADS`), at which its stages repeat exactly.
 
