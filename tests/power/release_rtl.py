@@ -85,8 +85,8 @@ def read_hunks(patch):
 
 
 # Find where one hunk applies
-# A moved hunk takes the place nearest its stated line (shifted by the offset of the hunk before) and must
-# match there alone, at the least fuzz that finds a place. Removed lines always match exactly.
+# A moved hunk may stand anywhere after the hunk before, but its lines must match at one place alone, at the
+# least fuzz that finds a place. A fixed hunk must match at its stated line. Removed lines always match.
 def place_hunk(lines, hunk, position, shift, rule):
     body = hunk["body"]
     kinds = "".join(kind for kind, _ in body)
@@ -128,8 +128,8 @@ def apply_patch(text, hunks, path, rule):
         output.extend(content for kind, content in kept if kind != "-")
         position = start + length
         if shift or fuzz:
-            notes.append(f"{path}: hunk {number} of {rule['path']} at line {hunk['start'] + shift + 1}, offset {shift:+d}, "
-                         f"fuzz {fuzz}")
+            notes.append(f"{path}: hunk {number} of {rule['path']} at line {hunk['start'] + shift + 1}, "
+                         f"offset {shift:+d}, fuzz {fuzz}")
     output.extend(lines[position:])
     return "".join(output), notes
 
