@@ -1,4 +1,4 @@
-# SRAM clock gates and lockstep with release 1.1, over every testbench run
+# SRAM clock gates and lockstep with release 1.1 and the FULL interrupt, over every testbench run
 
 import argparse
 import json
@@ -15,23 +15,20 @@ ROOT = os.path.dirname(os.path.dirname(HERE))
 sys.path.insert(0, HERE)
 sys.path.insert(0, os.path.join(ROOT, "tests", "scan_shift"))
 from liberty_cells import CellError, kit_cells_in, read_cells, write_models  # noqa: E402
-from release_rtl import ECO_PATCH, RELEASE_COMMIT, ReleaseError, write_release  # noqa: E402
+from release_rtl import PREFIX, REFERENCE, ReleaseError, origin_text, write_release  # noqa: E402
 
 SRAM_MODELS = ("tb/models/fakeram7_128x64.v", "tb/models/fakeram_256x64.v", "tb/models/fakeregfile_128x64.v")
 CHECKS = ("tests/power/sram_gate_check.sv", "tests/power/release_lockstep.sv")
 GATE_PORTS = [f"u_sym_ram{ram} {port}" for ram in range(4) for port in ("read", "write")] + ["u_tap_ram", "u_rec_ram"]
 LOCKSTEP_ITEMS = ["outputs on clk", "outputs on hclk", *GATE_PORTS]
 
-# Both resets have acted before the bench's first configuration at about 53 ns, so unknown values that
-# end before this time are start-up values and are only counted.
-START_UP_NS = 100.0
-
 GATE_LINE = re.compile(r"^POWER GATE (.+): (\d+) clk edges, (\d+) accesses \(([\d.]+)%\), (\d+) clock edges "
                        r"\(([\d.]+)%\), (\d+) unknown, (\d+) faults$")
 GATE_VERDICT = re.compile(r"^POWER GATE (PASS: (\d+) ports|FAIL: (\d+) faults)$")
 LOCKSTEP_LINE = re.compile(r"^POWER LOCKSTEP (.+): (\d+) edges, (\d+) accesses, (\d+) read words, (\d+) compares, "
                            r"(\d+) with unknown bits, (\d+) differences$")
-UNKNOWN_LINE = re.compile(r"^POWER LOCKSTEP (.+): unknown in both: (.+), (\d+) compares, the last at ([\d.]+) ns$")
+UNKNOWN_LINE = re.compile(r"^POWER LOCKSTEP (.+): unknown in both: (.+), (\d+) compares, (\d+) after start-up, "
+                          r"the last at ([\d.]+) ns$")
 LOCKSTEP_VERDICT = re.compile(r"^POWER LOCKSTEP (PASS: (\d+) comparisons|FAIL: (\d+) differences)$")
 
 
@@ -59,7 +56,7 @@ def judge(lines, code):
         elif match := GATE_VERDICT.match(text):
             verdicts["gate"] = match.group(1)
         elif match := UNKNOWN_LINE.match(text):
-            unknown.append((match.group(1), match.group(2), int(match.group(3)), float(match.group(4))))
+            unknown.append((match.group(1), match.group(2), int(match.group(4)), float(match.group(5))))
         elif match := LOCKSTEP_LINE.match(text):
             lockstep[match.group(1)] = {"edges": int(match.group(2)), "accesses": int(match.group(3)),
                                         "reads": int(match.group(4)), "compares": int(match.group(5)),
@@ -108,7 +105,7 @@ def judge(lines, code):
 
 def main():
     parser = argparse.ArgumentParser(description="Run every testbench run of design.json with the SRAM clock gate "
-                                     "check and the lockstep check against release 1.1 bound into cpt.")
+                                     f"check and the lockstep check against {REFERENCE} bound into cpt.")
     parser.add_argument("--design", default="design.json", help="design description, from the project's root")
     parser.add_argument("--rtl-root", default=ROOT, help="folder that holds the RTL files design.json names")
     parser.add_argument("--work", default="build/power_check")
@@ -136,16 +133,14 @@ def main():
         return 1
     progress(f"RTL under test from {os.path.abspath(arguments.rtl_root)}, {len(design_files)} files")
 
-    # Write release 1.1's RTL with its modules renamed
+    # Write the reference RTL with its modules renamed
     try:
-        release_files, modules, checked = write_release(design_path, os.path.join(work, "release_1_1"))
+        release_files, modules, missing_commits = write_release(design_path, os.path.join(work, "release_1_1"))
     except ReleaseError as error:
-        progress(f"FAIL: release 1.1's RTL: {error}")
+        progress(f"FAIL: {REFERENCE}: {error}")
         return 1
-    origin = (f"equal to commit {RELEASE_COMMIT} with {ECO_PATCH} applied" if checked else
-              f"as committed in tests/cases/release_1_1, not checked against commit {RELEASE_COMMIT}, "
-              f"which this clone lacks")
-    progress(f"release 1.1: {len(release_files)} files {origin}, {len(modules)} modules renamed r11_*")
+    progress(f"{REFERENCE}: {origin_text(len(release_files), missing_commits)}, {len(modules)} modules renamed "
+             f"{PREFIX}*")
 
     # Write the models of the kit cells that both copies use
     models = os.path.join(work, "cells.v")
@@ -176,11 +171,15 @@ def main():
         name = plusargs.replace("+", "").replace(" ", ",")
         log_path = os.path.join(work, f"run{index}.log")
         progress(f"{name}: running ({index + 1} of {len(runs)})")
+        # Give the design's clk period only to a run that names none, since the simulator takes the first
+        # +period_ns and a run may set its own grade.
+        run_arguments = plusargs.split()
+        if not any(argument.startswith("+period_ns=") for argument in run_arguments):
+            run_arguments.append(f"+period_ns={period}")
         started = time.time()
         try:
             with open(log_path, "w") as log:
-                result = subprocess.run(shlex.split(command) + [bench["top"], files, *plusargs.split(),
-                                                                f"+period_ns={period}"],
+                result = subprocess.run(shlex.split(command) + [bench["top"], files, *run_arguments],
                                         stdout=log, stderr=subprocess.STDOUT, timeout=arguments.timeout, cwd=ROOT)
             code = result.returncode
         except subprocess.TimeoutExpired:
@@ -201,9 +200,10 @@ def main():
                  f"({log_path})")
         print(f"  gate check: {len(gate)} ports, {faults} faults; lockstep: {len(lockstep)} comparisons, "
               f"{compares} compares, {differences} differences, {unknowns} with unknown bits in both copies")
-        lasting = [f"{item} {field} (last at {last:.1f} ns)" for item, field, _, last in unknown if last > START_UP_NS]
+        lasting = [f"{item} {field} ({after} compares, the last at {last:.1f} ns)"
+                   for item, field, after, last in unknown if after]
         if lasting:
-            print(f"  unknown in both copies after {START_UP_NS:.0f} ns: {', '.join(lasting)}")
+            print(f"  unknown in both copies after start-up: {', '.join(lasting)}")
         for problem in problems[:8]:
             print(f"  {problem}")
         if len(problems) > 8:
