@@ -38,6 +38,8 @@ Run    Lanes  Reached      WNS (ps)    TNS    Hold (ps)   Overflow  DRC      Are
 26     35     sign-off     +17.2       0      +10.1       0         0        7,954
 27     35     ECO 2        +17.2       0      +10.1       0         0        7,954
 28     35     sign-off     +17.2       0      +10.1       0         0        7,954
+29     35     sign-off     +17.2       0      +10.1       0         0        7,954
+30     35     ECO 2        +17.2       0      +10.1       0         0        7,954
 =====  =====  ===========  ==========  =====  ==========  ========  =======  ==========
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off run of
@@ -47,17 +49,19 @@ the layout of release 1.2, and its ``cpt_eco2`` rows from run 23, the layout of
 release 1.3. ``layout.png`` is run 23's final layout with every wire, and
 ``units.png`` its placed cells coloured by unit, with the spare cells ringed
 in black and the 16 spares that ECO 2 took in red, both drawn by ``make
-eco2-picture``. ``power_r13.rst`` and ``power_r20.rst`` are the power tables
+picture-1.3`` from run 30's export of release 1.3. ``power_r13.rst`` and ``power_r20.rst`` are the power tables
 of release 1.1 and release 1.2 (``make power-table``), ``liberty_r20.txt`` the
 change of each port arc of release 1.2 against release 1.1's views and
 ``liberty_r23.txt`` that of release 1.3 against release 1.2's and 1.1's
 (``make liberty-diff``), ``clone_record.csv`` run 20's clone record, which run
 23 keeps, and ``spare_cells.csv`` the spare cells that the spares stage placed,
 with the function that ECO 2 gave each one it took, written by
-``flow/spare_record.py`` in ``make eco2``. Run 17 measured release 1.1's power,
+``flow/spare_record.py`` in release 1.3's ``make eco2``. Run 17 measured release 1.1's power,
 run 18 rebuilt release 1.1 from its commit, runs 19 and 20 are the layouts of
 release 1.2, run 21 its release run and run 22 its rebuild from a fresh clone,
 and run 23 is ECO 2, the layout of release 1.3. Run 24 is release 1.3's
 release run and run 25 its rebuild from a fresh clone of the release commit;
 runs 26 and 28 signed off release 1.2 alone from main, and run 27 rebuilt
-release 1.3 on main and drew its DRC windows with 47 seeds.
+release 1.3 on main and drew its DRC windows with 47 seeds. Once main's RTL
+took release 1.3's function, runs 29 and 30 rebuilt and signed off releases
+1.2 and 1.3 from a fresh clone of main by exporting their commits.
