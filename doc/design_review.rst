@@ -637,8 +637,11 @@ stage already met it, and the row names the test or run that shows it.
      - medium
      - The interface states it, and the rule for state read after ``ARM``
        now covers ``FULL``.
-     - Interface, interrupts and record reads. No bench run drives an abort
-       in the 128th fragment.
+     - Interface, interrupts and record reads. The bench's ``abort`` run
+       aborts the 128th fragment at three points and its ``reset_fabric``
+       run resets the fabric at four (testbench notes, FULL at the 128th
+       record). No run writes ``ARM`` behind such an abort before the
+       128th record lands.
    * - X7
      - A release 1.2 driver that clears with ``0x1F`` leaves ``FULL`` set and
        ``irq`` high; software cannot tell the releases apart by ``CONFIG``.
@@ -657,8 +660,11 @@ stage already met it, and the row names the test or run that shows it.
      - low
      - Both outcomes are stated in the interface. No case sets ``FULL``
        twice.
-     - Interface, interrupts. The bench's core reset runs do not sweep the
-       reset across the 128th write.
+     - Interface, interrupts. The bench's ``reset_core`` run sweeps the
+       core reset across the 128th record write at 13 offsets, from 12
+       ``clk`` edges before it to 60 after, and accepts only the outcomes
+       that the order of events allows (testbench notes, FULL at the 128th
+       record).
    * - X10
      - The new gates slow the existing read data bit 5 paths.
      - low
