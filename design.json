@@ -59,7 +59,7 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
+      "+test=workload +fast_case=four_in_five",
       "+test=short",
       "+test=long",
       "+test=boundary",

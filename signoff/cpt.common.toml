@@ -123,9 +123,13 @@ scheme = "qualified"
 from = ["u_cdc.record_payload*"]
 reason = "record data, held while the record acknowledge is high; the fabric reads it after the acknowledge's synchronizer"
 
-# Power from the sustained workload
+# Power from the sustained workload, in its part at the first clock's period
+# The run plays its test again at the faster grade after this part, and the bench prints the time at
+# which the first part ends.
 [power]
-workload = "test=workload"
+workload = "test=workload,fast_case=four_in_five"
+from_ns = 0
+to_ns = "first_grade_end_ns"
 
 # Power at the workload, release 1.2
 # The SRAM figures of the views and of the limits make up most of release 1.1's 49.7 mW; the second goal
