@@ -67,8 +67,9 @@ AHB-Lite slave
 The slave takes 32-bit word transfers. Register reads and writes have no wait
 state, except a write of ``CTRL``, which has one because its write data
 decides the response. A read of the record window inserts wait states until
-the record arrives from the core, typically 6 to 10 ``hclk`` cycles. ``ahb_hreadyout``
-is high during reset.
+the record arrives from the core, 6 to 8 ``hclk`` cycles at a ``clk`` period of
+890 ps and 5 to 7 at 801 ps (see Clock crossings). ``ahb_hreadyout`` is high
+during reset.
 
 These transfers end with a two-cycle ERROR response and change nothing:
 
@@ -124,7 +125,8 @@ from K on are not used.
 The settings are checked when you write ``CTRL.ARM``, and the core uses the
 set that the arm carried until the next arm. A setting written while the core
 is armed takes effect at the next arm. ``STATUS`` and ``EVENTS`` are a
-snapshot that the core refreshes every few ``hclk`` cycles. The core clears
+snapshot that the core refreshes every 6 to 8 ``hclk`` cycles (see Clock
+crossings). The core clears
 its counts when it takes an arm, and the fabric shows them cleared from the
 first snapshot after that.
 
@@ -210,12 +212,12 @@ The tracker writes record r before the core's count reaches r + 1, and a
 snapshot only shows a count that the core already had.
 
 ``RECORD_COUNT`` reaches the fabric in the status snapshots, which land at most
-10 ``hclk`` cycles apart. Within a train the count only rises, by one for each
+8 ``hclk`` cycles apart (see Clock crossings). Within a train the count only rises, by one for each
 record written. It is 0 while the fabric sees ``STATUS.CORE_RESET``, and from
 a fabric reset until the first snapshot after it. ``STATUS.CORE_RESET``
 does not come with the snapshots and follows the core reset directly (see
-Resets). A record read ends at most 10 ``hclk`` cycles after its address
-phase.
+Resets). A record read ends at most 9 ``hclk`` cycles after its address
+phase at 890 ps, and 8 at 801 ps.
 
 =================================================  ==================================================
 Event at or during a record read of r              Outcome
@@ -257,11 +259,12 @@ their reads.
 The previous train's records stay readable after ``ARM`` because the fabric
 cannot tell a snapshot that the core took before the arm from one taken after
 it. The old records are still in the RAM while they can be read. The first
-snapshot after the core takes the arm lands in the fabric within 16 ``hclk``
-cycles (40 ns), and a read allowed just before it ends within another 10
-(25 ns). The new train's first record is written at least 176 ``clk`` cycles
-(156 ns) after the arm, because its fragment has at least 16 samples and
-correlation takes at least 160 cycles.
+snapshot after the core takes the arm lands in the fabric within 11 ``hclk``
+cycles (27.5 ns) at 890 ps and 9 (22.5 ns) at 801 ps, and a read allowed just
+before it ends within another 9 (22.5 ns) or 8 (20 ns). The new train's first
+record is written at least 176 ``clk`` cycles after the arm, 156.6 ns at
+890 ps and 141.0 ns at 801 ps, because its fragment has at least 16 samples
+and correlation takes at least 160 cycles.
 
 A core reset that starts after the read's address phase meets the record
 handshake, and the read ends in one of two ways:
@@ -304,6 +307,88 @@ ABORT during a fragment                       ``ARMED`` falls at once, the fragm
 two record reads                              the second waits until the first is done
 ============================================  ===============================================
 
+Clock crossings
+---------------
+
+Several figures of this description count cycles of one clock for an event in
+the other. They follow from the two periods, Tc of ``clk`` and Th of ``hclk``,
+and from the handshakes of the Odiham-CPT specification (crossings). They are
+given for the two speed grades, with ``hclk`` at 2.5 ns in both:
+
+=======  ==========  =============
+Grade    ``clk``     Tc
+=======  ==========  =============
+base     1.1232 GHz  890 ps
+fast     1.248 GHz   801 ps
+=======  ==========  =============
+
+A signal that changes in one domain is taken at the first edge of the other
+clock after the change, and then passes two synchronizer stages. The first
+edge comes more than 0 and at most one period after the change. A change that
+meets an edge within its setup window may be taken at the next edge instead,
+which still lies within that period. A ``clk`` leg that lasts more than x and
+at most y therefore ends at an ``hclk`` edge between the n(x)-th and the
+n(y)-th after it starts, where n(t) = ⌊t / Th⌋ + 1.
+
+The handshakes are made of these legs:
+
+==========================================  ===========  ====================================
+Leg                                         Clock        Length
+==========================================  ===========  ====================================
+record request raised after the address     ``hclk``     1 cycle
+phase
+request seen, record taken, RAM port        ``clk``      more than 6 and at most 7 cycles,
+claimed, RAM read, data registered,                      8 where a tracker write takes the
+acknowledge raised                                       port first
+acknowledge through the second stage,       ``hclk``     2 cycles after the first edge that
+``ahb_hreadyout`` raised                                 takes the acknowledge; the read ends
+                                                         at the next edge
+request of the previous read seen low,      ``clk``      more than 2 and at most 3 cycles
+acknowledge dropped
+status request seen, snapshot captured,     ``hclk``     more than 2 and at most 3 cycles
+acknowledge raised
+acknowledge seen, request dropped or        ``clk``      more than 2 and at most 3 cycles
+raised with the next payload
+core reset register seen as                 ``hclk``     more than 1 and at most 2 cycles,
+``STATUS.CORE_RESET``                                    read from the 3rd edge
+``hresetn`` seen by the core, status        ``clk``      more than 2 and at most 3 cycles
+request raised
+==========================================  ===========  ====================================
+
+A record read with the handshake idle waits 3 + n(6 Tc) cycles at least. A
+read that follows a record read also waits for the previous acknowledge to
+drop, so a read waits at most 3 + n(3 Tc) + n(8 Tc) cycles. Snapshots follow
+each other every 4 + n(x) + n(y) cycles, where x and y are the two ``clk``
+legs of the status handshake, and the first snapshot after an arm, which the
+core may take just after a payload was loaded, lands at most one interval and
+3 cycles after the arm. After a fabric reset of 3 ``hclk`` cycles or more,
+the first snapshot lands more than 2 Tc + 2 Th and at most 3 Tc + 3 Th after
+``hresetn`` rises.
+
+=========================================  ================================  ========  ========
+Figure                                     Bound                             890 ps    801 ps
+=========================================  ================================  ========  ========
+record read wait states                    3 + n(6 Tc) to                    6 to 8    5 to 7
+                                           3 + n(3 Tc) + n(8 Tc)
+end of a record read after its address     one more than the wait states     9         8
+phase, ``hclk`` cycles, at most
+status snapshot interval, ``hclk``         4 + 2 n(2 Tc) to 4 + 2 n(3 Tc)    6 to 8    6
+cycles
+first snapshot after the core takes an     the longest interval + 3          11        9
+arm, ``hclk`` cycles, at most
+``STATUS.CORE_RESET`` after the core       3, whatever Tc                    3         3
+enters or leaves reset, ``hclk`` cycles,
+at most
+first snapshot after ``hresetn`` rises     more than 2 Tc + 2 Th, at most    6.8 to    6.6 to
+                                           3 Tc + 3 Th                       10.2 ns   9.9 ns
+=========================================  ================================  ========  ========
+
+Both ends of the record read bound were reached in the testbench runs at each
+grade (Testbench, clock grades). ``rst_n`` must still stay low for 20 ns at
+both grades. The fabric sees the core reset once the reset register has been
+high across an ``hclk`` edge, which a pulse longer than Th + Tc ensures
+(3.4 ns at 890 ps, 3.3 ns at 801 ps).
+
 Resets
 ------
 
@@ -317,7 +402,10 @@ Event                             Outcome
                                   and ``res_valid`` low from that edge; ``STATUS.CORE_RESET``
                                   set within 3 ``hclk`` cycles after that
 ``rst_n`` rises                   first sample taken at the 4th ``clk`` edge after the rise;
-                                  the core is disarmed with its counts at 0
+                                  the core is disarmed with its counts at 0;
+                                  ``STATUS.CORE_RESET`` clear within 3 ``hclk`` cycles after
+                                  that edge, and still set at the first ``hclk`` edge after
+                                  the rise
 core reset, arm in flight         the arm is lost, ``STATUS.ARMED`` stays 0
 core reset, record read waiting   the read ends with ERROR, or with OKAY and the record
                                   where the core's acknowledge reaches the fabric first
@@ -337,7 +425,9 @@ fabric reset, arm in flight       the core ignores a request that it sees during
                                   the reset
 ``hresetn`` rises                 an access in the first cycle after the rise is served;
                                   the first snapshot is compared with counts of zero, and
-                                  record reads end with ERROR until it lands
+                                  record reads end with ERROR until it lands, more than
+                                  2 Tc + 2 Th and at most 3 Tc + 3 Th after the rise
+                                  (see Clock crossings)
 ================================  ===========================================================
 
 A reset never changes the SRAMs' contents.
