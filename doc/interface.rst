@@ -361,8 +361,8 @@ drop, so a read waits at most 3 + n(3 Tc) + n(8 Tc) cycles. Snapshots follow
 each other every 4 + n(x) + n(y) cycles, where x and y are the two ``clk``
 legs of the status handshake, and the first snapshot after an arm, which the
 core may take just after a payload was loaded, lands at most one interval and
-3 cycles after the arm. After a fabric reset of 3 ``hclk`` cycles or more,
-the first snapshot lands more than 2 Tc + 2 Th and at most 3 Tc + 3 Th after
+3 cycles after the arm. After a fabric reset alone of 3 ``hclk`` cycles or
+more, the first snapshot lands more than 2 Tc + 2 Th and at most 3 Tc + 3 Th after
 ``hresetn`` rises.
 
 =========================================  ================================  ========  ========
