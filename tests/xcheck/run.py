@@ -22,6 +22,42 @@ def progress(message):
     print(f"xcheck: {message}", flush=True)
 
 
+# Simulate the testbench at one core clock period and judge its report
+def simulate(command, files, arguments, period):
+    plusargs = (["+netlist"] if arguments.netlist else []) + [f"+period_ns={period:g}"]
+    log_path = os.path.join(arguments.work, f"simulation_{period:g}ns.log")
+    progress(f"simulating in four states at {period:g} ns (log {log_path})")
+    simulation_start = time.time()
+    try:
+        with open(log_path, "w") as log:
+            result = subprocess.run(shlex.split(command) + ["xcheck_tb", files, *plusargs],
+                                    stdout=log, stderr=subprocess.STDOUT, timeout=arguments.timeout)
+    except subprocess.TimeoutExpired:
+        progress(f"FAIL: the simulation at {period:g} ns did not end within {arguments.timeout} s")
+        return False
+    except OSError as error:
+        progress(f"FAIL: the simulator did not start: {error}")
+        return False
+    progress(f"simulation took {time.time() - simulation_start:.0f} s, exit code {result.returncode}")
+
+    # Show the testbench's report
+    with open(log_path) as log:
+        lines = log.read().splitlines()
+    for line in lines:
+        if line.startswith("xcheck_tb:"):
+            print(f"  {line[len('xcheck_tb: '):]}")
+    verdicts = [line for line in lines if line in ("XCHECK PASS", "XCHECK FAIL")]
+    if result.returncode != 0 or verdicts != ["XCHECK PASS"]:
+        if not verdicts:
+            for line in lines[-20:]:
+                print(f"  {line}")
+        progress(f"FAIL at {period:g} ns: " + ("an output is unknown after a reset" if verdicts else
+                                                 "the simulation did not run to its end"))
+        return False
+    progress(f"pass at {period:g} ns")
+    return True
+
+
 def main():
     parser = argparse.ArgumentParser(description="Reset the design from all-unknown flops, then each domain alone, and check that no output goes unknown.")
     parser.add_argument("--netlist", help="simulate this netlist in place of the RTL")
@@ -29,6 +65,8 @@ def main():
     parser.add_argument("--work", default="build/xcheck")
     parser.add_argument("--timeout", type=int, default=900, help="seconds for the simulation")
     parser.add_argument("--flow-home", default=os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
+    parser.add_argument("--periods", type=float, nargs="+", default=[0.89, 0.801],
+                        help="core clock periods in ns, one simulation each (both clock grades by default)")
     arguments = parser.parse_args()
     started = time.time()
 
@@ -77,37 +115,14 @@ def main():
     if not command:
         progress("FAIL: SIMULATOR_RUN is not set; make passes it from the tools include")
         return 1
-    plusargs = ["+netlist"] if arguments.netlist else []
-    log_path = os.path.join(arguments.work, "simulation.log")
-    progress(f"simulating in four states (log {log_path})")
-    simulation_start = time.time()
-    try:
-        with open(log_path, "w") as log:
-            result = subprocess.run(shlex.split(command) + ["xcheck_tb", files, *plusargs],
-                                    stdout=log, stderr=subprocess.STDOUT, timeout=arguments.timeout)
-    except subprocess.TimeoutExpired:
-        progress(f"FAIL: the simulation did not end within {arguments.timeout} s")
+    failed = []
+    for period in arguments.periods:
+        if not simulate(command, files, arguments, period):
+            failed.append(f"{period:g} ns")
+    if failed:
+        progress(f"FAIL at {', '.join(failed)}")
         return 1
-    except OSError as error:
-        progress(f"FAIL: the simulator did not start: {error}")
-        return 1
-    progress(f"simulation took {time.time() - simulation_start:.0f} s, exit code {result.returncode}")
-
-    # Show the testbench's report and judge it
-    with open(log_path) as log:
-        lines = log.read().splitlines()
-    for line in lines:
-        if line.startswith("xcheck_tb:"):
-            print(f"  {line[len('xcheck_tb: '):]}")
-    verdicts = [line for line in lines if line in ("XCHECK PASS", "XCHECK FAIL")]
-    if result.returncode != 0 or verdicts != ["XCHECK PASS"]:
-        if not verdicts:
-            for line in lines[-20:]:
-                print(f"  {line}")
-        progress("FAIL: " + ("an output is unknown after a reset" if verdicts else
-                             "the simulation did not run to its end"))
-        return 1
-    progress(f"PASS in {time.time() - started:.0f} s")
+    progress(f"PASS at {', '.join(f'{period:g} ns' for period in arguments.periods)} in {time.time() - started:.0f} s")
     return 0
 
 

@@ -5,7 +5,6 @@
 module xcheck_tb;
   import cpt_tb_pkg::*;
 
-  localparam real CLK_PERIOD_NS = 0.89;
   localparam real HCLK_PERIOD_NS = 2.5;
   localparam real HCLK_OFFSET_NS = 0.37;
   localparam int RESET_HCLK_CYCLES = 10;
@@ -77,8 +76,26 @@ module xcheck_tb;
     .scan_out      (scan_out)
   );
 
+  // Take the core clock period of the grade under test
+  real clk_period_ns = 0.89;
+  real clk_high_ns;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", clk_period_ns));
+    clk_high_ns = $floor(clk_period_ns * 500.0) / 1000.0;
+    $display("xcheck_tb: core clock %0.3f ns", clk_period_ns);
+  end
+
   // Run both clocks, hclk off the clk grid
-  always #(CLK_PERIOD_NS / 2) clk = ~clk;
+  // The core clock's halves are whole picoseconds that add up to the period, since halves rounded
+  // apart would give 802 ps for 801 ps.
+  initial begin
+    #0;
+    forever begin
+      #(clk_high_ns) clk = 1'b1;
+      #(clk_period_ns - clk_high_ns) clk = 1'b0;
+    end
+  end
 
   initial begin
     #(HCLK_OFFSET_NS);
