@@ -1,8 +1,34 @@
 Odiham-CPT release notes
 ========================
 
-Release 1.3
------------
+Main after release 1.3
+----------------------
+
+Main's RTL is release 1.3's function, with no layout of its own yet. ECO 2's
+patches are folded into ``rtl/`` and ``tb/``, so the next layout will be made
+from the RTL with ``FULL`` in it rather than from spare cells. Releases 1.1
+to 1.3 are built and signed off from their own commits: ``make release-1.3``,
+which ``make signoff`` runs, exports release 1.3's commit and runs its own
+``make signoff`` there, and the paths that each release's section below names
+are those of its commit.
+
+The testbench is ready for the next grade, which clocks the core at 1.248
+GHz (801 ps), with the fabric at 400 MHz and the front end's 998.4 Msps
+arriving in 4 of 5 cycles. Every run plays its test at 890 ps and again at
+801 ps, and the figures that count cycles of one clock for an event in the
+other are bounds of the two periods (Odiham-CPT interface, clock crossings).
+At 801 ps a record read takes 5 to 7 wait states, against 6 to 8 at 890 ps,
+so a driver that polls with a fixed count of ``hclk`` cycles must use the
+bound of the grade it runs at. The block's timing at 801 ps has not been
+closed.
+
+Main's bench also covers the cases of ``FULL`` that release 1.3's left
+untested (see its known limits below): an abort and a fabric reset in the
+128th fragment, a core reset swept across the 128th record write, and a
+clear of ``FULL`` in a full core. They found no fault in release 1.3's
+function. The power check's lockstep now runs main's RTL against release
+1.1's with release 1.3's change applied.
+
 
 Release 1.3 adds one function to release 1.2 by a change in the metal layers
 of its layout: a sixth interrupt cause, ``FULL``, bit 5 of ``IRQ_STATUS`` and

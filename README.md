@@ -10,6 +10,11 @@ phase with a CORDIC and predicts the phase and frequency of the next fragment,
 so that the carrier phase stays continuous over a train of fragments. Settings
 and records are reached over an AHB-Lite slave on the 400 MHz fabric clock.
 
+Main's RTL is release 1.3's function, and no layout has been made from this
+tree yet: release 1.3 is built and signed off from its own commit, and the
+testbench checks the function at both core clock grades, 890 ps and the 801
+ps (1.248 GHz) of the next grade, for a second handset chip.
+
 The current release is 1.3: release 1.2's layout with one function added
 in the metal layers alone, an interrupt for a full record space
 (`IRQ_STATUS.FULL`), built from the layout's spare cells, so that the base
@@ -25,7 +30,8 @@ carries spare cells for fixes in metal (Odiham-CPT release notes).
 The first picture is the final layout of release 1.3 (run 23, 149.7 × 115.6
 um) with every wire, the second its placed cells coloured by unit, with the
 spare cells ringed in black and the 16 spares that ECO 2 took in red, both
-drawn by `make eco2-picture`. Samples enter on the west edge, `rx_i` and
+drawn by `make picture-1.3` from run 30's export of release 1.3, whose layout
+equals run 23's. Samples enter on the west edge, `rx_i` and
 `rx_q` near the north-west corner, and the derotator sits in that corner.
 The four symbol RAMs stand in a 2 × 2 cluster in the west half with the
 symbol accumulator in the channel between their columns, and the correlator
@@ -38,16 +44,17 @@ east edge. Each SRAM clock gate stands beside its SRAM's clock pin.
 
 ## Targets and results
 
-Figures are from run 23, the sign-off run of release 1.3 (`make signoff
-SIGNOFF_ARGS=--record` on commit cd35e71), unless the row names another run.
-Run 23 gave `SIGNOFF PASS` for `signoff/cpt_eco2.toml`, and every project
-check passed on the same layout. The release run on the release commit
-f3a2f34 (run 24) gave `SIGNOFF PASS` under the release bars with the same
-figures, and the rebuilds of runs 25 (a fresh clone of f3a2f34, whose final
-DEF and netlist equal run 23's byte for byte) and 27 (main at 2dd6fe8) gave
-the same figures again. The run records are in the
-runs folder, and `runs/signoff.csv` holds run 23's main figures beside release
-1.2's (run 20).
+The figures below are release 1.3's, from run 23, its sign-off run (`make
+signoff SIGNOFF_ARGS=--record` on commit cd35e71), unless the row names
+another run. They describe release 1.3's layout, not main's RTL, which has no
+layout yet. Run 23 gave `SIGNOFF PASS` for release 1.3's `signoff/cpt_eco2.toml`, and every
+project check passed on the same layout. The release run on the release
+commit f3a2f34 (run 24) gave `SIGNOFF PASS` under the release bars with the
+same figures, and the rebuilds of runs 25 (a fresh clone of f3a2f34, whose
+final DEF and netlist equal run 23's byte for byte), 27 (main at 2dd6fe8) and
+30 (release 1.3 exported from main at 5f25df0) gave the same figures again.
+The run records are in the runs folder, and `runs/signoff.csv` holds run
+23's main figures beside release 1.2's (run 20).
 Slacks on paths through the SRAMs, the power and the IR drop rest on the
 SRAMs' typical-only abstract views and are estimates.
 
@@ -63,7 +70,7 @@ SRAMs' typical-only abstract views and are estimates.
 | Frozen layers | M6 and above, V5 and above, base layers and fill unchanged | unchanged; the fix recuts M1 to M5 and V1 to V4 | sign-off frozen |
 | Lane count | 24 to 56, allowed set | 35 | runs 01, 03 |
 | Stream latency | fixed, at most 8 cycles | 6, spread 0 | bench on the RTL and the final netlist |
-| Result latency | 2,400 cycles at 40 lanes | 2,625 cycles at 35 lanes, 2,311 scaled to 40 | bench |
+| Result latency | 2,400 cycles at 40 lanes | 2,641 cycles at 35 lanes, the worst of the bench's twelve runs (`test=long`), 2,311 scaled to 40, the figure that the goal checks; 2,625 in the workload run | sign-off bench, goals |
 | Throughput | sustained at the minimum spacing | 0.6808 samples a cycle, no overrun | bench |
 | Outline | release 1.1's: 149.688 × 115.560 um, die 17,130 to 17,480 um2 | 149.688 × 115.560 um, 17,298 um2, 63.2% utilization | sign-off goals, floorplan check |
 | Pins | release 1.1's pins and pin order | equal to release 1.1's and release 1.2's (38 of 38 items against each) | views check (drop-in) |
@@ -90,51 +97,60 @@ The routed database meets the fixed stream latency and the fanout limit:
 
 ## Status
 
-Release 1.3 is ECO 2 on release 1.2's layout, released at commit f3a2f34.
-Its release run (run 24) gave `SIGNOFF PASS` under the release bars (31
-checks passed, the others not applicable), and `make signoff` from a fresh
-clone of f3a2f34 (run 25) reproduced it with every project check passing.
-Nothing is listed in `tb/pending`.
+Main's RTL is release 1.3's function: ECO 2's change is folded into `rtl/`
+and its bench changes into `tb/`, and no layout has been made from this tree
+yet, so every layout figure above is release 1.3's, from its own commit.
+`make signoff` signs off release 1.3 by exporting that commit (`make
+release-1.3`). The testbench is ready for the 1.248 GHz grade: every run
+plays its test at 890 ps and again at 801 ps, and every figure that counts
+cycles of one clock for an event in the other is a bound of the two periods
+(Odiham-CPT interface, clock crossings). Timing at 801 ps is not closed, and
+the locked limits stay at 890 ps. Nothing is listed in `tb/pending`.
 
-Closed:
+Closed on main:
 
-- the FULL interrupt: `IRQ_STATUS` bit 5 and `IRQ_ENABLE` bit 5, specified in
-  the interface and the specification, reviewed with the ECO plan before the
-  layout changed (ten cases, each in the design review), tested by the
-  patched bench and five planted faults, and proved by the sign-off
-  equivalence checks on the final netlist;
-- metal only: 14 spare gates and 2 spare scan flops, no cell changed, 42 nets
-  rerouted in M1 to M5 with every other wire held, M6 up and V5 up
-  unchanged, the new flops clocked from their scan neighbours' leaf and
-  stitched into the fabric's chain with the 8 chains kept within one flop;
-- every limit and target of release 1.2 on the ECO's layout, and the drop-in
-  outline, pins and pin order against release 1.1's and release 1.2's views;
-- release 1.2 rebuilt from this tree with its final DEF and netlist equal to
-  run 20's byte for byte; `make signoff-1.2` signed it off alone from main
-  (runs 26 and 28, `SIGNOFF PASS`, every project check passing);
-- the review findings on release 1.2's fixtures: release 1.1's views are now
-  small generated tables of outline, pins, pin order and port arcs
-  (`tests/cases/release_1_1_views`, `make release-1.1-tables`), and release
-  1.1's RTL for the lockstep check stands in `tests/cases/release_1_1` with
-  its generator;
-- the items of releases 1.0 to 1.2 that still hold (Odiham-CPT release notes).
+- release 1.3's function in `rtl/` and `tb/`, with the eight faults of the
+  record compare and the `FULL` logic planted in `rtl/` by
+  `signoff/cpt.toml`, each failing the bench;
+- releases 1.2 and 1.3 rebuilt and signed off from a fresh clone of main by
+  exporting their commits (`make release-1.2`, run 29, and `make
+  release-1.3`, run 30): `SIGNOFF PASS` with every project check passing,
+  their final databases and views equal to the earlier builds byte for byte;
+- the bench at both clock grades: record-read wait states, the snapshot
+  interval, the first snapshot after an arm and reset release are bounds of
+  the two periods in the interface and in the bench, whose notes list each
+  old and new form; the model's case `four_in_five`, with samples valid in 4
+  of 5 cycles, plays in the workload run at 801 ps with the stream, the
+  records and the result port checked; the four-state bench and reset check
+  run at both grades;
+- the three untested cases of `FULL`: an abort and a fabric reset in the
+  128th fragment, a core reset swept across the 128th record write, and a
+  clear of `FULL` in a full core, each failing on a planted fault of the
+  `FULL` logic (testbench notes, FULL at the 128th record);
+- the power check's lockstep now runs main's RTL against release 1.1's with
+  release 1.3's `FULL` change applied;
+- the review findings on release 1.3's records: the unit picture's legend is
+  drawn whole, the result latency row gives the worst run's figure, and the
+  run records no longer name the folder of locked files.
 
 Open: nothing in `tb/pending`. Known limits, written down in the
-Odiham-CPT release notes and the run records:
+Odiham-CPT release notes, the testbench notes and the run records:
 
 - the DRC deck checks a fifth of the die's windows in a sign-off run; 48
-  draws on the ECO's layout (run 27) checked 165 of the 180 windows, all 21
-  that hold changed wires and 164 of the 166 that hold standard-cell rows,
+  draws on release 1.3's layout (run 27) checked 165 of the 180 windows, all
+  21 that hold changed wires and 164 of the 166 that hold standard-cell rows,
   with no marker beyond a stock block's. Two windows with rows were not
   drawn, as on release 1.2's layout: column 7, row 0 on the south edge, and
   column 2, row 3, which lies over `u_sym_ram2` but for 10.7 um2 of rows;
   neither holds a changed wire;
-- the patched bench tests a clear against `FULL` only after a fabric reset,
-  drives no abort in the 128th fragment and no core reset across the 128th
-  record write, and no mutant of the sign-off check landed on the new logic;
-  five planted faults of it fail the bench;
-- the power check's lockstep with release 1.1 runs on release 1.2's sources,
-  since `FULL` changes the read data and `irq` on purpose;
+- the bench cannot see when a status snapshot lands, so the snapshot
+  interval and the first snapshot after an arm are bounded in the interface
+  but not checked at the ports;
+- no bench run writes `ARM` behind an abort in the 128th fragment before its
+  record lands, which lets `FULL` follow the `ARM`;
+- the power check's reference is release 1.1's RTL with release 1.3's patch
+  applied by the check itself, so both releases' changes rest on the
+  check's own patching (tests/power notes);
 - no ATPG pattern set is made; the scan shift simulation checks every chain;
 - the SRAM power, and so most of release 1.2's saving, rests on the views,
   which charge every clock edge; the saving outside the SRAMs (2.75 mW) does
@@ -148,10 +164,7 @@ Odiham-CPT release notes and the run records:
 - the hand-off Liberty views leave out the block's exceptions on `rst_n` and
   `hresetn`, and their clock-to-output arcs carry no derate, so the chip's
   constraints must restate them (Odiham-CPT integration guide);
-- SRAM timing, power and IR drop rest on typical-only abstract views;
-- the status snapshot interval and the first snapshot after an arm are
-  bounded in the interface but cannot be seen at the ports, so the bench
-  does not check them.
+- SRAM timing, power and IR drop rest on typical-only abstract views.
 
 ## Releases
 
@@ -161,56 +174,44 @@ Releases are named by commit. No release tag is kept in the repository.
 |---|---|---|---|
 | 1.0 | 9f385dd | run 10 | release run 11, rebuild run 12 |
 | 1.1 | 662d4e6 | run 13, release 1.0's layout with ECO 1 | release run 14, rebuilds runs 15 and 18 |
-| 1.2 | cca92b7 | run 20, a new layout with release 1.1's outline and pins | release run 21, rebuild run 22; rebuilt byte for byte from main in run 23, signed off alone from main in runs 26 and 28 |
-| 1.3 | f3a2f34 | run 23, release 1.2's layout with ECO 2 in metal | release run 24, rebuild run 25 |
+| 1.2 | cca92b7 | run 20, a new layout with release 1.1's outline and pins | release run 21, rebuild run 22; from main in runs 26, 28 and 29 |
+| 1.3 | f3a2f34 | run 23, release 1.2's layout with ECO 2 in metal | release run 24, rebuild run 25; from main in runs 27 and 30 |
 
-Main builds releases 1.2 and 1.3. Release 1.2's RTL, testbench and scripts
-stay as they were signed off, and ECO 2 stands in `eco/` as patches to a copy
-and a map of spare cells. `make signoff` builds release 1.2's layout, applies
-the ECO (`make eco2`), signs off the ECO's layout with
-`signoff/cpt_eco2.toml` and runs every project check on it, and `make
-signoff-1.2` signs off release 1.2 alone with `signoff/cpt.toml`. Make
-`build/` a link to a folder with room, and run either with
-`SIGNOFF_JOBS=8`.
+Each release is rebuilt and signed off from main by exporting its commit
+into its own folder under `build/` with `git archive` and running that
+commit's own `make signoff` there: `make release-1.1`, `make release-1.2`
+and `make release-1.3` (`SIGNOFF_JOBS=8`, `SIGNOFF_ARGS`). The export never
+reads main's files. A clone or an export has no locked copies beside it, so
+the sign-off's lock check has nothing to compare there; each release run
+compared it. The targets need the release commits in the clone, so a
+shallow clone must fetch the whole history first.
+
+From a fresh clone of main at 5f25df0, `make release-1.2` (run 29) and `make
+release-1.3` (run 30) both gave `SIGNOFF PASS` with every project check
+passing. Release 1.2's final DEF and netlist and its hand-off views, and
+release 1.3's ECO's final DEF and netlist and its hand-off views, came out
+byte for byte those of the working tree's builds (runs 27 and 28), with every
+figure equal to runs 20 and 23.
 
 Release 1.3's release run (`signoff run signoff/cpt_eco2.toml --release` on
 f3a2f34, run 24) gave `SIGNOFF PASS` under the release bars (31 passed, the
 lock and the record among them), and `make signoff` from a fresh clone of
-f3a2f34 (run 25) gave `SIGNOFF PASS` with every project check passing, its
-ECO's final DEF and netlist and its hand-off LEF, netlist and Liberty views
-equal to run 23's byte for byte.
-`make signoff-1.2` on main signed off release 1.2 alone: from a fresh clone
-of 2dd6fe8 (run 26) and in the working tree with the lock compared (run 28),
-each `SIGNOFF PASS` with every project check passing and every recorded figure
-equal to run 20's.
-
+f3a2f34 (run 25) gave `SIGNOFF PASS` with every project check passing.
 Release 1.2's release run (`signoff run signoff/cpt.toml --release`, run 21)
-gave `SIGNOFF PASS` under the release bars, and `make signoff` from a fresh
-clone of its commit (run 22) gave `SIGNOFF PASS` with every project check
-passing and the final DEF and netlist equal to run 20's byte for byte.
+gave `SIGNOFF PASS` under the release bars, as did release 1.1's (`signoff
+run signoff/cpt_eco1.toml --release`, run 14). The Odiham-CPT release notes
+list each release's changes, deliverables and known limits.
 
-Release 1.1's release run (`signoff run signoff/cpt_eco1.toml --release`,
-run 14) gave `SIGNOFF PASS` under the release bars, and a rebuild of
-everything from a fresh clone of its commit (`make signoff`, run 15) gave
-`SIGNOFF PASS` with every project check passing. The Odiham-CPT release
-notes list each release's changes, deliverables and known limits.
-
-To rebuild and sign off release 1.1 from main, run
-`make release-1.1 SIGNOFF_JOBS=8`. It exports commit 662d4e6 into
-`build/release-1.1/` and runs that commit's own `make signoff` there, which
-builds release 1.0's layout, applies ECO 1, signs off the ECO's layout and
-writes its hand-off views into `build/release-1.1/build/cpt_eco1/views/`.
-`make release-1.1-views` builds only those views in the same export, and
-`make release-1.1-tables` writes from them the tables of release 1.1's
-outline, pins, pin order and port arcs in `tests/cases/release_1_1_views/`,
-which the views checks and the floorplan read. `make release-1.2-tables`
-writes the same tables of release 1.2's views, as this tree builds them, into
-the build folder. The power checks run main in lockstep with release 1.1's RTL
-with release 1.3's FULL interrupt applied, taken from `tests/cases/release_1_1`
-and compared with commits 662d4e6 and f3a2f34 where the clone holds them; a
-shallow clone uses it unchecked and says so. The export has no
-`../shared` beside it, so its lock check is not applicable there. The flow
-runs at 4 threads (`THREADS`), at which its stages repeat exactly.
+`make release-1.1-views` builds only release 1.1's hand-off views in its
+export, and `make release-1.1-tables` writes from them the tables of release
+1.1's outline, pins, pin order and port arcs in
+`tests/cases/release_1_1_views/`, which the views checks and the floorplan
+read. `make release-1.2-tables` writes the same tables of release 1.2's
+views, as `make release-1.2` left them, into the build folder. The power
+checks take their reference RTL from `tests/cases/release_1_1` and compare it
+with the two commits it comes from where the clone holds them; a shallow
+clone uses it unchecked and says so. The flow runs at 4 threads (`THREADS`),
+at which its stages repeat exactly.
 
 ## Using the repository
 
@@ -225,21 +226,20 @@ folder with room for about 20 GB, or let the Makefile create it.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command (what CI runs), described below |
-| `make gds` | synthesis to GDS, one script per stage in `flow/` with a checkpoint after each, the spare cells after the clock tree and the Vt recovery last |
-| `make signoff` | everything from a clean checkout: release 1.2's layout, ECO 2 on it, the whole sign-off run of `signoff/cpt_eco2.toml` and every project check on the ECO's layout; `SIGNOFF_ARGS=--release` or `--record`, `SIGNOFF_JOBS=N` |
-| `make signoff-1.2` | the same for release 1.2 alone, with `signoff/cpt.toml` |
-| `make eco2-src`, `make eco2-synth`, `make eco2` | the patched copy of the RTL and testbench, its synthesis, and the ECO on release 1.2's final layout: the spare map checked, the spares bound and wired, the changed nets routed in M1 to M5, the final database in `build/cpt_eco2/final/` |
-| `make eco2-picture` | the two pictures above, of the ECO's layout |
-| `make drc-draws`, `make drc-coverage` | seeded DRC draws of the ECO's layout, `signoff run --only drc --seed N` each in its own folder (`DRC_SEEDS`, `DRC_JOBS`; run several with `make -j`), and the map of the windows that the default and the seeded draws checked, with the windows holding changed wires or standard-cell rows that stay undrawn |
-| `make release-1.1` | release 1.1 rebuilt and signed off from its commit in `build/release-1.1/` |
+| `make signoff` | release 1.3 rebuilt and signed off from its commit (`make release-1.3`), since main's RTL has no layout yet; `SIGNOFF_ARGS=--release` or `--record`, `SIGNOFF_JOBS=N` |
+| `make release-1.1`, `make release-1.2`, `make release-1.3` | a release rebuilt and signed off from its commit in `build/release-X/`, by that commit's own `make signoff` |
+| `make picture-1.3` | the two pictures above, of release 1.3's layout in its export |
+| `make drc-draws`, `make drc-coverage` | seeded DRC draws of release 1.3's layout in its export, `signoff run --only drc --seed N` each in its own folder (`DRC_SEEDS`, `DRC_JOBS`; run several with `make -j`), and the map of the windows that the default and the seeded draws checked, with the windows holding changed wires or standard-cell rows that stay undrawn |
 | `make release-1.1-views`, `make release-1.1-tables` | release 1.1's hand-off views alone, built from its commit, and the tables of them that the views checks compare with |
-| `make release-1.2-tables` | the same tables of release 1.2's views, for comparing the ECO's views (`VIEWS_REFERENCE`) |
-| `make views`, `make views-check` | hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC, pin order, clone record), and the check that they load together, agree, and keep release 1.1's outline, pins and pin order (`BUILD=build/cpt_eco2` for the ECO's) |
+| `make release-1.2-tables` | the same tables of release 1.2's views, from `make release-1.2`, for comparing other views (`VIEWS_REFERENCE`) |
+| `make gds` | synthesis to GDS of main's RTL, one script per stage in `flow/` with a checkpoint after each, the spare cells after the clock tree and the Vt recovery last; CI runs it to `stitch` |
+| `make signoff-run` | the whole sign-off run of `SIGNOFF_CONFIG` and every project check on a layout built in `BUILD`, for the next layout from this tree |
+| `make views`, `make views-check` | hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC, pin order, clone record) of a layout built in `BUILD`, and the check that they load together, agree, and keep release 1.1's outline, pins and pin order |
 | `make liberty-diff` | the views' port arcs against release 1.1's, per corner, or another release's tables (`VIEWS_REFERENCE`) |
 | `make power-table` | the power tables of the last whole sign-off run: by part, SRAM port, unit, clock gate, tree level and Vt |
-| `make check`, `make scan-sim`, `make xcheck`, `make xcheck-netlist` | the project checks of a stage (`CHECK_STAGE`), the scan shift simulation and the four-state reset checks |
-| `make bench-sim`, `make bench-lanes` | the testbench in the four-state simulator, and at 24, 40 and 56 lanes with cases the model made for each |
-| `make power-check` | every testbench run with the SRAM clock gates checked at each edge and the block run in lockstep with release 1.1 |
+| `make check`, `make scan-sim`, `make xcheck`, `make xcheck-netlist` | the project checks of a stage (`CHECK_STAGE`), the scan shift simulation and the four-state reset checks at both clock grades |
+| `make bench-sim`, `make bench-lanes` | the testbench in the four-state simulator at both grades, and at 24, 40 and 56 lanes with cases the model made for each |
+| `make power-check` | every testbench run with the SRAM clock gates checked at each edge and the block run in lockstep with release 1.1's RTL with the `FULL` change |
 | `make model-check` | the model's self-check, and the test cases and the amplitude table written again and compared |
 | `make result-gate` | the proofs that the result port's output gate is open at every load of its register |
 | `make picture` | the two pictures of a layout; `PICTURE_MARK` and `PICTURE_MARK2` ring the cells whose names match a pattern, the spare cells and release 1.2's new clock gates unless given |
@@ -254,25 +254,20 @@ holds the record of each run that decided something.
 
 CI runs `.ci/run`, which installs the Debian packages that the build needs
 beside the installed tools where they are missing, and then runs `make ci`. The
-steps run in this order, and the first failure ends the run. The ECO's layout
-needs release 1.2's routed layout, so CI checks the patched copy's function
-and leaves the layout to `make signoff`. `.ci/run` with an empty `HOME` passed
-from a fresh clone of commit 33cf946 in 1,186 s, and from a depth-1 clone of
-commit ae27a45 in 971 s, where the power checks use release 1.1's RTL copies
-unchecked against its commit and say so.
+steps run in this order, and the first failure ends the run. No layout is
+made from main's RTL yet, so CI runs the flow to `stitch` and leaves the
+releases' layouts to `make release-1.2` and `make release-1.3`.
+CI_FIGURES
 
 | Step | What it holds |
 |---|---|
 | `make model-check` | the model's self-check, then `tests/cases` and the amplitude table in `rtl/cpt_derotator.sv`, written again by their generators from a copy of `model/` and compared byte for byte |
-| sign-off groups | lock, design, bench, coverage and mutants of `signoff/cpt.toml` |
-| flow to `stitch` | synthesis, floorplan, grid, scan swap, global placement, cloning and stitching, with the router in strict mode |
+| sign-off groups | lock, design, bench, coverage and mutants of `signoff/cpt.toml` on main's RTL, every bench run at 890 and 801 ps |
+| flow to `stitch` | synthesis, floorplan, grid, scan swap, global placement, cloning and stitching at 890 ps, with the router in strict mode |
 | `make equiv` | the placed netlist against the RTL |
 | `make early` | constraints and taps of the placed design |
 | `make check` at `stitch` | the project's checks of the stitched design (below) |
-| `make xcheck bench-sim result-gate bench-lanes power-check` | the four-state reset check, the bench in the four-state simulator, the result-gate proofs, the bench at 24, 40 and 56 lanes, and the power checks (SRAM clock edges, lockstep with release 1.1) |
-| `make eco2-src` | ECO 2's patches applied to a copy of the RTL and the testbench |
-| ECO sign-off groups | lock, design, bench, coverage and mutants of `signoff/cpt_eco2.toml`, on the patched copy |
-| ECO simulations | the four-state reset check, the patched bench in the four-state simulator and at 24, 40 and 56 lanes, on the patched copy |
+| `make xcheck bench-sim result-gate bench-lanes power-check` | the four-state reset check and the bench in the four-state simulator at both grades, the result-gate proofs, the bench at 24, 40 and 56 lanes, and the power checks (SRAM clock edges, lockstep with release 1.1's RTL with the `FULL` change) |
 
 CI checks the stitch stage because it is the first stage that has the cloned
 registers and the scan chains. There the checks hold the floorplan, the pin
