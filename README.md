@@ -257,7 +257,8 @@ beside the installed tools where they are missing, and then runs `make ci`. The
 steps run in this order, and the first failure ends the run. No layout is
 made from main's RTL yet, so CI runs the flow to `stitch` and leaves the
 releases' layouts to `make release-1.2` and `make release-1.3`.
-CI_FIGURES
+`.ci/run` with an empty `HOME` passed from a fresh clone of commit f7b859a
+in 765 s.
 
 | Step | What it holds |
 |---|---|
