@@ -67,9 +67,8 @@ AHB-Lite slave
 The slave takes 32-bit word transfers. Register reads and writes have no wait
 state, except a write of ``CTRL``, which has one because its write data
 decides the response. A read of the record window inserts wait states until
-the record arrives from the core, 6 to 8 ``hclk`` cycles at a ``clk`` period of
-890 ps and 5 to 7 at 801 ps (see Clock crossings). ``ahb_hreadyout`` is high
-during reset.
+the record arrives from the core, as many as the table of Clock crossings
+gives for the ``clk`` period. ``ahb_hreadyout`` is high during reset.
 
 These transfers end with a two-cycle ERROR response and change nothing:
 
@@ -125,8 +124,8 @@ from K on are not used.
 The settings are checked when you write ``CTRL.ARM``, and the core uses the
 set that the arm carried until the next arm. A setting written while the core
 is armed takes effect at the next arm. ``STATUS`` and ``EVENTS`` are a
-snapshot that the core refreshes every 6 to 8 ``hclk`` cycles (see Clock
-crossings). The core clears
+snapshot that the core refreshes at the snapshot interval of Clock crossings.
+The core clears
 its counts when it takes an arm, and the fabric shows them cleared from the
 first snapshot after that.
 
@@ -211,13 +210,20 @@ The record that an OKAY carries is always record r as the tracker wrote it.
 The tracker writes record r before the core's count reaches r + 1, and a
 snapshot only shows a count that the core already had.
 
-``RECORD_COUNT`` reaches the fabric in the status snapshots, which land at most
-8 ``hclk`` cycles apart (see Clock crossings). Within a train the count only rises, by one for each
-record written. It is 0 while the fabric sees ``STATUS.CORE_RESET``, and from
-a fabric reset until the first snapshot after it. ``STATUS.CORE_RESET``
-does not come with the snapshots and follows the core reset directly (see
-Resets). A record read ends at most 9 ``hclk`` cycles after its address
-phase at 890 ps, and 8 at 801 ps.
+``RECORD_COUNT`` reaches the fabric in the status snapshots, which land at the
+snapshot interval of Clock crossings. Within a train the count only rises, by
+one for each record written. It is 0 from a fabric reset until the first
+snapshot after it. ``STATUS.CORE_RESET`` does not come with the snapshots and
+follows the core reset register through a synchronizer (see Resets). The
+fabric clears the snapshot at the edge that ends the first cycle in which
+``STATUS`` shows ``CORE_RESET``, so in that one cycle ``STATUS`` shows
+``CORE_RESET`` together with the last snapshot's ``ARMED`` and
+``RECORD_COUNT``, and ``EVENTS`` the last snapshot's counts. The count is 0
+from the next cycle until the core leaves reset. A record read whose address
+phase falls in that first cycle is judged on the last snapshot's count. If it
+is allowed, it sends no request, because the fabric sees the core reset, and
+ends with ERROR after one wait state. A record read ends at most one
+``hclk`` cycle after its wait states (see Clock crossings).
 
 =================================================  ==================================================
 Event at or during a record read of r              Outcome
@@ -236,8 +242,11 @@ core                                               phase and ends with OKAY and 
 the tracker writes record r                        the read is refused, because the count that
                                                    allows it lands only after the write
 the tracker writes another record                  the write goes first and the read waits one cycle
-core reset before the address phase                ERROR, once the fabric sees ``STATUS.CORE_RESET``
-                                                   (the count is then 0); before that, as below
+core reset before the address phase                ERROR with no wait state from the second cycle that
+                                                   shows ``STATUS.CORE_RESET`` (the count is then 0);
+                                                   in the first, ERROR after one wait state for a
+                                                   record below the last snapshot's count; before
+                                                   that, as below
 core reset after the address phase, before the     OKAY with record r, or ERROR (see below)
 read ends
 fabric reset during the read                       the transfer is dropped, as every transfer is
@@ -259,8 +268,8 @@ their reads.
 The previous train's records stay readable after ``ARM`` because the fabric
 cannot tell a snapshot that the core took before the arm from one taken after
 it. The old records are still in the RAM while they can be read. The first
-snapshot after the core takes the arm lands in the fabric within 11 ``hclk``
-cycles (27.5 ns) at 890 ps and 9 (22.5 ns) at 801 ps, and a read allowed just
+snapshot after the core takes the arm lands in the fabric within 10 ``hclk``
+cycles (25 ns) at 890 ps and 9 (22.5 ns) at 801 ps, and a read allowed just
 before it ends within another 9 (22.5 ns) or 8 (20 ns). The new train's first
 record is written at least 176 ``clk`` cycles after the arm, 156.6 ns at
 890 ps and 141.0 ns at 801 ps, because its fragment has at least 16 samples
@@ -323,12 +332,43 @@ fast     1.248 GHz   801 ps
 =======  ==========  =============
 
 A signal that changes in one domain is taken at the first edge of the other
-clock after the change, and then passes two synchronizer stages. The first
-edge comes more than 0 and at most one period after the change. A change that
-meets an edge within its setup window may be taken at the next edge instead,
-which still lies within that period. A ``clk`` leg that lasts more than x and
-at most y therefore ends at an ``hclk`` edge between the n(x)-th and the
-n(y)-th after it starts, where n(t) = ⌊t / Th⌋ + 1.
+clock whose capture window it meets, and then passes two synchronizer stages.
+A change that falls within the setup time t_su before an edge is taken at the
+next edge, up to one period and t_su after the change, and one that falls
+within the hold time t_h after an edge may still be taken at that edge. A
+``clk`` leg that lasts more than x and at most y therefore ends at an ``hclk``
+edge between the n_min(x)-th and the n_max(y)-th after it starts, where
+
+- n_max(y) = ⌊(y + t_su) / Th⌋ + 1,
+- n_min(x) = ⌊(x − t_h) / Th⌋ + 1.
+
+A leg that the ``clk`` side takes from an ``hclk`` edge lasts up to t_su
+longer than its count of ``clk`` cycles for the same reason. RTL simulation
+has no setup or hold time, and there a change that meets an edge of the
+other clock is taken at the next edge. Both forms then reduce to
+n(t) = ⌊t / Th⌋ + 1, which the figures below and the testbench use. They hold
+in silicon while the setup times stay within the margin that each leg's
+bound leaves against a multiple of Th:
+
+======================================  ==========  ===========  ===========
+Leg bound                               Used for    Margin at    Margin at
+                                                    890 ps       801 ps
+======================================  ==========  ===========  ===========
+3 Tc, status legs and release leg       n(3 Tc)     2.33 ns      0.097 ns
+4 Tc, command leg to ``ARMED``          n(4 Tc)     1.44 ns      1.80 ns
+8 Tc, record leg with a tracker write   n(8 Tc)     0.38 ns      1.09 ns
+2 Tc, status legs at least              n(2 Tc)     1.78 ns      1.60 ns
+6 Tc, record leg at least               n(6 Tc)     0.34 ns      2.31 ns
+======================================  ==========  ===========  ===========
+
+A maximum's margin is its distance below the next multiple of Th, which the
+setup times must not fill, and a minimum's its distance above the multiple
+below, which the hold time must not fill. The tightest is the status legs at
+801 ps, where the setup time of the ``clk`` flop that takes the acknowledge
+and that of the ``hclk`` flop that takes the request must together stay below
+97 ps. A ``clk`` period just under 0.8333 ns (a third of Th) leaves no margin
+there, and a snapshot interval can then be one cycle longer than the table
+gives.
 
 The handshakes are made of these legs:
 
@@ -355,14 +395,26 @@ core reset register seen as                 ``hclk``     more than 1 and at most
 request raised
 ==========================================  ===========  ====================================
 
-A record read with the handshake idle waits 3 + n(6 Tc) cycles at least. A
-read that follows a record read also waits for the previous acknowledge to
-drop, so a read waits at most 3 + n(3 Tc) + n(8 Tc) cycles. Snapshots follow
-each other every 4 + n(x) + n(y) cycles, where x and y are the two ``clk``
-legs of the status handshake, and the first snapshot after an arm, which the
-core may take just after a payload was loaded, lands at most one interval and
-3 cycles after the arm. After a fabric reset alone of 3 ``hclk`` cycles or
-more, the first snapshot lands more than 2 Tc + 2 Th and at most 3 Tc + 3 Th after
+A record read with the handshake idle waits 3 + n(6 Tc) to 3 + n(8 Tc)
+cycles. The handshake is idle for a read whose address phase comes n(3 Tc)
+cycles or more after the previous record read ended. A read that follows a
+record read sooner also waits for the previous acknowledge to drop, so a read
+waits at most 3 + n(3 Tc) + n(8 Tc) cycles.
+
+Snapshots follow each other every 4 + n(x) + n(y) cycles, where x and y are
+the two ``clk`` legs of the status handshake, each more than 2 Tc and at most
+3 Tc. The bound 4 + 2 n(3 Tc) is not reached at 890 ps. Each leg ends at the
+third ``clk`` edge after an ``hclk`` edge, and a first leg long enough to reach
+the second ``hclk`` edge leaves the next ``clk`` edge early against ``hclk``,
+so the second leg is short. The table gives the intervals that the two
+periods allow over every phase of the clocks. The first snapshot after an
+arm, which the core may take just after a payload was loaded, lands at most
+one interval and 3 cycles after the arm. The request of an ``ARM`` to an idle
+core, or of an ``ABORT``, rises one edge before its data phase ends, and the
+core changes ``ARMED`` within 4 Tc of that. A ``STATUS`` read therefore shows
+the change by the (n(4 Tc) + 2 + longest interval)-th ``hclk`` edge after the
+data phase. After a fabric reset alone of 3 ``hclk`` cycles or more, the
+first snapshot lands more than 2 Tc + 2 Th and at most 3 Tc + 3 Th after
 ``hresetn`` rises.
 
 =========================================  ================================  ========  ========
@@ -370,12 +422,17 @@ Figure                                     Bound                             890
 =========================================  ================================  ========  ========
 record read wait states                    3 + n(6 Tc) to                    6 to 8    5 to 7
                                            3 + n(3 Tc) + n(8 Tc)
+record read wait states, handshake idle    3 + n(6 Tc) to 3 + n(8 Tc)        6         5 to 6
 end of a record read after its address     one more than the wait states     9         8
 phase, ``hclk`` cycles, at most
-status snapshot interval, ``hclk``         4 + 2 n(2 Tc) to 4 + 2 n(3 Tc)    6 to 8    6
-cycles
-first snapshot after the core takes an     the longest interval + 3          11        9
+status snapshot interval, ``hclk``         4 + n(x) + n(y) over every        6 to 7    6
+cycles                                     phase; at most 4 + 2 n(3 Tc)
+first snapshot after the core takes an     the longest interval + 3          10        9
 arm, ``hclk`` cycles, at most
+``STATUS`` read that first shows           n(4 Tc) + 2 + the longest         11        10
+``ARMED`` changed after an ``ARM`` to an   interval
+idle core or an ``ABORT``, ``hclk`` edges
+after its data phase, at most
 ``STATUS.CORE_RESET`` after the core       3, whatever Tc                    3         3
 enters or leaves reset, ``hclk`` cycles,
 at most
@@ -383,9 +440,9 @@ first snapshot after ``hresetn`` rises     more than 2 Tc + 2 Th, at most    6.8
                                            3 Tc + 3 Th                       10.2 ns   9.9 ns
 =========================================  ================================  ========  ========
 
-Both ends of the record read bound were reached in the testbench runs at each
-grade (Testbench, clock grades). ``rst_n`` must still stay low for 20 ns at
-both grades. The fabric sees the core reset once the reset register has been
+Both ends of the record read bound were reached at each grade over the twelve
+runs of the sign-off bench, but not in every run (Testbench, clock grades).
+``rst_n`` must still stay low for 20 ns at both grades. The fabric sees the core reset once the reset register has been
 high across an ``hclk`` edge, which a pulse longer than Th + Tc ensures
 (3.4 ns at 890 ps, 3.3 ns at 801 ps).
 
@@ -400,7 +457,11 @@ Event                             Outcome
                                   its outcome is not specified
 ``rst_n`` falls                   core flops in reset from the 4th ``clk`` edge; ``str_valid``
                                   and ``res_valid`` low from that edge; ``STATUS.CORE_RESET``
-                                  set within 3 ``hclk`` cycles after that
+                                  set within 3 ``hclk`` cycles after that, in a read sampled
+                                  at the 3rd ``hclk`` edge at the latest; in the first cycle
+                                  that shows it, the other fields of ``STATUS`` and
+                                  ``EVENTS`` still hold the last snapshot, and they read 0
+                                  from the next (see Record reads)
 ``rst_n`` rises                   first sample taken at the 4th ``clk`` edge after the rise;
                                   the core is disarmed with its counts at 0;
                                   ``STATUS.CORE_RESET`` clear within 3 ``hclk`` cycles after
@@ -412,7 +473,8 @@ core reset, record read waiting   the read ends with ERROR, or with OKAY and the
 core reset, record already back   the read ends with OKAY and the record
 core reset, later record reads    ERROR until a new train writes a record
 core reset, register access       served as usual; the register file keeps its contents;
-                                  ``STATUS`` and ``EVENTS`` show the core's reset state
+                                  ``STATUS`` and ``EVENTS`` show the core's reset state from
+                                  the second cycle with ``STATUS.CORE_RESET``
 ``hresetn`` low                   at least 2 ``hclk`` cycles; slave, register file and
                                   fabric handshakes in reset;
                                   settings return to their reset values
