@@ -699,3 +699,132 @@ mux        42    2 AO22, 1    27.0
 
 A later fix near the register file would reach the next groups, 28, 33 and
 27, 14 to 25 um from it.
+
+Bounds at both clock grades
+---------------------------
+
+Main's testbench runs every test with ``clk`` at 890 ps and again at 801 ps,
+and the interface gives each figure that counts cycles of one clock for an
+event in the other as a bound of the two periods (Odiham-CPT interface, clock
+crossings). A review from the interface, the specification and the
+testbench's notes looked for bounds that would pass a design that is wrong
+at either grade, or fail one that is right, and tried its suspicions with
+scratch copies of the RTL and with runs at periods between and beyond the
+grades. Each row below was fixed in the bench or the interface, and the
+covering test was seen to fail on the wrong design that the row names, except
+where the row says otherwise. The record-read wait states, the end of a
+record read, the ``rst_n`` pulse, the 176-cycle margin after ``ARM``, the
+core reset's action at the 4th ``clk`` edge and the core reset sweeps' zones
+held as stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - No bench check timed a status snapshot, so a design with one more
+       synchronizer flop on the status request or acknowledge (intervals of
+       8 to 10 ``hclk`` cycles, ``ARMED`` up to 13 edges after an arm, the
+       first snapshot 11.25 ns after ``hresetn``) passed every run at both
+       grades.
+     - high
+     - The ``ahb_errors`` run ends with a train that changes
+       ``OVERRUN_COUNT`` in every cycle and reads ``EVENTS`` in every cycle,
+       so every landing shows and each interval is checked against the
+       intervals that the two periods allow. ``ARM`` and ``ABORT`` are
+       followed by ``STATUS`` reads in every cycle, and ``ARMED`` must change
+       within the end-to-end bound that the interface now states. The first
+       snapshot after ``hresetn`` is timed from ``irq``.
+     - Bench runs ``ahb_errors`` and ``reset_fabric`` (testbench notes,
+       crossing figures); both planted flops fail them.
+   * - G2
+     - The landing trials of ``FULL`` and the ``IRQ_STATUS`` clear sweep
+       stepped their writes by a fixed count, which never crossed the
+       snapshot when snapshots land every 6 ``hclk`` cycles, so a correct
+       design failed at periods from 0.805 to 0.855 ns, and at 801 ps after
+       some of them.
+     - medium
+     - Each trial is aimed at a snapshot predicted from one that the bench
+       has seen, with the handshake legs of the interface on exact edge
+       times. The steps pass from 0.75 to 1.0 ns and take one landing trial
+       at each grade.
+     - Bench runs ``records`` and ``ahb_errors`` (testbench notes, aimed
+       trials); the fault ``full_clear_wins_over_set`` and a clear that wins
+       over any set still fail them.
+   * - G3
+     - ``STATUS.CORE_RESET`` was read one ``hclk`` edge later than the
+       interface allows, so a flag delayed by one register passed.
+     - medium
+     - ``STATUS`` is read in every cycle as the reset acts, and the flag must
+       show from the 3rd edge after the reset register changes.
+     - Core reset steps of every run (testbench notes, crossing figures).
+   * - G4
+     - The clearing of ``CORE_RESET`` after the release was bounded only by a
+       60-read poll.
+     - medium
+     - Eight ``STATUS`` reads follow each release, and the flag must be clear
+       from the 3rd edge after the core leaves reset.
+     - Core reset steps of every run; a flag held 8 cycles longer fails.
+   * - G5
+     - In the first cycle in which ``STATUS`` shows ``CORE_RESET``, its other
+       fields still hold the last snapshot, and a record read judged in that
+       cycle ends with ERROR after one wait state; the interface said that
+       the count is 0 whenever the flag shows.
+     - low
+     - The interface states that cycle and its outcome. The RTL is
+       unchanged. The bench requires the two ``STATUS`` values of that cycle
+       and the next, and a cut read in that cycle must wait exactly once.
+     - Bench run ``reset_core`` (core reset sweep across a record read); a
+       design that reads the count as 0 with the flag fails.
+   * - G6
+     - The ``FULL`` cases judged their outcomes against a fixed 16-cycle
+       snapshot bound that the interface no longer states.
+     - low
+     - The thresholds come from the interface's bounds at the run's periods.
+       No outcome changed; no planted design was seen to fail on this alone.
+     - Bench runs ``abort`` and ``reset_core`` (FULL at the 128th record).
+   * - G7
+     - The interface gave an interval of up to 8 and a first snapshot after
+       an arm of up to 11 ``hclk`` cycles at 890 ps, which cannot occur, and
+       repeated the interval as fixed numbers elsewhere.
+     - low
+     - The interface gives the intervals that can occur (6 to 7 at 890 ps, 6
+       at 801 ps) and 10 and 9 after an arm, and the other sections refer to
+       its table.
+     - Interface, clock crossings; the bench checks the same intervals (G1).
+   * - G8
+     - The interface said that a change caught in an edge's setup window is
+       still taken within one period; it is taken up to one period and the
+       setup time later.
+     - low
+     - The interface counts edges with the setup and hold windows, gives the
+       margin at each grade (97 ps on the status legs at 801 ps, the
+       tightest), and states why the bench's zero-setup count holds in RTL
+       simulation.
+     - Interface, clock crossings. Text only, no check.
+   * - G9
+     - The arm race failed a design with one more synchronizer flop on the
+       command request, which keeps every figure of the interface.
+     - low
+     - Each attempt starts a set number of edges after a predicted snapshot,
+       spanning the longest interval, and the edge parity changes after
+       eight attempts.
+     - Bench run ``ahb_errors`` (testbench notes, aimed trials); the planted
+       flop now passes at 0.75 to 1.0 ns. The same flop on the command
+       acknowledge was not tried.
+   * - G10
+     - The record-read notes were stale: a reference read of 5 wait states
+       at 801 ps that the simulators never took, one range for every read,
+       and both ends of the range claimed for each run.
+     - low
+     - A read with the record handshake idle must wait at most 3 + n(8 Tc)
+       cycles, the core reset sweep starts from the shortest read of the
+       grade, and the notes say that both ends were reached over the twelve
+       runs together.
+     - Bench runs ``records`` and ``reset_core``; a design with one more flop
+       on the record acknowledge fails the idle-read bound.
