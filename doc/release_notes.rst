@@ -22,6 +22,13 @@ so a driver that polls with a fixed count of ``hclk`` cycles must use the
 bound of the grade it runs at. The block's timing at 801 ps has not been
 closed.
 
+The interface now also states a behaviour that releases 1.0 to 1.3 share: in
+the first ``hclk`` cycle in which ``STATUS`` shows ``CORE_RESET``, its other
+fields still hold the last snapshot, and a record read judged in that cycle
+ends with ERROR after one wait state (Odiham-CPT interface, record reads). A driver
+that reads ``RECORD_COUNT`` together with ``CORE_RESET`` must not take that
+count as the core's.
+
 Main's bench also covers the cases of ``FULL`` that release 1.3's left
 untested (see its known limits below): an abort and a fabric reset in the
 128th fragment, a core reset swept across the 128th record write, and a

@@ -123,6 +123,14 @@ Closed on main:
   of 5 cycles, plays in the workload run at 801 ps with the stream, the
   records and the result port checked; the four-state bench and reset check
   run at both grades;
+- a review of the bounds at both grades, from the interface, the
+  specification and the testbench's notes, raised ten cases (one high,
+  three medium, six low; rows G1 to G10 of the design review): the bench
+  now times the status snapshots, the first snapshot after an arm and after
+  a fabric reset, and `STATUS.CORE_RESET` in every cycle, its landing trials
+  and arm race aim at a predicted snapshot so that they reach their case at
+  any period from 0.75 to 1.0 ns, and the interface states the one cycle in
+  which `CORE_RESET` shows with the last snapshot's fields;
 - the three untested cases of `FULL`: an abort and a fabric reset in the
   128th fragment, a core reset swept across the 128th record write, and a
   clear of `FULL` in a full core, each failing on a planted fault of the
@@ -143,9 +151,12 @@ Odiham-CPT release notes, the testbench notes and the run records:
   drawn, as on release 1.2's layout: column 7, row 0 on the south edge, and
   column 2, row 3, which lies over `u_sym_ram2` but for 10.7 um2 of rows;
   neither holds a changed wire;
-- the bench cannot see when a status snapshot lands, so the snapshot
-  interval and the first snapshot after an arm are bounded in the interface
-  but not checked at the ports;
+- the bench's bounds follow the interface's zero-setup edge count, which
+  holds in RTL simulation; at 801 ps the status legs keep 97 ps of margin to
+  an `hclk` edge (Odiham-CPT interface, clock crossings), which the next
+  layout must respect;
+- the arm race was tried with one more synchronizer flop on the command
+  request, not on the command acknowledge;
 - no bench run writes `ARM` behind an abort in the 128th fragment before its
   record lands, which lets `FULL` follow the `ARM`;
 - the power check's reference is release 1.1's RTL with release 1.3's patch
