@@ -268,10 +268,10 @@ beside the installed tools where they are missing, and then runs `make ci`. The
 steps run in this order, and the first failure ends the run. No layout is
 made from main's RTL yet, so CI runs the flow to `stitch` and leaves the
 releases' layouts to `make release-1.2` and `make release-1.3`.
-`.ci/run` with an empty `HOME` passed from a fresh clone of commit f7b859a
-in 765 s, and from a depth-1 clone of commit 165cdfd in 890 s, where the
-power checks use their reference RTL unchecked against its two commits and
-say so.
+`.ci/run` with an empty `HOME` passed from a fresh clone of commit c7b00be
+in 594 s (later commits change only documents), and from a depth-1 clone of
+the earlier commit 165cdfd in 890 s, where the power checks use their
+reference RTL unchecked against its two commits and say so.
 
 | Step | What it holds |
 |---|---|
