@@ -28,6 +28,8 @@ export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 export SYNTH_NETLIST_FILES := $(SYNTH_DIR)/cpt.v
 export SDC_FILE := constraints/cpt.sdc
 export SDC_MODE := flow
+# Core clock of the layout, in ps: release 1.4's layout is built for the 1.248 GHz grade and signed off at both
+export CORE_PERIOD_PS ?= 801
 export RESULTS_DIR := $(RESULTS)
 export REPORTS_DIR := $(BUILD)/reports
 export NUM_CORES := $(THREADS)
@@ -51,7 +53,7 @@ ROUTER_HOOKS := $(ROUTER_HOOK) $(wildcard $(HOOK_DIR)/*.tcl)
 RECOVER_FROM := $(if $(filter 1,$(ECO)),eco,finish)
 LAST := recover
 
-.PHONY: all synth $(STAGES) eco recover gds picture picture-1.3 views views-check equiv early check model-check result-gate bench-sim bench-lanes power-check power-table liberty-diff scan-sim xcheck xcheck-netlist ci signoff signoff-run release-1.1 release-1.2 release-1.3 release-1.1-views release-1.1-tables release-1.2-tables clean FORCE
+.PHONY: all synth $(STAGES) eco recover gds picture picture-1.3 views views-check equiv early check model-check result-gate bench-sim bench-lanes power-check power-table liberty-diff scan-sim xcheck xcheck-netlist ci design-grades signoff signoff-run release-1.1 release-1.2 release-1.3 release-1.1-views release-1.1-tables release-1.2-tables clean FORCE
 all: gds
 
 # Rewrite a stamp only when the hash of its inputs changes, so that dates never trigger a rebuild
@@ -67,7 +69,7 @@ ifeq ($(BUILD),$(RELEASE_BUILD))
 
 # Synthesis
 $(STAMPS)/synth.sha256: FORCE
-	$(call hash_inputs,design.json $(RTL_FILES) $(SDC_FILES) tools/synth.tcl,$(SYNTH_RUN) LANES=$(LANES) SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_BLACKBOXES=$(SYNTH_BLACKBOXES) $$($(SYNTH_VERSION)))
+	$(call hash_inputs,design.json $(RTL_FILES) $(SDC_FILES) tools/synth.tcl,$(SYNTH_RUN) CORE_PERIOD_PS=$(CORE_PERIOD_PS) LANES=$(LANES) SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_BLACKBOXES=$(SYNTH_BLACKBOXES) $$($(SYNTH_VERSION)))
 
 $(SYNTH_DIR)/cpt.v: $(STAMPS)/synth.sha256
 	@mkdir -p $(SYNTH_DIR) $(LOGS)
@@ -81,7 +83,7 @@ synth: $(SYNTH_DIR)/cpt.v
 # $(1) is the stage, $(2) the file it starts from.
 define stage_rules
 $(STAMPS)/$(1).sha256: $(2) FORCE
-	$$(call hash_inputs,flow/$(1).tcl $(FLOW_SHARED) $(STAGE_EXTRA_$(1)) $(SDC_FILES) $(ROUTER_HOOKS) $(2),$$(call router_run,RECORD,HOOK) $$$$($(ROUTER_VERSION)))
+	$$(call hash_inputs,flow/$(1).tcl $(FLOW_SHARED) $(STAGE_EXTRA_$(1)) $(SDC_FILES) $(ROUTER_HOOKS) $(2),CORE_PERIOD_PS=$(CORE_PERIOD_PS) $$(call router_run,RECORD,HOOK) $$$$($(ROUTER_VERSION)))
 
 $(RESULTS)/$(1).odb: $(STAMPS)/$(1).sha256
 	@mkdir -p $(RESULTS) $(REPORTS_DIR) $(LOGS)
@@ -305,7 +307,15 @@ model-check:
 	cp rtl/cpt_derotator.sv $(REGENERATED)/rtl/cpt_derotator.sv
 	python3 $(REGENERATED)/model/gen_sine_table.py
 	cmp $(REGENERATED)/rtl/cpt_derotator.sv rtl/cpt_derotator.sv
-	@echo "model: self-check passed; tests/cases and the amplitude table match their generators"
+	@echo "model: design file of the 1.248 GHz grade"
+	python3 flow/grade_design.py --period-ns $(FAST_PERIOD_NS) --out $(FAST_DESIGN_JSON) --check
+	@echo "model: self-check passed; tests/cases, the amplitude table and $(FAST_DESIGN_JSON) match their generators"
+
+# Design file of the 1.248 GHz grade, design.json with the core clock at 801 ps, which cpt_fast.toml reads
+FAST_PERIOD_NS := 0.801
+FAST_DESIGN_JSON := design_fast.json
+design-grades:
+	python3 flow/grade_design.py --period-ns $(FAST_PERIOD_NS) --out $(FAST_DESIGN_JSON)
 
 # Proofs that the result port's output gate is open at every load of its register
 result-gate:
@@ -365,25 +375,29 @@ ci:
 	@echo "ci: all steps passed"
 
 # Sign-off
-# Main's RTL is release 1.3's function, and no layout has been made from it yet, so make signoff signs off
-# release 1.3 by exporting its commit (make release-1.3). make signoff-run signs off a layout that this tree
-# built in BUILD, with SIGNOFF_CONFIG: the whole sign-off run first, then every own check on the same build.
-# The own checks run also where the sign-off fails, whose exit status is kept for the end. The clock report
-# and the stream-path table read the sign-off run's parasitics. SIGNOFF_ARGS can add --release or --record.
+# make signoff builds release 1.4's layout and signs it off at both grades: the 1.248 GHz grade
+# (cpt_fast.toml) and the 1.1232 GHz grade (cpt.toml), each run into a folder of its own, then runs every own
+# check once on the same build. The own checks run also where a sign-off run fails, whose exit status is kept
+# for the end. The clock report and the stream-path table read the first run's parasitics. SIGNOFF_ARGS can
+# add --release or --record.
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= $(THREADS)
-SIGNOFF_CONFIG ?= signoff/cpt.toml
-SIGNOFF_OUT := build/signoff/$(notdir $(basename $(SIGNOFF_CONFIG)))
+SIGNOFF_CONFIGS ?= signoff/cpt_fast.toml signoff/cpt.toml
+SIGNOFF_OUT := build/signoff/$(notdir $(basename $(firstword $(SIGNOFF_CONFIGS))))
 POWER_CHECK_DESIGN ?= $(DESIGN_JSON)
 POWER_CHECK_ROOT ?= $(RTL_ROOT)
 
-signoff: release-1.3
+signoff: gds
+	$(MAKE) signoff-run
 
 signoff-run:
 	@mkdir -p $(LOGS)
-	@echo "signoff: $(SIGNOFF_CONFIG) on $(BUILD)"
-	status=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=$$?; \
-	  echo $$status > $(LOGS)/signoff.status
+	rm -f $(LOGS)/signoff.status
+	for config in $(SIGNOFF_CONFIGS); do \
+	  echo "signoff: $$config on $(BUILD)"; \
+	  status=0; signoff run $$config -j $(SIGNOFF_JOBS) --out build/signoff/$$(basename $$config .toml) $(SIGNOFF_ARGS) || status=$$?; \
+	  echo "$$config $$status" >> $(LOGS)/signoff.status; \
+	done
 	failed=""; \
 	$(MAKE) model-check || failed="$$failed model-check"; \
 	$(MAKE) CHECK_STAGE=final SIGNOFF_PARASITICS=$(abspath $(SIGNOFF_OUT))/parasitics check || failed="$$failed check"; \
@@ -394,9 +408,9 @@ signoff-run:
 	$(MAKE) result-gate || failed="$$failed result-gate"; \
 	$(MAKE) views views-check || failed="$$failed views"; \
 	echo "$$failed" > $(LOGS)/own_checks.status
-	@test "$$(cat $(LOGS)/signoff.status)" = 0 || { echo "signoff: the sign-off run failed"; exit 1; }
+	@! grep -v ' 0$$' $(LOGS)/signoff.status || { echo "signoff: a sign-off run failed"; exit 1; }
 	@test -z "$$(cat $(LOGS)/own_checks.status)" || { echo "signoff: own checks failed:$$(cat $(LOGS)/own_checks.status)"; exit 1; }
-	@echo "signoff: the sign-off run and every own check passed"
+	@echo "signoff: every sign-off run and every own check passed"
 
 # Rebuild and sign off an earlier release from its commit
 # The commit is exported into its own folder under build/, which runs its own make. A release's build never

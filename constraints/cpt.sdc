@@ -14,11 +14,12 @@ if {$mode ni {func shift flow}} {
 puts "cpt.sdc: mode $mode"
 
 # Core and fabric clocks
+# The core clock's period is the speed grade's (CORE_PERIOD_PS): 890 ps, or 801 ps for the 1.248 GHz grade.
 if {$mode eq "shift"} {
     set clk_period 5000
     set hclk_period 5000
 } else {
-    set clk_period 890
+    set clk_period [expr {[info exists ::env(CORE_PERIOD_PS)] ? $::env(CORE_PERIOD_PS) : 890}]
     set hclk_period 2500
 }
 create_clock -name clk -period $clk_period [get_ports clk]

@@ -1,17 +1,6 @@
-# Odiham-CPT sign-off configuration, the part that release 1.2 and its ECO share
+# Odiham-CPT sign-off configuration, the part that both speed grades share
+# Each grade's file names its modes, since the SDC takes the core clock's period from the mode's variables.
 include = "signoff/cpt.limits.toml"
-
-# Functional mode, the main one
-[[mode]]
-name = "func"
-sdc = ["constraints/cpt.sdc"]
-vars = { SDC_MODE = "func" }
-
-# Scan shift from the tester
-[[mode]]
-name = "shift"
-sdc = ["constraints/cpt.sdc"]
-vars = { SDC_MODE = "shift" }
 
 # SRAMs with the project's own simulation models
 [[macro]]
@@ -123,26 +112,6 @@ scheme = "qualified"
 from = ["u_cdc.record_payload*"]
 reason = "record data, held while the record acknowledge is high; the fabric reads it after the acknowledge's synchronizer"
 
-# Power from the sustained workload, in its part at the first clock's period
-# The run plays its test again at the faster grade after this part, and the bench prints the time at
-# which the first part ends.
-[power]
-workload = "test=workload,fast_case=four_in_five"
-from_ns = 0
-to_ns = "first_grade_end_ns"
-
-# Power at the workload, release 1.2
-# The SRAM figures of the views and of the limits make up most of release 1.1's 49.7 mW; the second goal
-# bounds what the layout itself draws.
-[[goal]]
-figure = "power_mw"
-max = 22.0
-
-[[goal]]
-figure = "power_outside_srams_mw"
-value = "power_mw - macro_power_mw"
-max = 8.2
-
 # Drop-in outline of release 1.1
 [[goal]]
 figure = "die_width_um"
@@ -153,3 +122,54 @@ max = 149.688
 figure = "die_height_um"
 min = 115.56
 max = 115.56
+
+# Power from the sustained workload, in its part at the first clock's period
+# The run plays its test again at the other grade after this part, and the bench prints the time at
+# which the first part ends.
+[power]
+workload = "test=workload,fast_case=four_in_five"
+from_ns = 0
+to_ns = "first_grade_end_ns"
+
+# Faults of the record compare
+# The sign-off mutation check draws its mutants at random and may draw none on this compare.
+[[fault]]
+name = "record_compare_serves_count"
+build = "sed -i 's/>= status_record_count;/> status_record_count;/' rtl/cpt_regs.sv"
+fails = "bench"
+
+[[fault]]
+name = "record_compare_inverted"
+build = "sed -i 's/>= status_record_count;/< status_record_count;/' rtl/cpt_regs.sv"
+fails = "bench"
+
+[[fault]]
+name = "record_count_bit0_ignored"
+build = "sed -i 's/>= status_record_count;/>= ((status_record_count >> 1) << 1);/' rtl/cpt_regs.sv"
+fails = "bench"
+
+# Faults of the FULL interrupt
+[[fault]]
+name = "full_on_count_bit6"
+build = "sed -i '/status_events.5. =/s/7]/6]/g' rtl/cpt_cdc.sv"
+fails = "bench"
+
+[[fault]]
+name = "full_without_previous_snapshot"
+build = "sed -i '/status_events.5. =/s/ & ~previous_record_count.7.;/;/' rtl/cpt_cdc.sv"
+fails = "bench"
+
+[[fault]]
+name = "full_clear_wins_over_set"
+build = "sed -i 's/= (irq_status/= ((irq_status/; s/| status_events;/| status_events) \\& ~((irq_clear >> 5) << 5);/' rtl/cpt_regs.sv"
+fails = "bench"
+
+[[fault]]
+name = "full_irq_without_enable"
+build = "sed -i 's/irq_enable_next);/irq_enable_next) | irq_status_next[5];/' rtl/cpt_regs.sv"
+fails = "bench"
+
+[[fault]]
+name = "full_enable_not_written"
+build = "sed -i 's/irq_enable_next = write_data.5:0.;/irq_enable_next = write_data[4:0];/' rtl/cpt_regs.sv"
+fails = "bench"
