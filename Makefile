@@ -53,7 +53,7 @@ ROUTER_HOOKS := $(ROUTER_HOOK) $(wildcard $(HOOK_DIR)/*.tcl)
 RECOVER_FROM := $(if $(filter 1,$(ECO)),eco,finish)
 LAST := recover
 
-.PHONY: all synth $(STAGES) eco recover gds picture picture-1.3 views views-check equiv early check model-check result-gate bench-sim bench-lanes power-check power-table liberty-diff scan-sim xcheck xcheck-netlist ci design-grades signoff signoff-run release-1.1 release-1.2 release-1.3 release-1.1-views release-1.1-tables release-1.2-tables clean FORCE
+.PHONY: all synth $(STAGES) eco recover gds picture picture-1.3 views views-check equiv early check model-check result-gate bench-sim bench-lanes power-check power-table path-classes liberty-diff scan-sim xcheck xcheck-netlist ci design-grades signoff signoff-run release-1.1 release-1.2 release-1.3 release-1.1-views release-1.1-tables release-1.2-tables release-1.3-views release-1.3-tables clean FORCE
 all: gds
 
 # Rewrite a stamp only when the hash of its inputs changes, so that dates never trigger a rebuild
@@ -119,38 +119,54 @@ gds: $(FINAL)/cpt.gds
 
 endif
 
-# Hand-off views
-# The layout views come first, then each corner's timing view in a session of its own, from their parasitics.
+# Hand-off views, one folder for each grade
+# In each grade's folder the layout views come first, then each corner's timing view in a session of its own,
+# from their parasitics. The SDC and the Liberty views take the grade's core clock; the rest is the same
+# layout in both folders.
 VIEW_CORNERS := slow typical fast
+VIEW_GRADES := 801 890
 views: $(FINAL)/cpt.gds
 	@mkdir -p $(VIEWS) $(LOGS)
-	rm -f $(VIEWS)/*
-	STAGE=views STAGE_SCRIPT=flow/views.tcl IN_DB=$(FINAL)/cpt.odb VIEWS_DIR=$(VIEWS) \
-	  $(call router_run,$(LOGS)/views.json,$(ROUTER_HOOK)) 2>&1 | tee $(LOGS)/views.log
-	for corner in $(VIEW_CORNERS); do \
-	  STAGE=views STAGE_SCRIPT=flow/views.tcl IN_DB=$(FINAL)/cpt.odb VIEWS_DIR=$(VIEWS) VIEWS_CORNER=$$corner \
-	    $(call router_run,$(LOGS)/views_$$corner.json,$(ROUTER_HOOK)) 2>&1 | tee $(LOGS)/views_$$corner.log; \
+	rm -rf $(VIEWS)/*
+	for grade in $(VIEW_GRADES); do \
+	  mkdir -p $(VIEWS)/$$grade; \
+	  CORE_PERIOD_PS=$$grade STAGE=views STAGE_SCRIPT=flow/views.tcl IN_DB=$(FINAL)/cpt.odb VIEWS_DIR=$(VIEWS)/$$grade \
+	    $(call router_run,$(LOGS)/views_$$grade.json,$(ROUTER_HOOK)) 2>&1 | tee $(LOGS)/views_$$grade.log; \
+	  for corner in $(VIEW_CORNERS); do \
+	    CORE_PERIOD_PS=$$grade STAGE=views STAGE_SCRIPT=flow/views.tcl IN_DB=$(FINAL)/cpt.odb VIEWS_DIR=$(VIEWS)/$$grade \
+	      VIEWS_CORNER=$$corner $(call router_run,$(LOGS)/views_$${grade}_$$corner.json,$(ROUTER_HOOK)) 2>&1 \
+	      | tee $(LOGS)/views_$${grade}_$$corner.log; \
+	  done; \
+	  cp $(FINAL)/cpt.gds $(VIEWS)/$$grade/cpt.gds; \
+	  cp $(REPORTS_DIR)/clone_record.csv $(VIEWS)/$$grade/clone_record.csv; \
+	  echo "views $$grade ps: $$(ls $(VIEWS)/$$grade | tr '\n' ' ')"; \
 	done
-	cp $(FINAL)/cpt.gds $(VIEWS)/cpt.gds
-	cp $(REPORTS_DIR)/clone_record.csv $(VIEWS)/clone_record.csv
-	@echo "views: $$(ls $(VIEWS) | tr '\n' ' ')"
 
-# Load the hand-off views together and check that they agree
+# Load the hand-off views of each grade together and check that they agree
 # The views must also keep the outline, pins and pin order of the release that they replace, as the tables
 # of its views give them.
 VIEWS_REFERENCE := tests/cases/release_1_1_views
 # The check reads whatever views make views last wrote and rebuilds none of them.
 views-check:
 	@mkdir -p $(LOGS)
-	ROUTER_RUN="$(call router_check_run,RECORD,$(ROUTER_HOOK))" \
-	  python3 tests/views/run.py --views $(VIEWS) --def $(FINAL)/cpt.def --work $(BUILD)/views_check \
-	    --reference $(VIEWS_REFERENCE) 2>&1 | tee $(LOGS)/views_check.log
+	for grade in $(VIEW_GRADES); do \
+	  echo "views-check: grade $$grade ps"; \
+	  ROUTER_RUN="$(call router_check_run,RECORD,$(ROUTER_HOOK))" \
+	    python3 tests/views/run.py --views $(VIEWS)/$$grade --def $(FINAL)/cpt.def --work $(BUILD)/views_check/$$grade \
+	      --reference $(VIEWS_REFERENCE) || exit 1; \
+	done 2>&1 | tee $(LOGS)/views_check.log
 
-# Port arcs of the timing views against release 1.1's, a corner at a time
+# Port arcs of each grade's timing views against a release's, a corner at a time
+# The reference is release 1.1's committed tables unless LIBERTY_REFERENCE names other tables, such as those
+# that make release-1.3-tables writes.
+LIBERTY_REFERENCE ?= $(VIEWS_REFERENCE)
 liberty-diff:
 	@mkdir -p $(LOGS)
-	for corner in ss tt ff; do \
-	  python3 tests/views/liberty_diff.py $(VIEWS_REFERENCE)/arcs_$$corner.csv $(VIEWS)/cpt_$$corner.lib || exit 1; \
+	for grade in $(VIEW_GRADES); do \
+	  for corner in ss tt ff; do \
+	    echo "liberty-diff: grade $$grade ps, corner $$corner, against $(LIBERTY_REFERENCE)"; \
+	    python3 tests/views/liberty_diff.py $(LIBERTY_REFERENCE)/arcs_$$corner.csv $(VIEWS)/$$grade/cpt_$$corner.lib || exit 1; \
+	  done; \
 	done 2>&1 | tee $(LOGS)/liberty_diff.log
 
 # Layout pictures of a DEF, the final one unless given
@@ -220,6 +236,14 @@ power-table:
 	python3 flow/power_table.py --power $(POWER_SIGNOFF)/power/instances.tsv \
 	  --activity $(POWER_SIGNOFF)/activity/activity.tcl --report $(POWER_SIGNOFF)/report.json \
 	  --netlist $(FINAL)/cpt.v --limits signoff/cpt.limits.toml --title "$(POWER_TABLE_TITLE)" --out $(POWER_TABLE)
+
+# Worst setup path of each class of endpoints at a saved stage, for the run records
+PATH_STAGE ?= final
+path-classes:
+	@mkdir -p $(LOGS)
+	STAGE=check STAGE_SCRIPT=flow/path_classes.tcl PATH_STAGE=$(PATH_STAGE) \
+	  $(call router_check_run,$(LOGS)/path_classes_$(PATH_STAGE).json,$(ROUTER_HOOK)) 2>&1 | tee $(LOGS)/path_classes_$(PATH_STAGE).log
+	cat $(REPORTS_DIR)/path_classes_$(PATH_STAGE).txt
 
 # Equivalence of the placed netlist with the RTL
 EQUIV_NETLIST ?= $(RESULTS)/global_place.v
@@ -451,6 +475,23 @@ release-1.1-views:
 release-1.1-tables:
 	python3 tests/views/release_tables.py --views $(RELEASE_DIR)/$(RELEASE_ECO_BUILD)/views --release 1.1 \
 	  --commit $(RELEASE_1_1) --out $(VIEWS_REFERENCE)
+
+# Release 1.3's layout and views alone, from its commit: release 1.2's layout, then ECO 2
+RELEASE_1_3_DIR := build/release-1.3
+RELEASE_1_3_ECO_OPTIONS := BUILD=build/cpt_eco2 DESIGN_JSON=build/cpt_eco2/design.json RTL_ROOT=build/cpt_eco2/src
+release-1.3-views:
+	$(call export_release,1.3)
+	@echo "release-1.3-views: make gds, eco2 and views in $(RELEASE_1_3_DIR), from commit $(RELEASE_COMMIT_1.3)"
+	cd $(RELEASE_1_3_DIR) && { $(RELEASE_MAKE) gds && $(RELEASE_MAKE) eco2 && \
+	  $(RELEASE_MAKE) $(RELEASE_1_3_ECO_OPTIONS) views; } 2>&1 | tee views.log
+
+# Tables of release 1.3's views, as make release-1.3 or release-1.3-views left them, for make liberty-diff
+# LIBERTY_REFERENCE=build/release-1.3/tables. They are written into the build folder and are not committed.
+RELEASE_1_3_TABLES := $(RELEASE_1_3_DIR)/tables
+release-1.3-tables:
+	@test -d $(RELEASE_1_3_ECO)/views || { echo "$@: no views in $(RELEASE_1_3_ECO); run make release-1.3-views first"; exit 1; }
+	python3 tests/views/release_tables.py --views $(RELEASE_1_3_ECO)/views --release 1.3 \
+	  --commit $(RELEASE_COMMIT_1.3) --out $(RELEASE_1_3_TABLES)
 
 # Tables of release 1.2's views, as make release-1.2 left them, for comparing other views with
 # They are written into the build folder and are not committed.
