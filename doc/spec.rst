@@ -585,8 +585,9 @@ Changes after release
 ---------------------
 
 Each release is a commit, and an earlier release is rebuilt from its own
-commit (the README gives the command). Release 1.1 was an ECO on release 1.0's
-final database, described below. Release 1.2 is a new layout from the RTL,
+commit (Odiham-CPT release notes, rebuilding a release). Release 1.1 was an
+ECO on release 1.0's final database, described below. Release 1.2 is a new
+layout from the RTL,
 since its clock gates change the clock tree: the outline, the pins and the
 pin order stay release 1.1's, and the views check compares them with release
 1.1's LEF. A functional fix after release 1.2 can use the spare cells that
@@ -594,24 +595,24 @@ every layout carries from release 1.2 on (see Spare cells), and release 1.3
 is such a fix.
 
 Release 1.1's ECO worked as follows. Release 1.0's RTL, flow scripts and
-settings stayed as they were, so that make rebuilt its layout exactly. The
-ECO's RTL and test changes were patches, which make applied to a copy of
-``rtl/`` and ``tb/``, and its own sign-off configuration held the same limits
-with a ``[frozen]`` table that kept ports, pins, pin order, outline, clock
-tree and placement.
+settings stayed as they were in release 1.1's commit, so that make rebuilt its
+layout exactly. The ECO's RTL and test changes were patches, which make
+applied to a copy of ``rtl/`` and ``tb/``, and its own sign-off configuration
+held the same limits with a ``[frozen]`` table that kept ports, pins, pin
+order, outline, clock tree and placement.
 
-The ECO stage works from two netlists. The patched copy is synthesized as
+The ECO stage worked from two netlists. The patched copy was synthesized as
 release 1.0 was, and every register input, output port and SRAM input of that
-netlist is compared with release 1.0's final netlist on 65,536 weighted random
-patterns, with ``scan_en`` and ``test_mode`` at 0 and the scan outputs left
-out. Registers keep their names, and a cloned register counts as its
-original. Only a register whose next state differs is changed. Its new cone is
-copied from the patched netlist cell by cell, down to the first net whose
-value equals a net of the layout, which is then used as it is. The cells that
-fed only the register's old input are removed. The new cells are placed with
-every other cell locked, the nets whose pins changed are routed again, and the
-rows are filled. The patterns only select the cones. The sign-off equivalence
-check proves the ECO's final netlist equal to the patched netlist.
+netlist was compared with release 1.0's final netlist on 65,536 weighted
+random patterns, with ``scan_en`` and ``test_mode`` at 0 and the scan outputs
+left out. Registers kept their names, and a cloned register counted as its
+original. Only a register whose next state differed was changed. Its new cone
+was copied from the patched netlist cell by cell, down to the first net whose
+value equalled a net of the layout, which was then used as it was. The cells
+that fed only the register's old input were removed. The new cells were placed
+with every other cell locked, the nets whose pins changed were routed again,
+and the rows were filled. The patterns only selected the cones. The sign-off
+equivalence check proved the ECO's final netlist equal to the patched netlist.
 
 ECO 1 (release 1.1) refuses record reads past the record count (Odiham-CPT
 interface, record reads). It changes the next state of two registers of the
@@ -620,10 +621,16 @@ chains are unchanged.
 
 ECO 2 (release 1.3) adds a sixth interrupt cause, ``FULL``, in bit 5 of
 ``IRQ_STATUS``, with its enable in bit 5 of ``IRQ_ENABLE`` (Odiham-CPT
-interface, interrupts). Release 1.2's RTL stays in ``rtl/``, and the change
-is a patch that make applies to a copy, as for ECO 1. The two new register
-bits and their logic are built from release 1.2's spare cells, so only the
-metal layers of release 1.2's layout change.
+interface, interrupts). Release 1.3 was built as a metal-only ECO in its own
+commit (f3a2f34): release 1.2's RTL stayed in ``rtl/`` there, and the change
+was a patch that make applied to a copy, as for ECO 1. The two new register
+bits and their logic were built from release 1.2's spare cells, so only the
+metal layers of release 1.2's layout changed.
+
+Both ECOs have since been folded into the RTL, so ``rtl/`` and ``tb/`` hold
+release 1.3's function and its tests. The patches, the ECO stage scripts and
+the ECOs' sign-off configurations remain only in the commits of releases 1.1
+and 1.3, which rebuild their layouts. A later layout is made from the RTL.
 
 Design for test
 ---------------
