@@ -20,7 +20,15 @@ other are bounds of the two periods (Odiham-CPT interface, clock crossings).
 At 801 ps a record read takes 5 to 7 wait states, against 6 to 8 at 890 ps,
 so a driver that polls with a fixed count of ``hclk`` cycles must use the
 bound of the grade it runs at. The block's timing at 801 ps has not been
-closed.
+closed. The model's case ``four_in_five``, with samples valid in 4 of 5
+cycles, plays in the workload run at 801 ps with the stream, the records and
+the result port checked, and the four-state bench and reset check run at both
+grades. A review of these bounds at both grades raised ten cases, one high,
+three medium and six low (design review, bounds at both clock grades). Since
+then the bench times the status snapshots, the first snapshot after an arm
+and after a fabric reset, and ``STATUS.CORE_RESET`` in every cycle, and its
+landing trials and arm race aim at a predicted snapshot, so that they reach
+their case at any period from 0.75 to 1.0 ns.
 
 The interface now also states a behaviour that releases 1.0 to 1.3 share: in
 the first ``hclk`` cycle in which ``STATUS`` shows ``CORE_RESET``, its other
@@ -33,9 +41,57 @@ Main's bench also covers the cases of ``FULL`` that release 1.3's left
 untested (see its known limits below): an abort and a fabric reset in the
 128th fragment, a core reset swept across the 128th record write, and a
 clear of ``FULL`` in a full core. They found no fault in release 1.3's
-function. The power check's lockstep now runs main's RTL against release
-1.1's with release 1.3's change applied.
+function, and each fails on a planted fault of the ``FULL`` logic (testbench
+notes, FULL at the 128th record). Main's sign-off configuration plants eight
+faults of the record compare and the ``FULL`` logic in ``rtl/``, and each
+fails the bench. The power check's lockstep now runs main's RTL against
+release 1.1's with release 1.3's change applied, which the check applies
+itself from the two release commits (Power recovery checks, lockstep with
+release 1.1 and the FULL interrupt).
 
+Rebuilding a release
+--------------------
+
+Releases are named by commit, and no release tag is kept in the repository.
+
+=======  =======  ============================================  ===========  ====================
+Release  Commit   Layout                                        Release run  Rebuilds
+=======  =======  ============================================  ===========  ====================
+1.0      9f385dd  run 10                                        run 11       run 12
+1.1      662d4e6  run 13, release 1.0's layout with ECO 1       run 14       runs 15 and 18
+1.2      cca92b7  run 20, a new layout with release 1.1's       run 21       run 22; from main in
+                  outline and pins                                           runs 26, 28 and 29
+1.3      f3a2f34  run 23, release 1.2's layout with ECO 2 in    run 24       run 25; from main in
+                  metal                                                      runs 27 and 30
+=======  =======  ============================================  ===========  ====================
+
+``make release-1.1``, ``make release-1.2`` and ``make release-1.3`` export
+the release's commit with ``git archive`` into its own folder under
+``build/`` and run that commit's own ``make signoff`` there, passing
+``SIGNOFF_JOBS`` and ``SIGNOFF_ARGS`` (``--release`` or ``--record``). The
+export never reads main's files. An export has no locked copies beside it,
+so the sign-off's lock check has nothing to compare there; each release run
+compared it. The targets need the release commits in the clone, so a shallow
+clone must fetch the whole history first. The flow runs at 4 threads
+(``THREADS``), at which its stages repeat exactly.
+
+From a fresh clone of main at 5f25df0, ``make release-1.2`` (run 29) and
+``make release-1.3`` (run 30) both gave ``SIGNOFF PASS`` with every project
+check passing. Release 1.2's final DEF, netlist and hand-off views, and
+release 1.3's, came out byte for byte those of the working tree's builds
+(runs 28 and 27), with every figure equal to runs 20 and 23.
+
+Each release run gave ``SIGNOFF PASS`` under the release bars: release 1.3's
+(``signoff run signoff/cpt_eco2.toml --release`` on f3a2f34, run 24, 31
+items passed, the lock and the record among them), release 1.2's
+(``signoff run signoff/cpt.toml --release``, run 21) and release 1.1's
+(``signoff run signoff/cpt_eco1.toml --release``, run 14). The configuration
+files named there are those of each release's commit. ``make signoff`` from a
+fresh clone of f3a2f34 (run 25) gave ``SIGNOFF PASS`` with every project
+check passing, and its final DEF and netlist equal run 23's byte for byte.
+
+Release 1.3
+-----------
 
 Release 1.3 adds one function to release 1.2 by a change in the metal layers
 of its layout: a sixth interrupt cause, ``FULL``, bit 5 of ``IRQ_STATUS`` and
@@ -81,13 +137,12 @@ The deliverables are release 1.2's, with the ECO's patches and spare map in
 ``eco/``, its stage in ``flow/eco2.tcl``, ``flow/eco2_route.tcl`` and
 ``flow/eco2_final.tcl``, its sign-off configuration ``signoff/cpt_eco2.toml``,
 and hand-off views written from the ECO's database by ``make signoff`` into
-``build/cpt_eco2/views/``. ``make signoff-1.2`` signs off release 1.2 alone
-from the same commit. ``cpt.lef`` equals release 1.2's but for the supply
-pins, which stand first in it. ``runs/spare_cells.csv`` marks the 16 spares
-that the fix took. Release 1.3 is commit f3a2f34 of main: its release run
-(run 24) gave ``SIGNOFF PASS`` under the release bars, and ``make signoff``
-from a fresh clone of it (run 25) reproduced its final DEF and netlist byte
-for byte, with every project check passing.
+``build/cpt_eco2/views/``. These files and targets are those of release 1.3's
+commit (f3a2f34), where ``make signoff-1.2`` also signed off release 1.2
+alone. Main has none of them, and ``make release-1.3`` builds release 1.3
+from that commit (see Rebuilding a release). ``cpt.lef`` equals release
+1.2's but for the supply pins, which stand first in it.
+``runs/spare_cells.csv`` marks the 16 spares that the fix took.
 
 The spares left can still build a fix of the same size anywhere in the rows:
 every kind stays within 35.1 um of every point, the farthest at the north
@@ -97,15 +152,15 @@ groups 28, 33 and 27, or would need new cells and so new base masks.
 
 Release 1.2's known limits still hold, with these additions:
 
-- The patched bench tests a clear against ``FULL`` only after a fabric
+- Release 1.3's bench tests a clear against ``FULL`` only after a fabric
   reset, since a train reaches 128 records once, and no mutant of the sign-off
   check landed on the new logic; five planted faults of it each fail the
   bench.
 - The bench drives no abort in the 128th fragment and no core reset swept
   across the 128th record write; the interface states both outcomes.
-- The power check's lockstep with release 1.1 runs on release 1.2's sources,
-  since ``FULL`` changes the read data and ``irq`` on purpose; the patch
-  changes no SRAM port or clock gate.
+- Release 1.3's power check ran its lockstep with release 1.1 on release
+  1.2's sources, since ``FULL`` changes the read data and ``irq`` on purpose;
+  the patch changes no SRAM port or clock gate.
 - No ATPG pattern set is made for the moved chains; the scan shift
   simulation checks every chain's length and data.
 - The sign-off DRC deck checks a fifth of the die's windows in each run. 48
@@ -173,12 +228,11 @@ Deliverables and limits of release 1.2
 
 The deliverables are those of release 1.0 below, with ECO 1 folded into the
 RTL and the testbench, the spare cell list (``runs/spare_cells.csv``), the
-power checks (``make power-check``), and hand-off views written by ``make
-signoff`` into ``build/cpt/views/``. ``cpt.lef`` and the pin order file keep
-release 1.1's outline, pins and pin order, which the views check compares.
-Release 1.2 is a commit of main, named in the README with its release run
-and rebuild, and ``make release-1.1`` rebuilds release 1.1 from its own
-commit.
+power checks (``make power-check``), and hand-off views written by its
+commit's ``make signoff`` into ``build/cpt/views/``, which ``make
+release-1.2`` now writes into ``build/release-1.2/``. ``cpt.lef`` and the pin
+order file keep release 1.1's outline, pins and pin order, which the views
+check compares. Release 1.2 is commit cca92b7 (see Rebuilding a release).
 
 Release 1.1's known limits below still hold, except the DRC coverage: 48
 draws on release 1.2's layout checked 165 of the 180 windows with no marker
@@ -205,9 +259,10 @@ commit 662d4e6.
 The change costs 25 cells and removes 8, in the slave's decode of the record
 window under the AHB pins. No register, port, pin, clock buffer or other cell
 of release 1.0 changed or moved, and 86 nets were routed again. The RTL change
-is a compare of the record index with the count in ``cpt_regs``, applied as a
-patch (``eco/``), so that release 1.0's RTL and scripts still rebuild its
-layout. The cell area grew by 2.0 um2 (8,011.5 to 8,013.5 um2). The
+is a compare of the record index with the count in ``cpt_regs``, which
+release 1.1's commit applied as a patch (``eco/``), so that release 1.0's RTL
+and scripts still rebuilt its layout. Main's RTL has since taken the compare
+in. The cell area grew by 2.0 um2 (8,011.5 to 8,013.5 um2). The
 setup slack into the two rewired registers of the slave fell by up to 101 ps
 at SS and stays above +556 ps, and the block's worst setup and hold slack did
 not move (+25.6 and +9.6 ps). Power stayed at 49.7 mW in the workload. The
@@ -235,7 +290,8 @@ Deliverables and limits of release 1.1
 The deliverables are those of release 1.0 below, with the ECO's patches in
 ``eco/``, its stage in ``flow/functional_eco.tcl`` and ``flow/eco_cones.py``,
 its sign-off configuration ``signoff/cpt_eco1.toml``, and hand-off views
-written from the ECO's database by ``make signoff``. ``cpt.lef`` and the pin
+written from the ECO's database by ``make signoff``, all in release 1.1's
+commit (662d4e6), which ``make release-1.1`` exports. ``cpt.lef`` and the pin
 order file equal release 1.0's.
 
 Release 1.0's known limits below still hold, with these changes. The outcome of
