@@ -1,4 +1,4 @@
-# Odiham-CPT sign-off configuration, the part that release 1.2 and its ECO share
+# Odiham-CPT sign-off configuration, shared part
 include = "signoff/cpt.limits.toml"
 
 # Functional mode, the main one
