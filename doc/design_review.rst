@@ -90,7 +90,8 @@ Plan review
      - medium
      - No change. The ceiling guards against runaway synthesis, and the size
        target is met by the choice of ``LANES``.
-     - The placed cell count in the README's target table.
+     - The placed cell count of each release (Odiham-CPT release notes,
+       release 1.3).
 
 Second review
 -------------
@@ -610,7 +611,8 @@ stage already met it, and the row names the test or run that shows it.
        the flop's own clock, so the new flops sit behind the latch. Five
        chains were at the shortest length (1,211).
      - The project's scan check (domain change without a latch, balance);
-       ``make scan-sim``. No ATPG is run (see Known limits in the README).
+       ``make scan-sim``. No ATPG is run (Odiham-CPT release notes,
+       deliverables and limits of release 1.3).
    * - X4
      - ``irq`` and the read data must take the merged next states, with the
        reset where the RTL has it, or ``irq`` lags a cycle or is high in

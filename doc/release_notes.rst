@@ -130,6 +130,49 @@ Changes in release 1.3
   Power rose by 0.002 mW (19.350 mW), and setup and hold kept release 1.2's
   +17.2 and +10.1 ps.
 
+Figures of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~
+
+These figures come from run 23, the sign-off run of release 1.3 (``make
+signoff SIGNOFF_ARGS=--record`` on commit cd35e71), unless a row names another
+run. Run 23 gave ``SIGNOFF PASS`` for the ECO's sign-off configuration, and
+every project check passed on the same layout. The release run and the
+rebuilds of runs 25, 27 and 30 gave the same figures (see Rebuilding a
+release).
+
+==========================  =====================================================================
+Figure                      Release 1.3
+==========================  =====================================================================
+setup and hold              +162.3 ps setup at TT, +26.9 ps hold at SS
+power                       12.44 of the 19.35 mW in the SRAMs, 6.91 mW outside them against the
+                            project's goal of 8.2 mW
+cells                       49,727 placed standard cells with 572 spare and tie cells, six SRAMs
+outline                     17,298 um2 at 63.2% utilization, within the die area of 17,130 to
+                            17,480 um2
+lane count                  35, from the allowed set of 24 to 56 (runs 01 and 03)
+result latency              2,641 cycles at 35 lanes in the worst of the bench's twelve runs
+                            (``long``), the figure that the goal scales to 40 lanes; 2,625 in
+                            the workload run
+metal-only change           no cell added, removed, resized or moved; 42 nets routed again,
+                            against a goal of 42 to 63; M6 and above, V5 and above, the base
+                            layers and fill unchanged (frozen check)
+SLVT share                  2,279 of 49,155 counted cells
+fanout                      4,672 registers checked on the routed database, none over 16; 104
+                            cloned (the clone record)
+stream latency on the       6 cycles, spread 0, on the netlist written from the final routed DEF,
+netlist                     scan-stitched with ``scan_en`` and ``test_mode`` at 0, from three
+                            random starts and from all ones in the gate simulation
+scan                        9,693 flops with the ECO's two in 8 chains, 50 clock gates, 86 spare
+                            flops tied off outside the chains (scan check, scan shift simulation)
+SRAM clocks                 +14.9 to +21.2 ps late at SS and +5.5 to +12.4 ps early at FF
+                            against the register mean, on sign-off RC, within the project's
+                            30 ps
+DRC and LVS                 no marker beyond a stock block's in 48 draws (run 27), covering all
+                            21 windows with changed wires and 164 of the 166 with standard-cell
+                            rows; LVS clean
+spare cells                 484 in 44 groups, 16 used by ECO 2 (see above)
+==========================  =====================================================================
+
 Deliverables and limits of release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
