@@ -37,7 +37,19 @@ and keep release 1.1's outline, pins and pin order (see below). ``make
 release-1.2`` writes release 1.2's views into
 ``build/release-1.2/build/cpt/views/`` and ``make release-1.1`` release 1.1's
 into ``build/release-1.1/build/cpt_eco1/views/``. ``make release-1.1-views``
-builds release 1.1's views alone.
+builds release 1.1's views alone. The release targets need the release
+commits in the clone (Odiham-CPT release notes, rebuilding a release).
+
+For a layout built in ``BUILD``, ``make views`` writes the views below and
+``make views-check`` checks them. ``make liberty-diff`` compares their port
+arcs, corner by corner, with release 1.1's or with another release's tables
+(``VIEWS_REFERENCE``). ``make release-1.1-tables`` writes the tables of
+release 1.1's outline, pins, pin order and port arcs into
+``tests/cases/release_1_1_views/`` from the views that ``make release-1.1``
+or ``make release-1.1-views`` left; the views check and the floorplan read
+them. ``make release-1.2-tables`` writes the same tables of release 1.2's
+views, as ``make release-1.2`` left them, into ``build/release-1.2/tables``
+for comparing other views.
 
 =====================  ==========================================================  ===============================
 File                   Contents                                                    You use it for

@@ -46,17 +46,14 @@ Run    Lanes  Reached      WNS (ps)    TNS    Hold (ps)   Overflow  DRC      Are
 each configuration, which the sign-off command compares with each new run. The
 sign-off command writes it (``--record``); its ``cpt`` rows come from run 20,
 the layout of release 1.2, and its ``cpt_eco2`` rows from run 23, the layout of
-release 1.3. ``layout.png`` is run 23's final layout with every wire, and
-``units.png`` its placed cells coloured by unit, with the spare cells ringed
-in black and the 16 spares that ECO 2 took in red, both drawn by ``make
-picture-1.3`` from run 30's export of release 1.3. ``power_r13.rst`` and ``power_r20.rst`` are the power tables
+release 1.3. ``power_r13.rst`` and ``power_r20.rst`` are the power tables
 of release 1.1 and release 1.2 (``make power-table``), ``liberty_r20.txt`` the
 change of each port arc of release 1.2 against release 1.1's views and
 ``liberty_r23.txt`` that of release 1.3 against release 1.2's and 1.1's
 (``make liberty-diff``), ``clone_record.csv`` run 20's clone record, which run
 23 keeps, and ``spare_cells.csv`` the spare cells that the spares stage placed,
 with the function that ECO 2 gave each one it took, written by
-``flow/spare_record.py`` in release 1.3's ``make eco2``. Run 17 measured release 1.1's power,
+``flow/spare_record.py`` in ``make eco2``, a target of release 1.3's commit. Run 17 measured release 1.1's power,
 run 18 rebuilt release 1.1 from its commit, runs 19 and 20 are the layouts of
 release 1.2, run 21 its release run and run 22 its rebuild from a fresh clone,
 and run 23 is ECO 2, the layout of release 1.3. Run 24 is release 1.3's
@@ -65,3 +62,33 @@ runs 26 and 28 signed off release 1.2 alone from main, and run 27 rebuilt
 release 1.3 on main and drew its DRC windows with 47 seeds. Once main's RTL
 took release 1.3's function, runs 29 and 30 rebuilt and signed off releases
 1.2 and 1.3 from a fresh clone of main by exporting their commits.
+
+Pictures
+--------
+
+``layout.png`` is run 23's final layout (149.7 × 115.6 um) with every wire,
+and ``units.png`` its placed cells coloured by unit, with the spare cells
+ringed in black and the 16 spares that ECO 2 took in red, under a legend
+sized to its titles. Both were drawn by ``make picture-1.3`` from run 30's
+export of release 1.3, whose layout equals run 23's. ``make picture`` draws
+the two pictures of any final DEF (``PICTURE_DEF``), ringing the cells whose
+names match ``PICTURE_MARK`` and ``PICTURE_MARK2``, by default the spare cells
+and release 1.2's new clock gates.
+
+Samples enter on the west edge, ``rx_i`` and ``rx_q`` near the north-west
+corner, where the derotator sits. The four symbol RAMs stand in a 2 × 2
+cluster in the west half with the symbol accumulator in the channel between
+their columns, and each SRAM clock gate stands beside its SRAM's clock pin.
+The rest of the arrangement is described in the Odiham-CPT specification,
+floorplan.
+
+DRC draws
+---------
+
+A sign-off run's DRC checks 36 of the die's 180 windows. ``make drc-draws``
+runs seeded draws of release 1.3's layout in its export, ``signoff run
+--only drc --seed N`` each in its own folder (``DRC_SEEDS``, 1 to 47 by
+default, each on ``DRC_JOBS`` cores; run several with ``make -j``), and
+``make drc-coverage`` maps the windows that the default and the seeded draws
+checked and lists the windows with changed wires or standard-cell rows that
+stay undrawn. Run 27 made these 48 draws.
