@@ -82,5 +82,40 @@ foreach {title patterns} [concat $classes {ports {} other {}}] {
     puts $report [format "%-28s %9.1f %9.1f  %s -> %s" $title $slack $data $start $end]
   }
 }
+
+# Worst path of each named hop
+# The stream stages are the derotator's registers in order, and the other hops are the paths that the
+# specification's timing budget names.
+proc hop_line {label from to} {
+  set path [lindex [find_timing_paths -from $from -to $to -path_delay max -group_path_count 1] 0]
+  if {$path eq ""} {
+    error "path classes: no path for hop $label"
+  }
+  set points [get_property $path points]
+  set data [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
+  return [format "%-28s %9.1f %9.1f  %s -> %s" $label [get_property $path slack] $data \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
+set derotator u_derotator
+set stream_stages [list \
+  [get_ports {rx_i* rx_q* rx_valid rx_frag}] \
+  [get_cells $derotator.input_*] \
+  [get_cells "$derotator.lookup_* $derotator.sine_* $derotator.cosine_*"] \
+  [get_cells $derotator.product_*] \
+  [get_cells $derotator.sum_*] \
+  [get_cells "$derotator.round_* $derotator.sample_*"] \
+  [get_cells $derotator.str_*] \
+  [get_ports str_*]]
+puts $report ""
+puts $report [format "%-28s %9s %9s  %s" hop "slack ps" "data ps" "start -> end"]
+for {set index 0} {$index < 7} {incr index} {
+  puts $report [hop_line "stream hop $index to [expr {$index + 1}]" [lindex $stream_stages $index] [lindex $stream_stages [expr {$index + 1}]]]
+}
+puts $report [hop_line "NCO phase to table" [get_cells $derotator.phase*] [get_cells "$derotator.sine_* $derotator.cosine_*"]]
+puts $report [hop_line "NCO phase step" [all_registers] [get_pins $derotator.phase*/D]]
+puts $report [hop_line "symbol RAM read" [get_pins u_sym_ram*.u_macro/* -filter "direction == output"] [all_registers -data_pins]]
+puts $report [hop_line "symbol add" [get_cells u_symbol_accumulator.*] [get_pins u_symbol_accumulator.sym_write_data*/D]]
+puts $report [hop_line "feed to word copies" [get_cells u_correlator.feed_word*] [all_registers -data_pins]]
+puts $report [hop_line "word copies to lanes" [get_cells u_correlator.g_group*] [get_pins u_correlator.g_lane*/D]]
 close $report
 puts "path classes: [llength $group_paths] endpoints, $unsorted in no class; wrote $report_file"
