@@ -200,15 +200,15 @@ picture-1.3:
 	  PICTURE_MARK2="^($$(tail -n +2 $(RELEASE_1_3_ECO)/reports/eco2_binding.csv | cut -d, -f3 | paste -sd'|'))$$" \
 	  PICTURE_MARK2_TITLE='Spares used by ECO 2' picture
 
-# Seeded DRC draws of release 1.3's layout, in its export
+# Seeded DRC draws of the final layout
 # A sign-off run's DRC checks 36 of the die's 180 windows; each seed draws others. Every draw runs in a folder
 # of its own, so that make -j runs several side by side, each on DRC_JOBS cores. drc-coverage then maps the
-# windows that the default draw and the seeded draws checked, and lists the windows with changed wires or
-# standard-cell rows left out.
-DRC_RELEASE := build/release-1.3
-DRC_CONFIG ?= signoff/cpt_eco2.toml
+# windows that the default draw of DRC_CONFIG's last whole run and the seeded draws checked, and lists the
+# windows with standard-cell rows left out.
+DRC_CONFIG ?= signoff/cpt_fast.toml
+DRC_NAME := $(notdir $(basename $(DRC_CONFIG)))
 DRC_SEEDS ?= $(shell seq 1 47)
-DRC_PREFIX := build/signoff/eco2_drc_seed
+DRC_PREFIX := build/signoff/$(DRC_NAME)_drc_seed
 DRC_DRAWS := $(addprefix drc-draw-,$(DRC_SEEDS))
 DRC_JOBS ?= 4
 DIE_WIDTH := 149.688
@@ -216,16 +216,14 @@ DIE_HEIGHT := 115.56
 .PHONY: drc-draws drc-coverage $(DRC_DRAWS)
 drc-draws: $(DRC_DRAWS)
 $(DRC_DRAWS): drc-draw-%:
-	@test -s $(RELEASE_1_3_ECO)/final/cpt.def || { echo "$@: no layout in $(RELEASE_1_3_ECO); run make release-1.3 first"; exit 1; }
-	@mkdir -p $(RELEASE_1_3_ECO)/logs
-	cd $(DRC_RELEASE) && signoff run $(DRC_CONFIG) -j $(DRC_JOBS) --only drc --seed $* --out $(DRC_PREFIX)$* \
-	  > build/cpt_eco2/logs/drc_seed$*.log 2>&1; \
-	  status=$$?; tail -n 1 build/cpt_eco2/logs/drc_seed$*.log; exit $$status
+	@test -s $(FINAL)/cpt.def || { echo "$@: no final layout in $(FINAL); run make gds first"; exit 1; }
+	@mkdir -p $(LOGS)
+	signoff run $(DRC_CONFIG) -j $(DRC_JOBS) --only drc --seed $* --out $(DRC_PREFIX)$* > $(LOGS)/drc_seed$*.log 2>&1; \
+	  status=$$?; tail -n 1 $(LOGS)/drc_seed$*.log; exit $$status
 
 drc-coverage:
-	$${PYTHON_EXE:-python3} flow/drc_windows.py $(DRC_RELEASE)/build/signoff/cpt_eco2/drc \
-	  $$(ls -d $(DRC_RELEASE)/$(DRC_PREFIX)*/drc | sort -V) --width $(DIE_WIDTH) --height $(DIE_HEIGHT) \
-	  --def $(RELEASE_1_3_ECO)/final/cpt.def --changed-nets $(RELEASE_1_3_ECO)/results/eco2_changed_nets.txt
+	$${PYTHON_EXE:-python3} flow/drc_windows.py build/signoff/$(DRC_NAME)/drc \
+	  $$(ls -d $(DRC_PREFIX)*/drc | sort -V) --width $(DIE_WIDTH) --height $(DIE_HEIGHT) --def $(FINAL)/cpt.def
 
 # Power tables of the last whole sign-off run
 # The tables split the sign-off power by part, SRAM port, unit, clock gate, tree level and threshold voltage.

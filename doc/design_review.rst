@@ -830,3 +830,114 @@ held as stated.
        runs together.
      - Bench runs ``records`` and ``reset_core``; a design with one more flop
        on the record acknowledge fails the idle-read bound.
+
+The 1.248 GHz grade
+-------------------
+
+The plan for release 1.4 (Odiham-CPT specification, speed grades) was
+reviewed from the statement of work, the specification and the interface,
+with run 31's placed and routed timing reports, before any decision on the
+RTL. The review recomputed the period budget, the stream path's stages, the
+lanes and their feed, the clock-gate enables and the crossings at a period
+ratio of 3.12. The six stages and the latency of 6, the stage logic against
+the RTL, the 4 of 5 input pattern at the marker and stream, the feed's
+fanout, the SRAM clock offsets, the gating checks, the crossings' maximum
+delays in the SDC, the interface's zero-delay figures at both grades, the
+result latency in cycles and the scaled power goal held as stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The plan claimed one set of firmware settings for both grades.
+       ``SPACING``, ``FREQ_SEED`` and the frequency gain count core cycles:
+       with the base grade's values at 801 ps the markers come 13,268 cycles
+       apart against 11,941 programmed, and every fragment counts a spacing
+       error and a slip of 0.51 turn.
+     - high
+     - The specification gives the settings that follow Tc, their
+       formulas and the reach of ``SPACING`` at each grade (13.44 ms and
+       14.93 ms); the integration guide repeats them for firmware.
+     - Model cases ``workload`` and ``four_in_five``, one train at each
+       grade with its own settings, both played in the bench's workload run.
+   * - F2
+     - The plan said that the minimum ``SPACING`` and the throughput stay as
+       they were. The fragment's own length in cycles grows at 4 of 5, so
+       the nominal train's minimum rises from 11,941 to 12,957 cycles and
+       the real input sustains 0.627 samples a cycle (783 Msps), against
+       0.6808 (765 Msps) at 890 ps.
+     - medium
+     - The specification states both minimums and both rates, and that the
+       throughput goal of the fast grade reads the ``workload`` case at 801
+       ps, which shows that the cycle behaviour is unchanged. The locked
+       testbench prints no sustained rate for ``four_in_five``, so its rate
+       is derived from the case's markers, not measured.
+     - Sign-off goal ``bench_sustained_samples_per_cycle`` and the locked
+       goal ``bench_sustained_overruns`` in cpt_fast.toml; ``four_in_five``
+       passes its stream, record and result checks at 801 ps.
+   * - F3
+     - The interface held only the two setup times against the status legs'
+       97 ps at 801 ps. The legs also start late by a clock-to-output delay
+       and wire on each side, over 100 ps at SS, so an acknowledge valid at
+       H0 + 60 ps misses a ``clk`` edge at H0 + 55 ps and the snapshot
+       interval becomes 7.
+     - medium
+     - The interface restates the condition with the clock-to-output delays
+       and wires, and gives the longer silicon figures at 801 ps (wait
+       states 5 to 8, interval 6 to 7, first snapshot after an arm within 10,
+       ``ARMED`` by the 11th edge). The RTL and the testbench keep the
+       zero-delay figures, which RTL and gate simulation show.
+     - Interface, clock crossings. Text only; no simulation has the flops'
+       delays.
+   * - F4
+     - The stream-path table built its stages only from the registers that
+       the sample bits reach, so it gave +575 ps for stage 1 to 2 and +37 ps
+       for stage 3 to 4, where the table path (+17 ps) and the sign flops
+       (+18 ps) bind.
+     - low
+     - The stream-path check adds to each stage the registers ahead of the
+       next stage that no stage holds, and the valid, marker and NCO
+       registers to the first, and prints each hop's slack from every
+       register of the stage beside the sample registers' slack.
+     - make check on run 31: stage 1 to 2 now +16.6 ps, stage 3 to 4 +17.7
+       ps.
+   * - F5
+     - The budget's clock row (−31 ps) did not match its text, which gives
+       13 + 13 − 9 = 17 ps; the rest is the local skew of the worst lane
+       path.
+     - low
+     - The budget has a row for the derate less reconvergence (−17 ps) and
+       one for the local skew (−14 ps).
+     - Specification, speed grades. Text only.
+   * - F6
+     - The feed's SRAM access read "240 ps (218 ps with the derate)", the
+       wrong way round.
+     - low
+     - 218 ps typical, about 240 ps with the 10% derate, marked as an
+       estimate.
+     - Specification, speed grades. Text only.
+   * - F7
+     - The plan said that every clock gate takes its enable from flops of
+       its own edge. The settings gate's enable includes the command's
+       abort bit, an ``hclk`` transfer register.
+     - low
+     - The specification names the exception: the bit is held while the
+       command request is high, read only behind the request's
+       synchronizer, and its path is bounded by the crossings' maximum
+       delay.
+     - Sign-off crossings check (qualified payload
+       ``u_cdc.command_is_abort``).
+   * - F8
+     - The plan left out the ports' inside budgets at 801 ps, the reach of
+       ``SPACING`` and the exact periods of the two grades.
+     - low
+     - The specification gives 481, 401 and 356 ps inside the block for the
+       sample, stream and result ports, 13.44 ms, and 801.28 and 890.31 ps,
+       signed off at 801 and 890 ps.
+     - Specification, timing plan and speed grades. Text only.

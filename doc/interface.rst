@@ -363,12 +363,23 @@ Leg bound                               Used for    Margin at    Margin at
 
 A maximum's margin is its distance below the next multiple of Th, which the
 setup times must not fill, and a minimum's its distance above the multiple
-below, which the hold time must not fill. The tightest is the status legs at
-801 ps, where the setup time of the ``clk`` flop that takes the acknowledge
-and that of the ``hclk`` flop that takes the request must together stay below
-97 ps. A ``clk`` period just under 0.8333 ns (a third of Th) leaves no margin
-there, and a snapshot interval can then be one cycle longer than the table
-gives.
+below, which the hold time must not fill. In silicon a leg also starts late by its launching flop's
+clock-to-output delay and wire, so a leg's margin must hold the
+clock-to-output delays, wires and setup times of both crossing flops. The
+tightest is the status legs at 801 ps, whose 97 ps are less than two
+clock-to-output delays and two setup times of the kit's flops at SS (about
+2 × 60 + 2 × 15 ps). A ``clk`` period at or under 0.8333 ns (a third of Th)
+leaves no margin there at all. At 801 ps a 3 Tc leg in silicon can therefore
+reach one ``hclk`` edge later than RTL simulation shows, and the figures that
+contain such a leg can each be one ``hclk`` cycle longer than the table's 801
+ps column gives: record read wait states 5 to 8, the end of a record read
+9 cycles after its address phase, snapshot intervals 6 to 7, the first
+snapshot after an arm within 10 cycles and ``ARMED`` shown by the 11th edge.
+The first snapshot after ``hresetn`` can come later than 9.9 ns by those
+delays, about 0.15 ns at SS. A record read with the handshake idle keeps 5
+to 6 wait states, because its legs keep more than 1 ns of margin. The 890 ps
+figures hold in silicon, since every leg keeps at least 0.34 ns there. Size
+your software's time-outs for the longer figures.
 
 The handshakes are made of these legs:
 

@@ -538,7 +538,7 @@ clock with derate, followed by a register and no logic.
 
 The port budgets leave 570 ps inside the block for the sample inputs, 490 ps
 for the stream outputs, 445 ps for the result port and 1.25 ns on the AHB
-side. Every input goes straight into a register and every output comes
+side at 890 ps, and 481, 401, 356 ps and 1.25 ns at 801 ps. Every input goes straight into a register and every output comes
 straight from one, except the marker accept path from ``rx_valid`` and
 ``rx_frag`` into the NCO phase register.
 
@@ -564,6 +564,153 @@ holds between each SRAM clock pin and the mean clock arrival of the
 registers, late at the slow corner and early at the fast corner. A late SRAM
 clock costs hold buffers at the SRAM inputs and setup on the read path, whose
 data leaves about 240 ps after the clock, and an early one the reverse.
+
+Speed grades
+------------
+
+Release 1.4's layout serves two chips with the same function and RTL. Only
+the core clock differs:
+
+=======  ==========  ======  =============================  ==========  ===========
+Grade    ``clk``     Tc      Samples (998.4 Msps)           ``hclk``    Th / Tc
+=======  ==========  ======  =============================  ==========  ===========
+base     1.1232 GHz  890 ps  valid in 8 of 9 cycles         2.5 ns      2.81
+fast     1.248 GHz   801 ps  valid in 4 of 5 cycles         2.5 ns      3.12
+=======  ==========  ======  =============================  ==========  ===========
+
+The exact periods are 890.31 ps and 801.28 ps, and the grades are signed off
+at 890 ps and 801 ps, slightly faster. The layout is built and closed at 801
+ps and signed off at both periods. The SDC takes the core period from the
+sign-off mode's variables, so both grades read the same constraints.
+
+The block behaves cycle for cycle alike at both grades, but the settings that
+count core cycles follow the grade's period Tc, so firmware computes them from
+Tc with the same formulas:
+
+- ``SPACING`` is the fragment spacing divided by Tc, and its 24 bits reach
+  13.44 ms at 801 ps (14.93 ms at 890 ps),
+- ``FREQ_SEED`` is the narrowband frequency offset times Tc times 2^32,
+  which is 0.9 times the base grade's value for the same offset,
+- ``GAINS.FREQ`` and ``GAINS.SHIFT`` set the frequency loop's gain per
+  spacing in cycles, so they follow ``SPACING``.
+
+With the base grade's values the fast grade counts a spacing error and a
+cycle slip in every fragment. The model's cases ``workload`` (890 ps) and
+``four_in_five`` (801 ps) carry one train at each grade (``SPACING`` 11,941 and
+12,957, ``GAINS.FREQ`` 176 and 162).
+
+Period budget
+~~~~~~~~~~~~~
+
+A register-to-register path at SS gets the period less the setup
+uncertainty, the launching flop's clock-to-output, the capturing flop's setup
+time and the clock tree's share. The tree's insertion delay is about 265 ps at
+SS, so the 5% derate makes the launch clock about 13 ps late and the capture
+clock about as much early, less the common part's reconvergence credit (about
+9 ps). The local skew between the two flops adds the rest:
+
+====================================  ==========  ==========
+Item                                  801 ps      890 ps
+====================================  ==========  ==========
+period                                801         890
+setup uncertainty                     −27         −27
+clock-to-output (SDFHx1, QN)          −62         −62
+setup time (SDFHx1)                   −37         −37
+clock derate less reconvergence       −17         −17
+local skew, worst lane path           −14         −14
+logic and wire, 5% derate included    644         733
+====================================  ==========  ==========
+
+The figures in ps are those of the worst lane path of run 31 at SS (make
+path-classes on its final layout). At 801 ps a path has 89 ps less than at
+890 ps, which is 12% of its logic budget.
+
+Stream path
+~~~~~~~~~~~
+
+The stream path keeps its six register stages, and the testbench checks the
+latency of 6 cycle for cycle at both grades. No stage is added or moved. The
+worst path of each hop in run 31 at 801 ps (router extraction, SS) is:
+
+=====  ===============================  ===================================  ==========  =========
+Hop    From, to                         Logic                                Data (ps)   Slack (ps)
+=====  ===============================  ===================================  ==========  =========
+0      ``rx_*`` pins, input register    port buffer and wire to the west     154         +241
+                                        column, after 320 ps outside
+1      input, lookup                    copy of the sample, valid and        75 (613)    +501 (+17)
+                                        marker; the amplitudes come from
+                                        the NCO phase through the
+                                        quarter-wave table (in brackets)
+2      lookup, products                 four 8 × 12 signed multiplies        636         +15
+3      products, sums                   conditional negation and two         637         +18
+                                        three-operand adds
+4      sums, round                      round to nearest, ties away, and     530         +99
+                                        saturate to 10 bits
+5      round, output register           wire across the die to the east      389         +171
+                                        column
+6      output register, ``str_*``       port buffer, before 400 ps outside   158         +95
+=====  ===============================  ===================================  ==========  =========
+
+The NCO's own step (θ + F, with the marker's load of the predicted phase)
+takes 636 ps and has +12 ps. The stream-path check (make check) gives each
+stage's slack from every register of the stage, the table, sign, valid,
+marker and NCO registers included, beside the slack of the sample registers
+alone. The multiply and the sum stages bind. Had
+they missed, the plan was to move the conditional negation from the sums into
+the products (signed amplitudes in the table stage), which keeps six stages.
+
+Lanes and their feed
+~~~~~~~~~~~~~~~~~~~~
+
+A symbol RAM word leaves its macro 218 ps after the clock in the
+typical-only view, about 240 ps with its 10% derate (an estimate), passes the
+four-way read select (138 ps) and is registered beside the RAMs, with +321 ps at 801 ps. The feed
+register drives one register copy for each group of lanes (221 ps of wire,
++377 ps). Each copy drives at most 16 loads, and each lane adds two
+code-weighted samples to each 26-bit accumulator every cycle through a
+carry-save stage and one carry-propagate adder: 633 ps, +10 ps, the worst
+path of the block. The symbol accumulator's read-modify-write adds the old
+word and the new pair and rounds the first symbol in 595 ps (+20 ps). The
+code sequencer's window selects take 611 ps (+14 ps), the phase tracker's
+gain multiply 637 ps (+10 ps) and a CORDIC stage 648 ps (+12 ps).
+
+After detailed placement, before the clock tree and with ideal clocks, the
+worst path was +18.5 ps in the lanes, within 5% of the period, so the RTL was
+left as it is. The function is then cycle for cycle that of release 1.3 at
+both grades, and the result latency in cycles is unchanged (2,641 at 35 lanes
+in the ``long`` test, 2,311 scaled to 40), which is 2.12 us at 801 ps and
+2.35 us at 890 ps.
+
+The minimum ``SPACING`` of Result latency counts the fragment's own length in
+cycles, which grows with the gaps in ``rx_valid``: a fragment of 8,128
+samples takes 9,144 cycles at 8 of 9 and 10,160 at 4 of 5, so the nominal
+train's minimum ``SPACING`` rises from 11,941 to 12,957 cycles. At that
+spacing the fast grade sustains 3 × 8,128 samples in 38,863 cycles of the
+``four_in_five`` case, 0.627 samples a cycle or 783 Msps, against 0.6808 a
+cycle or 765 Msps at 890 ps. The testbench prints the sustained rate of the
+``workload`` case, whose samples come in 8 of 9 cycles. Played at 801 ps that
+case keeps its 0.6808 samples a cycle with no overrun, which shows that the
+cycle behaviour is unchanged, and it adds more activity to the fast grade's
+power window than a real 4 of 5 input would.
+
+Clock gates and crossings
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The SRAM and register clock gates take their enables from ``clk`` flops or
+synchronizer outputs of their own domain, with one exception: the settings
+gate's enable in the crossings includes the command's abort bit, an ``hclk``
+transfer register, which is held while the command request is high and is
+read only behind that request's synchronizer. Its path is bounded by the
+crossings' maximum delay. The gating checks are timed like setup, with the
+same period, and are part of the sign-off slack at each grade. The crossings keep their
+synchronizers and handshakes. With ``hclk`` at 2.5 ns the ratio of the periods
+rises from 2.81 to 3.12, which shortens the status legs' margin to an
+``hclk`` edge to 97 ps, which two clock-to-output delays and two setup
+times at SS exceed, so that at 801 ps some cross-clock figures in silicon
+are one cycle longer than RTL simulation shows (Odiham-CPT interface, clock
+crossings). Each crossing
+path is bounded by a maximum delay of one period of the capturing clock, so
+the paths into the core get 801 ps in the fast grade.
 
 Levels and freeze
 -----------------

@@ -38,6 +38,10 @@ value = "power_mw - macro_power_mw"
 max = 9.1
 
 # Sustained workload at the minimum fragment spacing, release 1.3's throughput
+# The bench prints the rate of the workload case, whose samples come in 8 of 9 cycles, here at 801 ps: an
+# unchanged rate shows that the cycle behaviour is the same at both grades. The fast grade's own input, in
+# 4 of 5 cycles, sustains fewer samples a cycle at its longer minimum spacing (Odiham-CPT specification,
+# speed grades).
 [[goal]]
 figure = "bench_sustained_samples_per_cycle"
 min = 0.6808

@@ -113,9 +113,41 @@ for {set index 1} {$index <= $shortest && $shortest < 1000} {incr index} {
   lappend stages $names
 }
 
-# Find the worst setup slack between two sets
+# Widen each stage by the registers beside it
+# The quarter-wave table's amplitudes and the sign flops feed the next stage as the samples do but lie
+# off the sample paths, so each stage also takes the registers ahead of the next stage that no stage holds.
+set staged [concat {*}$stages]
+set side_stages {}
+for {set index 0} {$index < [llength $stages]} {incr index} {
+  set next [lindex $stages [expr {$index + 1}]]
+  set ahead [expr {[llength $next] ? [registers_ahead [data_pins_of $next]] : {}}]
+  set side {}
+  foreach name $ahead {
+    if {$name ni $staged} {
+      lappend side $name
+    }
+  }
+  lappend side_stages [lsort -unique $side]
+}
+
+# Put the registers of the valid and marker inputs beside the first stage
+# The marker accept path loads the NCO from these inputs, so the NCO registers join the first stage too.
+set control_inputs [get_ports {rx_valid rx_frag}]
+set first_side [lindex $side_stages 0]
+foreach name [registers_behind $control_inputs] {
+  if {$name ni $staged} {
+    lappend first_side $name
+  }
+}
+lset side_stages 0 [lsort -unique $first_side]
+
+# Find the worst setup slack between two sets, or into a set from any start when no start is given
 proc worst_slack {from to} {
-  set paths [find_timing_paths -from $from -to $to -path_delay max -group_path_count 1]
+  if {$from eq ""} {
+    set paths [find_timing_paths -to $to -path_delay max -group_path_count 1]
+  } else {
+    set paths [find_timing_paths -from $from -to $to -path_delay max -group_path_count 1]
+  }
   if {[llength $paths] == 0} {
     return ""
   }
@@ -128,26 +160,41 @@ set hops {}
 set previous $inputs
 set previous_name "rx_i, rx_q inputs"
 set index 0
-foreach names $stages {
+foreach names $stages side $side_stages {
   incr index
   set slack [worst_slack $previous [data_pins_of $names]]
-  lappend hops [list "$previous_name to stage $index" [llength $names] $slack]
+  set widened [concat $names $side]
+  set any_slack [worst_slack "" [data_pins_of $widened]]
+  lappend hops [list "$previous_name to stage $index" [llength $widened] $slack $any_slack]
   set previous [get_cells $names]
   set previous_name "stage $index"
 }
-lappend hops [list "$previous_name to str_i, str_q outputs" [llength $outputs] [worst_slack $previous $outputs]]
-puts $report [format "%-32s %8s %10s" hop endpoints "slack (ps)"]
+lappend hops [list "$previous_name to str_i, str_q outputs" [llength $outputs] [worst_slack $previous $outputs] \
+  [worst_slack "" $outputs]]
+
+# Time the first hop from the valid and marker inputs too
+set first [lindex $hops 0]
+set control_slack [worst_slack $control_inputs [data_pins_of [concat [lindex $stages 0] [lindex $side_stages 0]]]]
+if {$control_slack ne "" && ([lindex $first 3] eq "" || $control_slack < [lindex $first 3])} {
+  lset hops 0 3 $control_slack
+}
+puts $report "The sample column times the sample registers of one stage to the next; the stage column times every"
+puts $report "register of the stage, with the table, sign, valid and marker registers beside the samples, from any start."
+puts $report [format "%-32s %8s %12s %12s" hop registers "sample (ps)" "stage (ps)"]
 set untimed 0
 foreach hop $hops {
-  lassign $hop name count slack
-  if {$slack eq ""} {
-    incr untimed
-    set slack_text untimed
-  } else {
-    set slack_text [format %.1f $slack]
+  lassign $hop name count slack any_slack
+  set texts {}
+  foreach value [list $slack $any_slack] {
+    if {$value eq ""} {
+      incr untimed
+      lappend texts untimed
+    } else {
+      lappend texts [format %.1f $value]
+    }
   }
-  puts $report [format "%-32s %8d %10s" $name $count $slack_text]
-  puts [format "%-32s %8d %10s" $name $count $slack_text]
+  puts $report [format "%-32s %8d %12s %12s" $name $count {*}$texts]
+  puts [format "%-32s %8d %12s %12s" $name $count {*}$texts]
 }
 close $report
 puts "wrote $report_file"
