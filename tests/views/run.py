@@ -41,6 +41,9 @@ FOLDER_PATH = re.compile(r"[\w.+-]+/[\w./+-]*")
 ALLOWED_MESSAGES = (
     (r"ORD-2011", r"LEF master (DECAP|FILLER|TAPCELL)\w* has no liberty cell",
      "fill, decap and tap cells of the kit have no timing view"),
+    (r"STA-1010|Warning 1010", r"\bclk and hclk\b|\bhclk and clk\b",
+     "at 801 ps the core and fabric clocks share no period within the timer's reach; every path between "
+     "them is bounded by a maximum delay, which needs none"),
 )
 MESSAGE = re.compile(r"^\[(WARNING|ERROR|CRITICAL)\s+([A-Z]+-\d+)\]\s*(.*)$|^(Warning|Error)(?: (\d+))?: (.*)$")
 
