@@ -44,7 +44,7 @@ SHELL := bash
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_FILES := $(wildcard constraints/*.sdc)
 STAGES := floorplan pdn scan_swap global_place clone stitch detail_place cts spares global_route detail_route finish
-FLOW_SHARED := $(filter-out $(foreach stage,$(STAGES) eco recover views picture path_classes,flow/$(stage).tcl),$(wildcard flow/*.tcl))
+FLOW_SHARED := $(filter-out $(foreach stage,$(STAGES) eco recover views picture path_classes ir_drop,flow/$(stage).tcl),$(wildcard flow/*.tcl))
 STAGE_EXTRA_floorplan := tests/cases/release_1_1_views/pins.csv
 STAGE_EXTRA_finish := flow/stream_gds.py
 STAGE_EXTRA_eco := flow/stream_gds.py
@@ -53,7 +53,7 @@ ROUTER_HOOKS := $(ROUTER_HOOK) $(wildcard $(HOOK_DIR)/*.tcl)
 RECOVER_FROM := $(if $(filter 1,$(ECO)),eco,finish)
 LAST := recover
 
-.PHONY: all synth $(STAGES) eco recover gds picture picture-1.3 views views-check equiv early check model-check result-gate bench-sim bench-lanes power-check power-table path-classes liberty-diff scan-sim xcheck xcheck-netlist ci design-grades signoff signoff-run release-1.1 release-1.2 release-1.3 release-1.1-views release-1.1-tables release-1.2-tables release-1.3-views release-1.3-tables clean FORCE
+.PHONY: all synth $(STAGES) eco recover gds picture picture-1.3 views views-check equiv early check model-check result-gate bench-sim bench-lanes power-check power-table power-goals ir-check path-classes liberty-diff scan-sim xcheck xcheck-netlist ci design-grades signoff signoff-run release-1.1 release-1.2 release-1.3 release-1.1-views release-1.1-tables release-1.2-tables release-1.3-views release-1.3-tables clean FORCE
 all: gds
 
 # Rewrite a stamp only when the hash of its inputs changes, so that dates never trigger a rebuild
@@ -175,7 +175,7 @@ PICTURE_DEF ?= $(FINAL)/cpt.def
 PICTURE_MARK ?= ^spare_
 PICTURE_MARK_TITLE ?= Spare cells
 PICTURE_MARK2 ?= ^(u_sym_ram[0-3][.]u_(read|write)_gate|u_(tap|rec)_ram[.]u_gate|u_cdc[.]u_[a-z_]+_gate|u_regs[.]u_settings_gate|u_phase_tracker[.]u_measure_gate|u_fragment_ctrl[.]u_(geometry|count|sequence)_gate)[.]
-PICTURE_MARK2_TITLE ?= New clock gates
+PICTURE_MARK2_TITLE ?= SRAM and register clock gates
 PICTURE_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(foreach macro,fakeregfile_128x64 fakeram_256x64 fakeram7_128x64,$(PLATFORM_DIR)/lef/$(macro).lef)
 $(FINAL)/cpt.def: $(FINAL)/cpt.gds ;
@@ -234,6 +234,28 @@ power-table:
 	python3 flow/power_table.py --power $(POWER_SIGNOFF)/power/instances.tsv \
 	  --activity $(POWER_SIGNOFF)/activity/activity.tcl --report $(POWER_SIGNOFF)/report.json \
 	  --netlist $(FINAL)/cpt.v --limits signoff/cpt.limits.toml --title "$(POWER_TABLE_TITLE)" --out $(POWER_TABLE)
+
+# Stand-ins for the sign-off's power and IR checks, on each configuration's last whole sign-off run
+# The sign-off's power check takes the core clock's period over the whole workload run, which the testbench
+# plays at both grades, so it cannot judge the power window; these read the power that it measured in the
+# window and judge the power goals and the static IR drop.
+power-goals:
+	@mkdir -p $(LOGS)
+	for config in $(SIGNOFF_CONFIGS); do \
+	  python3 flow/power_goals.py --config $$config --signoff build/signoff/$$(basename $$config .toml) || exit 1; \
+	done 2>&1 | tee $(LOGS)/power_goals.log
+
+IR_DROP_LIMIT_PCT := $(shell python3 -c 'import tomllib; print(tomllib.load(open("signoff/cpt.limits.toml", "rb"))["limits"]["ir_drop_pct"])')
+ir-check:
+	@mkdir -p $(LOGS)
+	@test -n "$(IR_DROP_LIMIT_PCT)" || { echo "ir-check: no ir_drop_pct in signoff/cpt.limits.toml"; exit 1; }
+	for config in $(SIGNOFF_CONFIGS); do \
+	  name=$$(basename $$config .toml); \
+	  IR_DROP_LIMIT_PCT=$(IR_DROP_LIMIT_PCT) STAGE=check STAGE_SCRIPT=flow/ir_drop.tcl IR_POWER_FILE=build/signoff/$$name/power/instances.tsv \
+	    IR_REPORT=$(REPORTS_DIR)/ir_drop_$$name.txt $(call router_check_run,$(LOGS)/ir_drop_$$name.json,$(ROUTER_HOOK)) \
+	    > $(LOGS)/ir_drop_$$name.log 2>&1 || { tail -20 $(LOGS)/ir_drop_$$name.log; exit 1; }; \
+	  grep -E '^(PASS|FAIL):' $(LOGS)/ir_drop_$$name.log | sed "s/^/$$name: /"; \
+	done
 
 # Worst setup path of each class of endpoints at a saved stage, for the run records
 PATH_STAGE ?= final
@@ -429,6 +451,8 @@ signoff-run:
 	$(MAKE) DESIGN_JSON=$(POWER_CHECK_DESIGN) RTL_ROOT=$(POWER_CHECK_ROOT) power-check || failed="$$failed power-check"; \
 	$(MAKE) result-gate || failed="$$failed result-gate"; \
 	$(MAKE) views views-check || failed="$$failed views"; \
+	$(MAKE) power-goals || failed="$$failed power-goals"; \
+	$(MAKE) ir-check || failed="$$failed ir-check"; \
 	echo "$$failed" > $(LOGS)/own_checks.status
 	@! grep -v ' 0$$' $(LOGS)/signoff.status || { echo "signoff: a sign-off run failed"; exit 1; }
 	@test -z "$$(cat $(LOGS)/own_checks.status)" || { echo "signoff: own checks failed:$$(cat $(LOGS)/own_checks.status)"; exit 1; }
