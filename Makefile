@@ -235,13 +235,15 @@ power-table:
 	  --activity $(POWER_SIGNOFF)/activity/activity.tcl --report $(POWER_SIGNOFF)/report.json \
 	  --netlist $(FINAL)/cpt.v --limits signoff/cpt.limits.toml --title "$(POWER_TABLE_TITLE)" --out $(POWER_TABLE)
 
-# Stand-ins for the sign-off's power and IR checks, on each configuration's last whole sign-off run
+# Stand-ins for the sign-off's power and IR checks, on the last whole sign-off run of each configuration listed
 # The sign-off's power check takes the core clock's period over the whole workload run, which the testbench
-# plays at both grades, so it cannot judge the power window; these read the power that it measured in the
-# window and judge the power goals and the static IR drop.
+# plays at both grades. At 890 ps the run's second part, at 801 ps, is at least as long as the first, so the
+# check cannot judge the power window there; these read the power that it measured in the window and judge
+# the power goals and the static IR drop.
+STAND_IN_CONFIGS ?= signoff/cpt.toml
 power-goals:
 	@mkdir -p $(LOGS)
-	for config in $(SIGNOFF_CONFIGS); do \
+	for config in $(STAND_IN_CONFIGS); do \
 	  python3 flow/power_goals.py --config $$config --signoff build/signoff/$$(basename $$config .toml) || exit 1; \
 	done 2>&1 | tee $(LOGS)/power_goals.log
 
@@ -249,7 +251,7 @@ IR_DROP_LIMIT_PCT := $(shell python3 -c 'import tomllib; print(tomllib.load(open
 ir-check:
 	@mkdir -p $(LOGS)
 	@test -n "$(IR_DROP_LIMIT_PCT)" || { echo "ir-check: no ir_drop_pct in signoff/cpt.limits.toml"; exit 1; }
-	for config in $(SIGNOFF_CONFIGS); do \
+	for config in $(STAND_IN_CONFIGS); do \
 	  name=$$(basename $$config .toml); \
 	  IR_DROP_LIMIT_PCT=$(IR_DROP_LIMIT_PCT) STAGE=check STAGE_SCRIPT=flow/ir_drop.tcl IR_POWER_FILE=build/signoff/$$name/power/instances.tsv \
 	    IR_REPORT=$(REPORTS_DIR)/ir_drop_$$name.txt $(call router_check_run,$(LOGS)/ir_drop_$$name.json,$(ROUTER_HOOK)) \

@@ -123,14 +123,6 @@ figure = "die_height_um"
 min = 115.56
 max = 115.56
 
-# Power from the sustained workload, in its part at the first clock's period
-# The run plays its test again at the other grade after this part, and the bench prints the time at
-# which the first part ends.
-[power]
-workload = "test=workload,fast_case=four_in_five"
-from_ns = 0
-to_ns = "first_grade_end_ns"
-
 # Faults of the record compare
 # The sign-off mutation check draws its mutants at random and may draw none on this compare.
 [[fault]]

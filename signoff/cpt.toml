@@ -31,3 +31,12 @@ max = 22.0
 figure = "power_outside_srams_mw"
 value = "power_mw - macro_power_mw"
 max = 8.2
+
+# Power from the sustained workload, in its part at 890 ps
+# The bench plays the workload again at 801 ps after this part and prints the time at which the first part
+# ends. The power check takes the clock's period over the whole run, 0.832 ns here, so it fails its
+# period item on every run of this bench (tb/pending).
+[power]
+workload = "test=workload,fast_case=four_in_five"
+from_ns = 0
+to_ns = "first_grade_end_ns"

@@ -45,3 +45,12 @@ max = 9.1
 [[goal]]
 figure = "bench_sustained_samples_per_cycle"
 min = 0.6808
+
+# Power from the grade's own input, in the run's part at 801 ps
+# The short case and then the four_in_five train at its minimum spacing, samples valid in 4 of 5 cycles,
+# play at 801 ps, and the bench then plays the short case alone at 890 ps. The power check takes the clock's
+# period over the whole run, and this keeps it within 1% of 801 ps (0.807 ns).
+[power]
+workload = "+test=short +fast_case=four_in_five"
+from_ns = 0
+to_ns = "first_grade_end_ns"
