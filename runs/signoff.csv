@@ -1,27 +1,26 @@
 name,figure,value
-cpt,bench_cycles,60450
+cpt,bench_cycles,173609
+cpt,bench_first_grade_end_ns,53800.4
 cpt,bench_lanes,35
 cpt,bench_result_latency_cycles,2625
 cpt,bench_stream_latency_cycles,6
 cpt,bench_sustained_fragments,5
 cpt,bench_sustained_overruns,0
 cpt,bench_sustained_samples_per_cycle,0.6808
-cpt,cell_area_um2,7954.21
+cpt,cell_area_um2,7961.22
 cpt,core_area_um2,16170.7
 cpt,die_area_um2,17297.9
-cpt,excepted_endpoints,2036
+cpt,excepted_endpoints,2024
 cpt,exceptions,18
-cpt,hold_slack_ns,0.010115
+cpt,hold_slack_ns,0.009651
 cpt,max_delays_ns,18.03
 cpt,period_ns,0.89
-cpt,power_mw,19.3484
-cpt,power_outside_srams_mw,6.91166
 cpt,result_latency_at_40_lanes_cycles,2310.88
-cpt,setup_slack_ns,0.017215
+cpt,setup_slack_ns,0.100701
 cpt,stream_latency_spread_cycles,0
-cpt,synth_cells,41359
-cpt,timed_endpoints,40045
-cpt,wire_length_um,274586
+cpt,synth_cells,41974
+cpt,timed_endpoints,39973
+cpt,wire_length_um,271579
 cpt_eco1,bench_cycles,60450
 cpt_eco1,bench_lanes,35
 cpt_eco1,bench_result_latency_cycles,2625
@@ -67,3 +66,27 @@ cpt_eco2,stream_latency_spread_cycles,0
 cpt_eco2,synth_cells,41557
 cpt_eco2,timed_endpoints,40053
 cpt_eco2,wire_length_um,275046
+cpt_fast,bench_cycles,173610
+cpt_fast,bench_first_grade_end_ns,90610.4
+cpt_fast,bench_lanes,35
+cpt_fast,bench_result_latency_cycles,2625
+cpt_fast,bench_stream_latency_cycles,6
+cpt_fast,bench_sustained_fragments,5
+cpt_fast,bench_sustained_overruns,0
+cpt_fast,bench_sustained_samples_per_cycle,0.6808
+cpt_fast,cell_area_um2,7961.22
+cpt_fast,core_area_um2,16170.7
+cpt_fast,die_area_um2,17297.9
+cpt_fast,excepted_endpoints,2024
+cpt_fast,exceptions,18
+cpt_fast,hold_slack_ns,0.009651
+cpt_fast,max_delays_ns,17.852
+cpt_fast,period_ns,0.801
+cpt_fast,power_mw,19.8847
+cpt_fast,power_outside_srams_mw,7.45078
+cpt_fast,result_latency_at_40_lanes_cycles,2310.88
+cpt_fast,setup_slack_ns,0.011701
+cpt_fast,stream_latency_spread_cycles,0
+cpt_fast,synth_cells,41974
+cpt_fast,timed_endpoints,39973
+cpt_fast,wire_length_um,271579
