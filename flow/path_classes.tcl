@@ -9,13 +9,8 @@ load_stage $stage -def
 time_stage $stage
 
 # Take the sign-off run's parasitics where they are given
-set signoff_parasitics [env_or SIGNOFF_PARASITICS ""]
-if {$signoff_parasitics ne ""} {
-  foreach {corner kit_corner} {slow SS fast FF} {
-    read_spef -corner $corner $signoff_parasitics/$kit_corner.spef
-  }
-  puts "timing with the sign-off parasitics in $signoff_parasitics"
-}
+source [file dirname [info script]]/checks/common/parasitics.tcl
+read_signoff_parasitics
 
 # Classes by endpoint, the first match wins
 # Each pattern names the endpoint's register or macro instance.

@@ -13,14 +13,8 @@ load_stage $stage -def
 time_stage $stage
 
 # Take the sign-off run's parasitics where they are given
-# The sign-off slack comes from its own extraction, which differs from the router's by a few ps.
-set signoff_parasitics [env_or SIGNOFF_PARASITICS ""]
-if {$signoff_parasitics ne ""} {
-  foreach {corner kit_corner} {slow SS fast FF} {
-    read_spef -corner $corner $signoff_parasitics/$kit_corner.spef
-  }
-  puts "timing with the sign-off parasitics in $signoff_parasitics"
-}
+source [file dirname [info script]]/common/parasitics.tcl
+read_signoff_parasitics
 
 # Read the clock arrival at a pin
 # Late arrivals come from the slow corner and early ones from the fast corner.
