@@ -906,7 +906,7 @@ result latency in cycles and the scaled power goal held as stated.
        registers to the first, and prints each hop's slack from every
        register of the stage beside the sample registers' slack.
      - make check on run 31: stage 1 to 2 now +16.6 ps, stage 3 to 4 +17.7
-       ps.
+       ps; on run 33's sign-off parasitics +23.4 and +22.2 ps.
    * - F5
      - The budget's clock row (−31 ps) did not match its text, which gives
        13 + 13 − 9 = 17 ps; the rest is the local skew of the worst lane

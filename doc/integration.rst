@@ -4,52 +4,62 @@ Odiham-CPT integration guide
 ``cpt`` is a hard macro for ASAP7, placed three times on the chip, once for
 each receive antenna. Each copy is independent: it has its own clocks, resets,
 AHB-Lite slave and interrupt, and shares nothing with the others. Figures in
-this guide come from run 23, the sign-off run of release 1.3, unless they name
-another run. Release 1.2's sign-off run (run 20) gave the same figures, except
-where a section compares the two.
+this guide come from runs 32 and 33, the sign-off runs of release 1.4 at
+890 ps and at 801 ps, unless they name another run.
 
-Release 1.3 is the current release. It is release 1.2's layout with one
-function added in the metal layers, an interrupt for a full record space (see
-Interrupts). The masks of M1 to M5 and V1 to V4 are cut again, and the base
-layers and the masks of M6 and above are release 1.2's. The outline, pins and
-pin order have not changed, so a chip floorplan made for release 1.2 or 1.1
-takes release 1.3 unchanged. Replace the layout and the netlist with release
-1.3's. Its timing views differ from release 1.2's by 5 ps or more only in the
-arcs of four AHB pins, so a chip timed with release 1.2's views needs release
-1.3's only where those arcs matter (see Port timing).
+Release 1.4 is the current release. It is a new layout of release 1.3's
+function, closed at 801 ps (1.248 GHz) and signed off at 890 ps (1.1232 GHz)
+as well, so that the same macro serves a chip at either core clock. The
+registers, settings, interrupts and firmware interface are release 1.3's,
+and the outline, pins and pin order are release 1.1's, so a chip floorplan
+made for release 1.1, 1.2 or 1.3 takes release 1.4 unchanged. Every mask is
+new, and every timing arc moved, so replace the layout, the netlist and the
+views, and time the chip again with the views of its grade (see Port timing).
 
-Release 1.2 was a new layout with release 1.1's function, registers, outline,
-pins and pin order, at less than half the power, and it brought the spare
-cells that carry ECO 2. Release 1.1 differed from release 1.0 by one
-function: a read of a record that the current train has not written ends
-with an AHB ERROR (Odiham-CPT interface, record reads). A chip timed with
-release 1.1's views must be timed again with release 1.3's.
+=======  ==========  ======  ===============================  ==============
+Grade    ``clk``     Tc      Samples (998.4 Msps)             Result latency
+=======  ==========  ======  ===============================  ==============
+fast     1.248 GHz   801 ps  ``rx_valid`` in 4 of 5 cycles    2.12 us
+base     1.1232 GHz  890 ps  ``rx_valid`` in 8 of 9 cycles    2.35 us
+=======  ==========  ======  ===============================  ==============
+
+The block behaves cycle for cycle alike at both grades. The result latency
+is 2,641 cycles at its worst in the testbench (35 lanes), the same at both
+grades. The settings that count core cycles follow the grade's period, so
+firmware computes ``SPACING``, ``FREQ_SEED`` and ``GAINS`` from Tc with the
+same formulas (Odiham-CPT specification, speed grades). In the fast grade the
+nominal train's minimum ``SPACING`` is 12,957 cycles, against 11,941 in the
+base grade, because a fragment's samples take more cycles at 4 of 5. The
+cross-clock figures of the interface, such as the record read's wait states,
+are given for each grade (Odiham-CPT interface, clock crossings).
+
+Release 1.3 was release 1.2's layout with the ``FULL`` interrupt added in the
+metal layers (see Interrupts). Release 1.2 was a new layout with release
+1.1's function at less than half the power, and it brought the spare cells.
+Release 1.1 differed from release 1.0 by one function: a read of a record
+that the current train has not written ends with an AHB ERROR (Odiham-CPT
+interface, record reads).
 
 Hand-off views
 --------------
 
-Each release is built and signed off from its own commit. ``make
-release-1.3`` (which ``make signoff`` runs) exports release 1.3's commit into
-``build/release-1.3/``, builds release 1.2's layout there, applies ECO 2 and
-writes release 1.3's views into ``build/release-1.3/build/cpt_eco2/views/``
-from the ECO's final database. It then checks that they load together, agree,
-and keep release 1.1's outline, pins and pin order (see below). ``make
-release-1.2`` writes release 1.2's views into
-``build/release-1.2/build/cpt/views/`` and ``make release-1.1`` release 1.1's
-into ``build/release-1.1/build/cpt_eco1/views/``. ``make release-1.1-views``
-builds release 1.1's views alone. The release targets need the release
-commits in the clone (Odiham-CPT release notes, rebuilding a release).
+``make views`` writes release 1.4's views from the final database into one
+folder for each grade, ``build/cpt/views/801/`` and ``build/cpt/views/890/``,
+and ``make signoff`` runs it. The layout views (LEF, GDS, netlist, SPEF, pin
+order and clone record) are the same file in both folders. The Liberty views
+and the SDC are written from each grade's constraints, with ``clk`` at 801 or
+890 ps, so take both from the folder of your chip's grade.
 
-For a layout built in ``BUILD``, ``make views`` writes the views below and
-``make views-check`` checks them. ``make liberty-diff`` compares their port
-arcs, corner by corner, with release 1.1's or with another release's tables
-(``VIEWS_REFERENCE``). ``make release-1.1-tables`` writes the tables of
-release 1.1's outline, pins, pin order and port arcs into
-``tests/cases/release_1_1_views/`` from the views that ``make release-1.1``
-or ``make release-1.1-views`` left; the views check and the floorplan read
-them. ``make release-1.2-tables`` writes the same tables of release 1.2's
-views, as ``make release-1.2`` left them, into ``build/release-1.2/tables``
-for comparing other views.
+``make views-check`` checks each folder: the views load together and agree,
+and they keep release 1.1's outline, pins and pin order (see below). ``make
+liberty-diff`` compares each grade's port arcs, corner by corner, with
+release 1.1's committed tables or with another release's
+(``LIBERTY_REFERENCE``). ``make release-1.3-views`` and ``make
+release-1.3-tables`` rebuild release 1.3's views from its commit and write
+the tables of its arcs into ``build/release-1.3/tables`` for that
+comparison. Earlier releases are built and signed off from their own commits
+(``make release-1.1``, ``release-1.2``, ``release-1.3``; Odiham-CPT release
+notes, rebuilding a release), each into its own folder under ``build/``.
 
 =====================  ==========================================================  ===============================
 File                   Contents                                                    You use it for
@@ -74,9 +84,8 @@ views carry no driver on the clock ports, so no arc counts a driving cell.
 The SRAM cells in ``cpt.gds`` are empty, as the platform ships them. Merge the
 SRAMs' own layout at the chip, where the foundry provides it.
 
-Release 1.3's ``cpt.lef`` equals release 1.2's but for the order of its pins,
-in which ``VDD`` and ``VSS`` now stand first. ``clone_record.csv`` is release
-1.2's, since ECO 2 cloned no register. Every other file is new.
+Every file is new in release 1.4. ``cpt.lef`` keeps release 1.1's size, pins
+and pin shapes, and ``clone_record.csv`` lists this layout's clones.
 
 Outline and pins
 ----------------
@@ -96,12 +105,11 @@ south      22    M5     ``clk``, ``hclk``, ``rst_n``, ``hresetn``, scan ports
 ``cpt_pins.csv`` gives every pin's edge, its place along the edge, its layer
 and its position in um. ``make views-check`` reads that file, the LEF and the
 final DEF and compares them pin by pin in name, layer, edge, order along the
-edge and position (to 1 nm), and on the views of run 23 all 216 pins agreed.
-It also compares the LEF's size, every signal pin's shapes and the pin order
-with release 1.1's, which the floorplan copies pin by pin. On the views of
-run 23 the whole check passed, 38 of 38 items, against release 1.1's views
-and again against release 1.2's. It
-also reads ``cpt.sdc`` alone, from an empty folder with only the views and
+edge and position (to 1 nm), and on the views of both grades (run 33) all
+216 pins agreed. It also compares the LEF's size, every signal pin's shapes
+and the pin order with release 1.1's, which the floorplan copies pin by pin.
+On the views of each grade the whole check passed, 38 of 38 items, against
+release 1.1's views. It also reads ``cpt.sdc`` alone, from an empty folder with only the views and
 the kit's libraries, at each corner, and fails on any path, environment
 variable or file name in it. The sample pins sit at mid-height and near the
 north-west corner of the west edge, and the stream and result pins below the
@@ -132,65 +140,63 @@ strap from the chip's grid above. The macro's own grid joins M9 down to the
 rails on M1 and M2 through straps on M5 to M8, and the SRAMs' supply pins on
 M4 connect to the M5 straps that pass over them.
 
-With ideal supplies at every strap, the macro's own static drop in the
-workload run is 0.17% on ``VDD`` (1.17 mV of 700 mV) and on ``VSS``
-(1.17 mV), against 0.56% in release 1.1, since the SRAMs now draw current
-only in the cycles they are used. The limit of 2% per rail covers the chip
-grid and the macro together, so the chip grid must stay within 1.83% at the
-straps of each copy.
+With ideal supplies at every strap, the macro's own static drop in the fast
+grade's power run is 0.21% on ``VDD`` (1.43 mV of 700 mV) and 0.20% on
+``VSS`` (1.38 mV), run 33. At 890 ps it is 0.21% on each rail (``make
+ir-check`` on run 32). The limit of 2% per rail covers the chip grid and the
+macro together, so the chip grid must stay within 1.79% at the straps of
+each copy.
 
 Power
 -----
 
-In the sustained workload at TT (``clk`` at 890 ps, ``hclk`` at 2.5 ns), one
-copy draws 19.35 mW, as in release 1.2, against 49.70 mW in release 1.1:
+One copy draws, at TT with ``hclk`` at 2.5 ns:
 
-====================================  ===========  ===========  ===========
-Part (mW)                             Release 1.1  Release 1.2  Release 1.3
-====================================  ===========  ===========  ===========
-six SRAMs, views and fixed figures    40.04        12.44        12.44
-everything outside the SRAMs          9.66         6.91         6.91
-total                                 49.70        19.35        19.35
-====================================  ===========  ===========  ===========
+====================================  ===========  ===============  ===============
+Part (mW)                             Release 1.3  Release 1.4,     Release 1.4,
+                                      890 ps       890 ps           801 ps
+====================================  ===========  ===============  ===============
+six SRAMs, views and fixed figures    12.44        12.44            12.43
+everything outside the SRAMs          6.91         6.95             7.45
+total                                 19.35        19.39            19.88
+====================================  ===========  ===============  ===============
 
-Release 1.3 draws 0.0015 mW more than release 1.2 (19.350 against 19.348 mW
-in run 20), all of it outside the SRAMs.
-
-Outside the SRAMs, 2.85 mW are flops, 2.56 mW logic and 1.51 mW the clock
-tree and its gates, with 0.05 mW of leakage. Three copies draw about 58 mW.
-Leakage was not measured at the other corners.
+At 890 ps the workload is the sustained train with samples in 8 of 9 cycles
+(run 32, ``make power-goals``, since the sign-off's power check cannot judge
+that run; see the release notes). At 801 ps it is the fast grade's own input,
+the ``short`` case and a train with samples in 4 of 5 cycles at the minimum
+spacing (run 33). Outside the SRAMs at 801 ps, 3.15 mW are flops, 2.69 mW
+logic and 1.60 mW the clock tree and its gates. Three copies draw about 60 mW
+in the fast grade. Leakage was not measured at the other corners.
 
 The SRAM figures rest on the abstract views, which charge every clock edge
-at 1.345 pJ whether the port is used or not. Release 1.2 clocks each SRAM
-port only in the cycles that use it (0.02% to 12.7% of the cycles in the
-workload), so the views' share fell from 31.04 to 3.44 mW. A characterized
-SRAM with its own internal clock gating would show a smaller saving. The
-saving outside the SRAMs, 2.75 mW a copy, does not rest on the views.
+at 1.345 pJ whether the port is used or not. Each SRAM port is clocked only
+in the cycles that use it, so a characterized SRAM with its own internal
+clock gating would show less of a saving than these views do.
 
 Clocks
 ------
 
-Drive ``clk`` at 1.1232 GHz (890 ps) from the sample clock's PLL, and
-``hclk`` at 400 MHz from the fabric. The two are asynchronous, and every path
-between them inside the macro goes through a synchronizer. Declare them
-asynchronous at the chip (``set_clock_groups -asynchronous``) for paths that
-end in a copy.
+Drive ``clk`` from the sample clock's PLL at the grade's frequency, 1.248 GHz
+(801 ps) or 1.1232 GHz (890 ps), and ``hclk`` at 400 MHz from the fabric. The
+two are asynchronous, and every path between them inside the macro goes
+through a synchronizer. Declare them asynchronous at the chip
+(``set_clock_groups -asynchronous``) for paths that end in a copy.
 
-==========  =======  ====================
-Clock       Period   Insertion delay
-                     SS / TT / FF (ps)
-==========  =======  ====================
-``clk``     890 ps   239 / 174 / 137
-``hclk``    2.5 ns   173 / 126 / 99
-==========  =======  ====================
+==========  ===============  ====================
+Clock       Period           Insertion delay
+                             SS / TT / FF (ps)
+==========  ===============  ====================
+``clk``     801 or 890 ps    237 / 172 / 135
+``hclk``    2.5 ns           200 / 147 / 116
+==========  ===============  ====================
 
-The two flops that release 1.3 adds sit on an existing leaf of the ``hclk``
-tree and move the mean ``hclk`` arrival by less than 0.2 ps, so the figures
-above are release 1.2's as well. The sign-off run reads a clock skew of
-19.5 ps and a worst clock slew of 27.3 ps at TT. Inside the macro, 50 clock
-gates, 21 of them new in release 1.2, stop the clocks of idle register groups
-and SRAM ports. They need nothing from the chip, and in shift ``scan_en``
-opens every one of them.
+The insertion delays are those of the layout and do not depend on the grade.
+Against release 1.3, ``clk`` arrives 2 ps earlier at SS and ``hclk`` 27 ps
+later. The sign-off run reads a clock skew of 22.3 ps and a worst clock slew
+of 25.6 ps. Inside the macro, 50 clock gates stop the clocks of idle register
+groups and SRAM ports. They need nothing from the chip, and in shift
+``scan_en`` opens every one of them.
 
 The insertion delay is the mean clock arrival at the macro's registers, and
 the Liberty views already include it in their arcs. Balance the chip's tree
@@ -266,63 +272,62 @@ Every input goes straight into a register and every output comes straight
 from one, except the marker accept path from ``rx_valid`` and ``rx_frag``.
 
 The Liberty views were compared with the block's flat timing on its SPEF, port
-by port, at each corner (the views check on the views of run 23). Setup,
-hold and clock-to-output arcs agree within 0.7 ps at every corner. The
-clock-to-output arcs carry no derate, while the flat timing applies the
-block's 5% derate on cells and wires, so apply the chip's own derate to the
-views as well: without it the views read up to 26.9 ps optimistic at SS,
-18.5 ps at TT and 13.6 ps at FF.
+by port, at each corner, for each grade (the views check on the views of run
+33). Setup, hold and clock-to-output arcs agree within 0.8 ps at every corner
+in both grades. The clock-to-output arcs carry no derate, while the flat
+timing applies the block's 5% derate on cells and wires, so apply the chip's
+own derate to the views as well: without it the views read up to 23.4 ps
+optimistic at SS, 16.2 ps at TT and 12.1 ps at FF.
 
-Against release 1.2's views, ECO 2 moved the arcs of four pins by 5 ps or
-more, all through the new read and write paths of ``IRQ_STATUS`` and
-``IRQ_ENABLE``. Evaluated at a 20 ps edge into 10 fF, the changes are:
+Release 1.4 is a new layout, so against release 1.3's views nearly every arc
+moved: 196 of the 213 pins with arcs by 5 ps or more at SS, 187 at TT and 176
+at FF. The views of the two grades have the same arcs, since no arc depends on
+the core clock's period. The changes that make the chip's timing harder are
+these, evaluated at a 20 ps edge into 10 fF:
 
-===================  ======  ======  ======  ===============
-Pin                  SS      TT      FF      Arc
-===================  ======  ======  ======  ===============
-``ahb_hwdata[5]``    +84.5   +56.7   +40.4   setup
-``ahb_haddr[3]``     +54.5   +37.1   +23.9   setup
-``ahb_haddr[2]``     +20.9   +24.6   +20.2   setup
-``ahb_hrdata[22]``   +7.4    +4.7    +3.0    clock to output
-===================  ======  ======  ======  ===============
+=====================  ======  ======  ======  ===============
+Pin                    SS      TT      FF      Arc
+=====================  ======  ======  ======  ===============
+``ahb_hreadyout``      +69.7   +45.8   +34.5   clock to output
+``ahb_hrdata[28]``     +60.4   +40.6   +29.7   clock to output
+``scan_out[7]``        +45.0   +30.5   +22.1   clock to output
+``irq``                +40.0   +28.1   +21.3   clock to output
+``rst_n``              +36.1   +23.3   +19.6   setup
+``ahb_hsize[2]``       +32.6   +20.7   +14.3   setup
+``rx_q[6]``            +24.0   +13.9   +8.2    setup
+``ahb_hresp``          +11.4   +8.0    +7.8    clock to output
+=====================  ======  ======  ======  ===============
 
-A positive change (ps) is a later output or a longer setup requirement. No
-other arc moved by 5 ps or more at any corner. ``runs/liberty_r23.txt``,
-written by ``make liberty-diff``, gives the largest change in each port group
-at each corner against release 1.2 and release 1.1.
-
-These arcs stay within the 1,250 ps budgets, since the sign-off run times the
-block against them. In the views check, with no delay outside the macro,
-``ahb_haddr[3]`` keeps 1,849.7 ps of setup slack at SS, ``ahb_haddr[2]``
-1,885.8 ps and ``ahb_hwdata[5]`` 2,013.7 ps, and ``ahb_hrdata[22]`` keeps
-2,103.6 ps, each more than the budget leaves outside.
-
-Against release 1.1's views nearly every arc moved, since release 1.2 was a
-new layout: 212 of the 213 pins with arcs by 5 ps or more at SS, 197 at TT
-and 190 at FF, up to +193.0 ps at ``hresetn`` and +183.7 ps at
-``ahb_hwdata[23]`` at SS. Every arc still meets the budgets above.
+A positive change (ps) is a later output or a longer setup requirement. Most
+other groups moved the other way, up to −201.1 ps of setup at ``hresetn``,
+−151.4 ps at ``ahb_hwdata[8]`` and −110.7 ps of clock to output at
+``str_i[9]`` at SS. ``runs/liberty_r33.txt``, written by ``make
+liberty-diff``, gives the largest change in each port group at each corner
+against release 1.3 and release 1.1. Every arc stays within the budgets
+above, since the sign-off runs time the block against them at both grades.
 
 Stream path
 -----------
 
 The stream path has six register stages from ``rx_i`` and ``rx_q`` to
-``str_i`` and ``str_q``, at a fixed latency of 6 cycles. Its worst slack stage
-by stage at SS, on the sign-off run's parasitics (run 23, equal to run 20's in
-every hop), is:
+``str_i`` and ``str_q``, at a fixed latency of 6 cycles at both grades. Its
+worst slack hop by hop at SS and 801 ps, on the sign-off run's parasitics
+(run 33), from the sample registers and from every register of the stage, is:
 
-=================================  =========  ==========
-Hop                                Endpoints  Slack (ps)
-=================================  =========  ==========
-``rx_i``, ``rx_q`` to stage 1      16         350.7
-stage 1 to stage 2                 17         682.5
-stage 2 to stage 3                 76         24.0
-stage 3 to stage 4                 40         55.8
-stage 4 to stage 5                 20         194.6
-stage 5 to stage 6                 20         378.8
-stage 6 to ``str_i``, ``str_q``    20         112.7
-=================================  =========  ==========
+=================================  =========  ===========  ==========
+Hop                                Registers  Sample (ps)  Stage (ps)
+=================================  =========  ===========  ==========
+``rx_i``, ``rx_q`` to stage 1      89         240.7        20.7
+stage 1 to stage 2                 41         577.8        23.4
+stage 2 to stage 3                 79         21.7         21.7
+stage 3 to stage 4                 40         41.8         22.2
+stage 4 to stage 5                 20         107.0        107.0
+stage 5 to stage 6                 20         191.0        191.0
+stage 6 to ``str_i``, ``str_q``    20         97.7         97.7
+=================================  =========  ===========  ==========
 
-The input and output hops count the port budgets above.
+The input and output hops count the port budgets above. At 890 ps the same
+paths have a period 89 ps longer.
 
 Exceptions to restate
 ---------------------
@@ -336,7 +341,7 @@ constraints. Restate at the chip what the block's SDC says:
 Port                   Exception in the block's SDC
 =====================  ====================================================================
 ``rst_n``              asynchronous; into the first synchronizer stage within one
-                       ``clk`` period (890 ps), no hold check
+                       ``clk`` period (801 or 890 ps), no hold check
 ``hresetn``            timed as an ``hclk`` input with half a period outside; into the
                        core's synchronizer within half an ``hclk`` period plus one ``clk``
                        period, no hold check
@@ -352,7 +357,7 @@ Clone record
 
 ``clone_record.csv`` lists the registers that were cloned after global
 placement because they drove more than 16 loads, one row per original
-register (104 rows, written in run 20). The columns are:
+register (83 rows, written in run 32). The columns are:
 
 ========================  ===============================================================
 Column                    Meaning
@@ -370,22 +375,19 @@ Column                    Meaning
 Spare cells
 -----------
 
-Release 1.2's layout carries 484 spare cells in 44 groups, so that a fix can
-be made in the metal layers alone. ECO 2 used 16 of them, from groups 34, 38
-and 41 near the register file and the AHB slave. The spares left still place
-every kind within 35.1 um of every point of the standard-cell rows (Design
-review, spares after ECO 2). A later fix near the register file would take
-the next groups, 28, 33 and 27. ``runs/spare_cells.csv`` lists each spare
-with its cell, kind, group and place, and names the function that ECO 2 gave
-each one that it used.
+Release 1.4's layout carries 484 spare cells in 44 groups, none of them used,
+so that a fix can be made in the metal layers alone. Every kind lies within
+18.7 um of every point of the standard-cell rows (16.9 um for the scan flops
+and 17.3 um for the inverters). ``runs/spare_cells_r32.csv`` lists each spare
+with its cell, kind, group and place.
 
 Caveats
 -------
 
 The SRAMs have only a typical abstract timing view. Paths into and out of
 them are timed at every corner with that view and a 10% derate, so the slack
-on those paths, the SRAM power (12.44 mW of the 19.35 mW) and the IR drop are
-estimates. Read data leaves an SRAM about 240 ps after its clock with the
+on those paths, the SRAM power (12.43 mW of the 19.88 mW at 801 ps) and the
+IR drop are estimates. Read data leaves an SRAM about 240 ps after its clock with the
 derate. Recheck these paths and the power once characterized SRAM views are
 available.
 

@@ -1,34 +1,63 @@
 Odiham-CPT release notes
 ========================
 
-Main after release 1.3
-----------------------
+Release 1.4
+-----------
 
-Main's RTL is release 1.3's function, with no layout of its own yet. ECO 2's
-patches are folded into ``rtl/`` and ``tb/``, so the next layout will be made
-from the RTL with ``FULL`` in it rather than from spare cells. Releases 1.1
-to 1.3 are built and signed off from their own commits: ``make release-1.3``,
-which ``make signoff`` runs, exports release 1.3's commit and runs its own
-``make signoff`` there, and the paths that each release's section below names
-are those of its commit.
+Release 1.4 is a new layout of release 1.3's function, closed at 801 ps
+(1.248 GHz) for a second handset chip and signed off at 890 ps (1.1232 GHz)
+as well, so that one macro serves both chips. Its outline, pins and pin order
+are release 1.1's, so it drops into a chip floorplan made for any earlier
+release, and its registers, settings and firmware interface are release
+1.3's. The chip must be timed again with its views, which are written for
+each grade (Odiham-CPT integration guide, hand-off views). The layout is run
+31, built again in run 32 and signed off in runs 32 and 33.
 
-The testbench is ready for the next grade, which clocks the core at 1.248
-GHz (801 ps), with the fabric at 400 MHz and the front end's 998.4 Msps
-arriving in 4 of 5 cycles. Every run plays its test at 890 ps and again at
-801 ps, and the figures that count cycles of one clock for an event in the
-other are bounds of the two periods (Odiham-CPT interface, clock crossings).
-At 801 ps a record read takes 5 to 7 wait states, against 6 to 8 at 890 ps,
-so a driver that polls with a fixed count of ``hclk`` cycles must use the
-bound of the grade it runs at. The block's timing at 801 ps has not been
-closed. The model's case ``four_in_five``, with samples valid in 4 of 5
-cycles, plays in the workload run at 801 ps with the stream, the records and
-the result port checked, and the four-state bench and reset check run at both
-grades. A review of these bounds at both grades raised ten cases, one high,
-three medium and six low (design review, bounds at both clock grades). Since
-then the bench times the status snapshots, the first snapshot after an arm
-and after a fabric reset, and ``STATUS.CORE_RESET`` in every cycle, and its
+The RTL did not change for the new grade. The plan (Odiham-CPT
+specification, speed grades) was to judge the period at detailed placement
+and to rebalance the stream path within its six stages, or pipeline outside
+it, only where a class of paths missed by more than about 5% of the period.
+The worst path after detailed placement was +18.5 ps in the lanes, so the
+function stays that of release 1.3 cycle for cycle at both grades: the stream
+latency is 6 and the result latency 2,641 cycles at 35 lanes (2.12 us at
+801 ps, 2.35 us at 890 ps).
+
+Changes in release 1.4
+~~~~~~~~~~~~~~~~~~~~~~
+
+- The layout is built from the RTL with the ``FULL`` interrupt in it, not
+  from release 1.2's spare cells, at a core period of 801 ps in synthesis and
+  in every stage of the router. The SDC takes the period from the sign-off
+  mode's variables (``CORE_PERIOD_PS``), so one SDC serves both grades.
+- Each grade has its own sign-off configuration, ``signoff/cpt_fast.toml``
+  at 801 ps and ``signoff/cpt.toml`` at 890 ps, over the shared part
+  ``signoff/cpt.common.toml``. ``make signoff`` signs the layout off with
+  both.
+- The testbench plays every run at the configuration's first period and
+  then at the other grade. At 801 ps the model's case ``four_in_five``, with
+  samples valid in 4 of 5 cycles, plays as well. The figures that count
+  cycles of one clock for an event in the other are bounds of the two
+  periods (Odiham-CPT interface, clock crossings). At 801 ps a record read
+  takes 5 to 8 wait states in silicon, so a driver that polls with a fixed
+  count of ``hclk`` cycles must use the bound of the grade it runs at.
+- Firmware computes ``SPACING``, ``FREQ_SEED`` and ``GAINS`` from the
+  grade's period with the same formulas. With the base grade's values the
+  fast grade counts a spacing error and a cycle slip in every fragment
+  (Odiham-CPT specification, speed grades).
+- The fast grade's minimum fragment spacing rises from 11,941 to 12,957
+  cycles, because a fragment's samples arrive in 4 of 5 cycles. At that
+  spacing it sustains 0.627 samples a cycle (783 Msps).
+- The hand-off views are written for each grade, and the Liberty of each
+  grade comes from its own constraints. Against release 1.3 nearly every arc
+  moved, since the layout is new (see Figures of release 1.4).
+
+The bench times the status snapshots, the first snapshot after an arm and
+after a fabric reset, and ``STATUS.CORE_RESET`` in every cycle, and its
 landing trials and arm race aim at a predicted snapshot, so that they reach
-their case at any period from 0.75 to 1.0 ns.
+their case at any period from 0.75 to 1.0 ns. A review of these bounds at
+both grades raised ten cases, one high, three medium and six low (design
+review, bounds at both clock grades), and a review of the grade's plan raised
+eight more (design review, the 1.248 GHz grade).
 
 The interface now also states a behaviour that releases 1.0 to 1.3 share: in
 the first ``hclk`` cycle in which ``STATUS`` shows ``CORE_RESET``, its other
@@ -37,17 +66,100 @@ ends with ERROR after one wait state (Odiham-CPT interface, record reads). A dri
 that reads ``RECORD_COUNT`` together with ``CORE_RESET`` must not take that
 count as the core's.
 
-Main's bench also covers the cases of ``FULL`` that release 1.3's left
+Release 1.4's bench also covers the cases of ``FULL`` that release 1.3's left
 untested (see its known limits below): an abort and a fabric reset in the
 128th fragment, a core reset swept across the 128th record write, and a
 clear of ``FULL`` in a full core. They found no fault in release 1.3's
 function, and each fails on a planted fault of the ``FULL`` logic (testbench
-notes, FULL at the 128th record). Main's sign-off configuration plants eight
+notes, FULL at the 128th record). The sign-off configurations plant eight
 faults of the record compare and the ``FULL`` logic in ``rtl/``, and each
-fails the bench. The power check's lockstep now runs main's RTL against
+fails the bench. The power check's lockstep now runs the RTL against
 release 1.1's with release 1.3's change applied, which the check applies
 itself from the two release commits (Power recovery checks, lockstep with
 release 1.1 and the FULL interrupt).
+
+Figures of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~
+
+These figures come from runs 32 and 33, the sign-off runs of release 1.4's
+layout at 890 ps and at 801 ps (``signoff run ... --record`` on commits
+3ef6e3f and 7822cc1, each with every project check on the same build),
+unless a row names another run. Run 33 gave ``SIGNOFF PASS`` for
+``signoff/cpt_fast.toml``. Run 32 gave ``SIGNOFF OPEN`` for
+``signoff/cpt.toml``, with only its power, IR and power-goal rows open (see
+Deliverables and limits of release 1.4).
+
+==========================  =====================================================================
+Figure                      Release 1.4
+==========================  =====================================================================
+setup at SS                 +11.7 ps at 801 ps, +100.7 ps at 890 ps (release 1.3: +17.2 ps at
+                            890 ps); +1,600.7 ps in shift
+hold                        +9.65 ps at FF, +24.1 ps at SS
+power at TT                 19.88 mW at 801 ps, 7.45 mW outside the SRAMs (goals 24.4 and
+                            9.1 mW); 19.39 mW at 890 ps, 6.95 mW outside them (goals 22.0 and
+                            8.2 mW, ``make power-goals``)
+static IR drop              0.21% at 801 ps; 0.21% at 890 ps (``make ir-check``)
+cells                       49,872 placed standard cells with 572 spare and tie cells, six SRAMs;
+                            7,961 um2 of cell area
+outline                     17,298 um2 at 63.2% utilization; release 1.1's outline, pins and pin
+                            order (views check, 38 of 38 items at each grade)
+lane count                  35
+result latency              2,641 cycles at 35 lanes in the ``long`` run, 2,311 scaled to 40;
+                            2.12 us at 801 ps, 2.35 us at 890 ps
+throughput                  0.6808 samples a cycle with no overrun in the 8 of 9 workload at
+                            both grades; 0.627 samples a cycle (783 Msps) derived for the 4 of
+                            5 train at its minimum spacing
+SLVT share                  2,742 of 49,300 counted cells (5.6%); 12.9% before the recovery
+fanout                      4,656 registers checked on the routed database, none over 16; 83
+                            cloned (the clone record)
+stream latency              6 cycles, spread 0, on the RTL and the final netlist at both grades
+scan                        9,673 flops in 8 chains of 1,209 or 1,210, 50 clock gates, 88 spare
+                            flops tied off outside the chains
+clock tree                  ``clk`` insertion 237 ps at SS, skew 22.3 ps, 2,356 hold buffers
+                            (release 1.2: 239 ps, 19.5 ps, 2,632)
+SRAM clocks                 +4.2 to +16.0 ps late at SS and +1.4 to +9.7 ps at FF against the
+                            register mean, within the project's 30 ps
+DRC and LVS                 no marker beyond a stock block's in 48 draws (run 33), covering
+                            165 of the 166 windows with standard-cell rows; LVS clean
+spare cells                 484 in 44 groups, none used; every kind within 18.7 um of every
+                            point of the rows
+==========================  =====================================================================
+
+Deliverables and limits of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The deliverables are the RTL, the testbench and its model, the constraints,
+the flow and the two sign-off configurations of the release commit, and the
+hand-off views of each grade, which ``make signoff`` writes into
+``build/cpt/views/801/`` and ``build/cpt/views/890/``. ``runs/clone_record.csv``
+and ``runs/spare_cells_r32.csv`` are the layout's clone record and spare
+list.
+
+Release 1.3's known limits still hold where they concern the function, with
+these changes and additions:
+
+- At 890 ps the sign-off's power check cannot judge the power window. It
+  takes the core clock's period over the whole workload run, and the locked
+  testbench plays every run at its first period and then at the other grade,
+  about as many cycles each, so no run at 890 ps keeps its mean period within
+  1% of the mode's. ``signoff/cpt.toml`` ends ``SIGNOFF OPEN`` on its power,
+  IR and power-goal rows (``tb/pending``), and ``make power-goals`` and
+  ``make ir-check`` stand in for them, on the power that the check measured
+  in its window. The fast grade's window holds its own input, so
+  ``signoff/cpt_fast.toml`` passes every check.
+- The fast grade's power is measured on the ``short`` case and the 4 of 5
+  train, not on the 8 of 9 workload, which at 801 ps drew 20.17 mW (run 31).
+- The fast grade's throughput at 4 of 5 is derived from the case's cycles,
+  not printed by the bench, whose rate reads the 8 of 9 case.
+- At 801 ps the status legs keep 97 ps to an ``hclk`` edge, so in silicon
+  some cross-clock figures are one cycle longer than RTL and gate simulation
+  show (Odiham-CPT interface, clock crossings). No simulation has the flops'
+  delays.
+- The sign-off DRC deck checks a fifth of the die's windows in each run. 48
+  draws on release 1.4's layout checked 166 of the 180 windows, 165 of the
+  166 with standard-cell rows, with no marker beyond a stock block's. Column
+  2, row 3, over ``u_sym_ram2`` but for 10.7 um2 of rows, was not drawn, as
+  on release 1.2's layout (run 33).
 
 Rebuilding a release
 --------------------

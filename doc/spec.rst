@@ -690,8 +690,9 @@ spacing the fast grade sustains 3 × 8,128 samples in 38,863 cycles of the
 cycle or 765 Msps at 890 ps. The testbench prints the sustained rate of the
 ``workload`` case, whose samples come in 8 of 9 cycles. Played at 801 ps that
 case keeps its 0.6808 samples a cycle with no overrun, which shows that the
-cycle behaviour is unchanged, and it adds more activity to the fast grade's
-power window than a real 4 of 5 input would.
+cycle behaviour is unchanged. The fast grade's power is measured on its own
+input instead: the ``short`` case and then the ``four_in_five`` train, both
+at 801 ps.
 
 Clock gates and crossings
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -40,20 +40,30 @@ Run    Lanes  Reached      WNS (ps)    TNS    Hold (ps)   Overflow  DRC      Are
 28     35     sign-off     +17.2       0      +10.1       0         0        7,954
 29     35     sign-off     +17.2       0      +10.1       0         0        7,954
 30     35     ECO 2        +17.2       0      +10.1       0         0        7,954
+31     35     sign-off     +11.7       0      +9.7        0         0        7,961
+32     35     sign-off     +11.7       0      +9.7        0         0        7,961
+33     35     sign-off     +11.7       0      +9.7        0         0        7,961
 =====  =====  ===========  ==========  =====  ==========  ========  =======  ==========
+
+From run 31 on, the layouts are closed at 801 ps and the slack in the table
+is the 1.248 GHz grade's; at 890 ps the same layouts have +100.7 ps.
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off run of
 each configuration, which the sign-off command compares with each new run. The
-sign-off command writes it (``--record``); its ``cpt`` rows come from run 20,
-the layout of release 1.2, and its ``cpt_eco2`` rows from run 23, the layout of
-release 1.3. ``power_r13.rst`` and ``power_r20.rst`` are the power tables
+sign-off command writes it (``--record``); its ``cpt`` rows come from run 32,
+release 1.4's layout at 890 ps, its ``cpt_fast`` rows from run 33, the same
+layout at 801 ps, and its ``cpt_eco1`` and ``cpt_eco2`` rows from the layouts
+of releases 1.1 and 1.3 (runs 13 and 23). ``power_r13.rst`` and ``power_r20.rst`` are the power tables
 of release 1.1 and release 1.2 (``make power-table``), ``liberty_r20.txt`` the
 change of each port arc of release 1.2 against release 1.1's views and
-``liberty_r23.txt`` that of release 1.3 against release 1.2's and 1.1's
-(``make liberty-diff``), ``clone_record.csv`` run 20's clone record, which run
-23 keeps, and ``spare_cells.csv`` the spare cells that the spares stage placed,
-with the function that ECO 2 gave each one it took, written by
-``flow/spare_record.py`` in ``make eco2``, a target of release 1.3's commit. Run 17 measured release 1.1's power,
+``liberty_r23.txt`` that of release 1.3 against release 1.2's and 1.1's,
+``liberty_r33.txt`` that of release 1.4's views of both grades against
+release 1.3's and 1.1's (``make liberty-diff``), ``clone_record.csv`` run 32's
+clone record, ``spare_cells_r32.csv`` the spare cells that run 32's spares
+stage placed (written by that stage), and ``spare_cells.csv`` those of
+release 1.2's layout, with the function that ECO 2 gave each one it took,
+written by ``flow/spare_record.py`` in ``make eco2``, a target of release
+1.3's commit. Run 17 measured release 1.1's power,
 run 18 rebuilt release 1.1 from its commit, runs 19 and 20 are the layouts of
 release 1.2, run 21 its release run and run 22 its rebuild from a fresh clone,
 and run 23 is ECO 2, the layout of release 1.3. Run 24 is release 1.3's
@@ -61,16 +71,19 @@ release run and run 25 its rebuild from a fresh clone of the release commit;
 runs 26 and 28 signed off release 1.2 alone from main, and run 27 rebuilt
 release 1.3 on main and drew its DRC windows with 47 seeds. Once main's RTL
 took release 1.3's function, runs 29 and 30 rebuilt and signed off releases
-1.2 and 1.3 from a fresh clone of main by exporting their commits.
+1.2 and 1.3 from a fresh clone of main by exporting their commits. Run 31
+is the first layout at 801 ps, run 32 built it again on a new machine and
+recorded it at 890 ps, and run 33 recorded it at 801 ps with the fast grade's
+own input in the power window, drew its DRC windows in 48 draws and rebuilt
+release 1.3 by export.
 
 Pictures
 --------
 
-``layout.png`` is run 23's final layout (149.7 × 115.6 um) with every wire,
+``layout.png`` is run 31's final layout (149.7 × 115.6 um) with every wire,
 and ``units.png`` its placed cells coloured by unit, with the spare cells
-ringed in black and the 16 spares that ECO 2 took in red, under a legend
-sized to its titles. Both were drawn by ``make picture-1.3`` from run 30's
-export of release 1.3, whose layout equals run 23's. ``make picture`` draws
+ringed in black and the SRAM and register clock gates in red, under a legend
+sized to its titles. Both were drawn by ``make picture``, which draws
 the two pictures of any final DEF (``PICTURE_DEF``), ringing the cells whose
 names match ``PICTURE_MARK`` and ``PICTURE_MARK2``, by default the spare cells
 and release 1.2's new clock gates.
@@ -86,9 +99,10 @@ DRC draws
 ---------
 
 A sign-off run's DRC checks 36 of the die's 180 windows. ``make drc-draws``
-runs seeded draws of release 1.3's layout in its export, ``signoff run
+runs seeded draws of the final layout, ``signoff run
 --only drc --seed N`` each in its own folder (``DRC_SEEDS``, 1 to 47 by
 default, each on ``DRC_JOBS`` cores; run several with ``make -j``), and
 ``make drc-coverage`` maps the windows that the default and the seeded draws
 checked and lists the windows with changed wires or standard-cell rows that
-stay undrawn. Run 27 made these 48 draws.
+stay undrawn. Run 27 made these 48 draws on release 1.3's layout, and run 33
+on release 1.4's (``DRC_CONFIG``, ``signoff/cpt_fast.toml`` by default).
