@@ -175,6 +175,8 @@ Release  Commit   Layout                                        Release run  Reb
                   outline and pins                                           runs 26, 28 and 29
 1.3      f3a2f34  run 23, release 1.2's layout with ECO 2 in    run 24       run 25; from main in
                   metal                                                      runs 27 and 30
+1.4      this     run 32, a new layout at 801 ps with release   run 35       run 36
+         commit   1.1's outline and pins
 =======  =======  ============================================  ===========  ====================
 
 ``make release-1.1``, ``make release-1.2`` and ``make release-1.3`` export

@@ -47,8 +47,9 @@ The figures come from runs 32 and 33, the sign-off runs of the 801 ps layout
 on commits 3ef6e3f and 7822cc1 (`signoff run ... --record`, each with every
 project check). The layout is the same in both, and run 31 built it first.
 
-Closed on main: the layout at 801 ps, with no RTL change, within release
-1.1's outline and pins; `signoff/cpt_fast.toml` gives `SIGNOFF PASS`.
+Closed: release 1.4, the layout at 801 ps with no RTL change, within release
+1.1's outline and pins; `signoff/cpt_fast.toml` gives `SIGNOFF PASS`, and
+every project check passes at both grades.
 
 Open:
 
@@ -103,4 +104,4 @@ record of each run that decided something.
 | 1.1 | 662d4e6 |
 | 1.2 | cca92b7 |
 | 1.3 | f3a2f34 |
-| 1.4 | in progress |
+| 1.4 | this commit |
