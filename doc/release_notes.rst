@@ -175,8 +175,8 @@ Release  Commit   Layout                                        Release run  Reb
                   outline and pins                                           runs 26, 28 and 29
 1.3      f3a2f34  run 23, release 1.2's layout with ECO 2 in    run 24       run 25; from main in
                   metal                                                      runs 27 and 30
-1.4      this     run 32, a new layout at 801 ps with release   run 35       run 36
-         commit   1.1's outline and pins
+1.4      558667a  run 32, a new layout at 801 ps with release   run 35       run 36
+                  1.1's outline and pins
 =======  =======  ============================================  ===========  ====================
 
 ``make release-1.1``, ``make release-1.2`` and ``make release-1.3`` export
@@ -195,7 +195,19 @@ check passing. Release 1.2's final DEF, netlist and hand-off views, and
 release 1.3's, came out byte for byte those of the working tree's builds
 (runs 28 and 27), with every figure equal to runs 20 and 23.
 
-Each release run gave ``SIGNOFF PASS`` under the release bars: release 1.3's
+Release 1.4's release run (run 35, on 558667a) gave ``SIGNOFF PASS`` for
+``signoff/cpt_fast.toml``, with the lock and the record among its 30 passed
+items. ``signoff/cpt.toml`` gave ``SIGNOFF FAIL`` under the release bars on
+its power, IR and power-goal rows alone, which ``tb/pending`` lists as a limit
+of the sign-off command (see Deliverables and limits of release 1.4), and
+passed its 27 other checks. ``make signoff SIGNOFF_ARGS=--release`` from a
+fresh clone of 558667a (run 36) gave the same two verdicts, with every
+project check passing, and its synthesized netlist, final database, DEF,
+netlist and hand-off views of both grades equal those of runs 32 and 33 byte
+for byte; the GDS differs only in its time stamps. ``make release-1.3`` from
+main's working tree (run 34) still gives release 1.3's ``SIGNOFF PASS``.
+
+Each earlier release run gave ``SIGNOFF PASS`` under the release bars: release 1.3's
 (``signoff run signoff/cpt_eco2.toml --release`` on f3a2f34, run 24, 31
 items passed, the lock and the record among them), release 1.2's
 (``signoff run signoff/cpt.toml --release``, run 21) and release 1.1's

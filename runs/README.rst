@@ -43,10 +43,14 @@ Run    Lanes  Reached      WNS (ps)    TNS    Hold (ps)   Overflow  DRC      Are
 31     35     sign-off     +11.7       0      +9.7        0         0        7,961
 32     35     sign-off     +11.7       0      +9.7        0         0        7,961
 33     35     sign-off     +11.7       0      +9.7        0         0        7,961
+34     35     ECO 2        +17.2       0      +10.1       0         0        7,954
+35     35     release      +11.7       0      +9.7        0         0        7,961
+36     35     release      +11.7       0      +9.7        0         0        7,961
 =====  =====  ===========  ==========  =====  ==========  ========  =======  ==========
 
-From run 31 on, the layouts are closed at 801 ps and the slack in the table
-is the 1.248 GHz grade's; at 890 ps the same layouts have +100.7 ps.
+From run 31 on, the layouts of release 1.4 are closed at 801 ps and the
+slack in the table is the 1.248 GHz grade's; at 890 ps the same layouts have
++100.7 ps. Run 34 rebuilt release 1.3.
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off run of
 each configuration, which the sign-off command compares with each new run. The
@@ -74,8 +78,10 @@ took release 1.3's function, runs 29 and 30 rebuilt and signed off releases
 1.2 and 1.3 from a fresh clone of main by exporting their commits. Run 31
 is the first layout at 801 ps, run 32 built it again on a new machine and
 recorded it at 890 ps, and run 33 recorded it at 801 ps with the fast grade's
-own input in the power window, drew its DRC windows in 48 draws and rebuilt
-release 1.3 by export.
+own input in the power window and drew its DRC windows in 48 draws. Run 34
+rebuilt release 1.3 by export from main, run 35 is release 1.4's release run
+at both grades and run 36 its rebuild from a fresh clone of the release
+commit.
 
 Pictures
 --------

@@ -111,15 +111,3 @@ not drawn on release 1.2's layout either. The other 13 windows not drawn lie
 over the tap and record RAMs and their margins only, with no rows. The
 router's own check found no violation after detailed routing, on these
 windows as on the rest.
-
-Release 1.3 by export
----------------------
-
-While the draws ran, ``make release-1.3 SIGNOFF_JOBS=3`` exported release
-1.3's commit (f3a2f34) and ran its own ``make signoff`` there, to show that
-the release stays buildable from main after the grade's changes to the
-Makefile. It gave the same verdict as run 30::
-
-    PASS  record       25 of 25 items passed, 0 s
-    SIGNOFF PASS cpt_eco2: 30 passed; not applicable: lock, antenna, rebuilt, levels
-    signoff: the sign-off run and every own check passed

@@ -43,20 +43,26 @@ where a cell says so.
 
 ## Status
 
-The figures come from runs 32 and 33, the sign-off runs of the 801 ps layout
-on commits 3ef6e3f and 7822cc1 (`signoff run ... --record`, each with every
-project check). The layout is the same in both, and run 31 built it first.
+The figures come from runs 32 and 33, the sign-off runs of release 1.4's
+layout on commits 3ef6e3f and 7822cc1 (`signoff run ... --record`, each with
+every project check). The layout is the same in both, and run 31 built it
+first. On the release commit 558667a, `signoff run signoff/cpt_fast.toml
+--release` gave `SIGNOFF PASS` and `signoff/cpt.toml` `SIGNOFF FAIL` on its
+three pending rows alone (run 35), and `make signoff SIGNOFF_ARGS=--release`
+from a fresh clone gave the same verdicts with every project check passing
+and the same layout byte for byte (run 36).
 
 Closed: release 1.4, the layout at 801 ps with no RTL change, within release
-1.1's outline and pins; `signoff/cpt_fast.toml` gives `SIGNOFF PASS`, and
-every project check passes at both grades.
+1.1's outline and pins, signed off at 801 ps; every project check passes at
+both grades, and release 1.3 still rebuilds from its commit (run 34).
 
 Open:
 
 - at 890 ps the sign-off's power check cannot judge the locked testbench,
   which plays every run at both grades, so `signoff/cpt.toml` ends `SIGNOFF
-  OPEN` on its power, IR and power-goal rows (`tb/pending`); `make
-  power-goals` and `make ir-check` stand in for them.
+  OPEN` on its power, IR and power-goal rows (`tb/pending`), and `SIGNOFF
+  FAIL` under the release bars; `make power-goals` and `make ir-check` stand
+  in for them and pass.
 
 Known limits:
 
@@ -104,4 +110,4 @@ record of each run that decided something.
 | 1.1 | 662d4e6 |
 | 1.2 | cca92b7 |
 | 1.3 | f3a2f34 |
-| 1.4 | this commit |
+| 1.4 | 558667a |
