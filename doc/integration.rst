@@ -8,8 +8,11 @@ this guide come from runs 32 and 33, the sign-off runs of release 1.4 at
 890 ps and at 801 ps, unless they name another run.
 
 Release 1.4 is the current release. It is a new layout of release 1.3's
-function, closed at 801 ps (1.248 GHz) and signed off at 890 ps (1.1232 GHz)
-as well, so that the same macro serves a chip at either core clock. The
+function, closed and signed off at 801 ps (1.248 GHz) and checked at 890 ps
+(1.1232 GHz) as well, so that the same macro serves a chip at either core
+clock. At 890 ps every sign-off check passes but power, IR drop and the power
+goals, which the project's own checks stand in for (Odiham-CPT release notes,
+release 1.4). The
 registers, settings, interrupts and firmware interface are release 1.3's,
 and the outline, pins and pin order are release 1.1's, so a chip floorplan
 made for release 1.1, 1.2 or 1.3 takes release 1.4 unchanged. Every mask is

@@ -5,8 +5,12 @@ Release 1.4
 -----------
 
 Release 1.4 is a new layout of release 1.3's function, closed at 801 ps
-(1.248 GHz) for a second handset chip and signed off at 890 ps (1.1232 GHz)
-as well, so that one macro serves both chips. Its outline, pins and pin order
+(1.248 GHz) for a second handset chip and checked at 890 ps (1.1232 GHz) as
+well, so that one macro serves both chips. It is signed off at 801 ps. At
+890 ps it passes every sign-off check but power, IR drop and the power
+goals, which the sign-off command cannot judge on the locked testbench's
+runs there, and the project's own checks of those pass (see Deliverables
+and limits of release 1.4). Its outline, pins and pin order
 are release 1.1's, so it drops into a chip floorplan made for any earlier
 release, and its registers, settings and firmware interface are release
 1.3's. The chip must be timed again with its views, which are written for

@@ -580,7 +580,7 @@ fast     1.248 GHz   801 ps  valid in 4 of 5 cycles         2.5 ns      3.12
 
 The exact periods are 890.31 ps and 801.28 ps, and the grades are signed off
 at 890 ps and 801 ps, slightly faster. The layout is built and closed at 801
-ps and signed off at both periods. The SDC takes the core period from the
+ps and checked by the sign-off at both periods. The SDC takes the core period from the
 sign-off mode's variables, so both grades read the same constraints.
 
 The block behaves cycle for cycle alike at both grades, but the settings that

@@ -11,7 +11,9 @@ Settings and records are reached over an AHB-Lite slave at 400 MHz.
 One macro serves two chips with the same function: the core clock runs at
 801 ps (1.248 GHz) in the fast grade and at 890 ps (1.1232 GHz) in the base
 grade. Release 1.4 is a new layout of release 1.3's function, closed at
-801 ps within release 1.1's outline and pins and signed off at both grades.
+801 ps within release 1.1's outline and pins. It is signed off at 801 ps,
+and at 890 ps it passes every check but the sign-off's power rows, which
+that command cannot judge there (see Status).
 
 ![Layout of cpt](runs/layout.png)
 
@@ -91,7 +93,7 @@ off. Make `build/` a link to a folder with about 20 GB free, or let the
 Makefile create it.
 
 - `make ci`: the test command, which `.ci/run` runs ([flow/checks/README.rst](flow/checks/README.rst));
-- `make signoff`: the layout built at 801 ps and signed off at both grades, with every project check (`SIGNOFF_ARGS=--release` or `--record`);
+- `make signoff`: the layout built at 801 ps and run through the sign-off at both grades, with every project check (`SIGNOFF_ARGS=--release` or `--record`);
 - `make release-1.1`, `release-1.2`, `release-1.3`: a release rebuilt from its commit;
 - `make gds`: synthesis, the router's stages and the GDS;
 - `make views`: the hand-off views of each grade;
