@@ -941,3 +941,90 @@ result latency in cycles and the scaled power goal held as stated.
        sample, stream and result ports, 13.44 ms, and 801.28 and 890.31 ps,
        signed off at 801 and 890 ps.
      - Specification, timing plan and speed grades. Text only.
+
+Release 1.5 testbench
+---------------------
+
+The testbench of release 1.5 adds the power runs at one grade, measures the
+fast grade's own input and closes the last open items of X6 and G9. Each row
+below names what the addition checks and the run that covers it. The figures
+come from the sign-off bench checks of both configurations (``signoff run`` on
+``signoff/cpt.toml`` and ``signoff/cpt_fast.toml``, ``--only bench``) on this
+bench and the unchanged RTL, where every run passed at both grades.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - Every run played both grades, so the power check, which takes the
+       core clock's period over the whole run, could not judge a run at
+       890 ps.
+     - medium
+     - ``+one_grade`` plays a run at the period of ``+period_ns`` alone, and
+       a ``+fast_case`` in that part. The power runs are ``+test=workload
+       +one_grade`` at 890 ps and ``+test=short +case=four_in_five
+       +one_grade`` at 801 ps. The design files keep both grades for every
+       run.
+     - Both power runs, repeated by hand from the ``.cmd`` files of the bench
+       checks, ended with ``BENCH PASS`` and ``first_grade_end_ns`` 53800.4
+       and 42125.4 (testbench notes, clock grades).
+   * - T2
+     - The bench printed no rate for ``four_in_five``, so the fast grade's
+       0.627 samples a cycle was derived from the case's markers and not
+       measured (F2).
+     - low
+     - The workload run prints ``fast_samples_per_cycle``,
+       ``fast_fragments`` and ``fast_overruns`` for the ``+fast_case`` case,
+       in the part where it plays, with the arithmetic of the ``sustained_``
+       figures, which are unchanged.
+     - Bench run ``workload``, which printed 0.6274 samples a cycle (3 ×
+       8,128 samples in 38,863 cycles), 4 fragments and 0 overruns at 801 ps
+       in both configurations.
+   * - T3
+     - No run wrote ``ARM`` behind an abort in the 128th fragment before
+       the 128th record landed, the case in which ``FULL`` follows the
+       ``ARM`` (X6).
+     - medium
+     - The ``abort`` run ends with that case. ``ARM`` follows the abort as
+       soon as ``STATUS`` allows it, 162.7 to 185.6 ns before the record
+       write. The record must be counted and served for the aborted train
+       with ``ARMED`` clear until the arm shows, ``FULL`` must come after
+       ``TRAIN_END`` and stay set with ``RECORD`` and ``irq`` once the arm
+       shows, and record 127 must then be refused.
+     - Bench run ``abort`` at both grades (testbench notes, FULL at the
+       128th record); a register file in which the arm's snapshot clears
+       ``FULL`` fails it at both grades and passed the earlier bench. An
+       ``ARM`` between the record write and the landing of the count is not
+       driven.
+   * - T4
+     - One more synchronizer flop on the command request arms the core one
+       ``clk`` edge past the 4 Tc that the interface allows after the
+       request rises, so G9's design does not keep every figure of the
+       interface. The bound in ``hclk`` edges and the snapshots did not
+       show it, and it passed every run at both grades.
+     - medium
+     - The second arm race of ``ahb_errors`` requires the marker taken
+       after the ARM to come by the edge after the last ``clk`` edge within
+       4 Tc of the request. At 801 ps no snapshot can show an arm one edge
+       late. The flop is a planted fault of the sign-off
+       (``command_request_third_flop``).
+     - Bench run ``ahb_errors``; the planted flop fails it once in each part
+       at both grades (testbench notes, arm races).
+   * - T5
+     - One more synchronizer flop on the command acknowledge was never tried
+       (G9).
+     - low
+     - Tried, and it passes every run at both grades. It keeps every figure
+       of the interface. ``ARMED``, the snapshots and the record reads are
+       unchanged, and only ``COMMAND_BUSY`` stays set longer (clear 7 to 9
+       ``hclk`` edges after a command's data phase against 5 to 6, in a
+       scratch copy of the bench that printed it), which the interface does
+       not bound. It is not a fault of the sign-off.
+     - None. A check would need a bound for ``COMMAND_BUSY`` in the
+       interface (testbench notes, crossing figures, planted faults).

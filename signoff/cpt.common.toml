@@ -165,3 +165,11 @@ fails = "bench"
 name = "full_enable_not_written"
 build = "sed -i 's/irq_enable_next = write_data.5:0.;/irq_enable_next = write_data[4:0];/' rtl/cpt_regs.sv"
 fails = "bench"
+
+# Faults of the command crossing
+# One more synchronizer flop on the command request moves ARMED one clk edge past the 4 Tc that the
+# interface allows after the request rises.
+[[fault]]
+name = "command_request_third_flop"
+build = "sed -i -e 's/\\.q   (command_request_sync)/.q   (command_request_late)/' -e 's/^  logic                      command_request_sync;/&\\n  logic                      command_request_late;/' -e 's/^  \\/\\/ Send the command$/  always_ff @(posedge clk) command_request_sync <= command_request_late;\\n\\n&/' rtl/cpt_cdc.sv"
+fails = "bench"
