@@ -44,7 +44,7 @@ SHELL := bash
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_FILES := $(wildcard constraints/*.sdc)
 STAGES := floorplan pdn scan_swap global_place clone stitch detail_place cts spares global_route detail_route finish
-FLOW_SHARED := $(filter-out $(foreach stage,$(STAGES) eco recover views picture path_classes ir_drop,flow/$(stage).tcl),$(wildcard flow/*.tcl))
+FLOW_SHARED := $(filter-out $(foreach stage,$(STAGES) eco recover views picture path_classes,flow/$(stage).tcl),$(wildcard flow/*.tcl))
 STAGE_EXTRA_floorplan := tests/cases/release_1_1_views/pins.csv
 STAGE_EXTRA_finish := flow/stream_gds.py
 STAGE_EXTRA_eco := flow/stream_gds.py
@@ -53,7 +53,7 @@ ROUTER_HOOKS := $(ROUTER_HOOK) $(wildcard $(HOOK_DIR)/*.tcl)
 RECOVER_FROM := $(if $(filter 1,$(ECO)),eco,finish)
 LAST := recover
 
-.PHONY: all synth $(STAGES) eco recover gds picture picture-1.3 views views-check equiv early check model-check result-gate bench-sim bench-lanes power-check power-table power-goals ir-check path-classes liberty-diff scan-sim xcheck xcheck-netlist ci design-grades signoff signoff-run release-1.1 release-1.2 release-1.3 release-1.1-views release-1.1-tables release-1.2-tables release-1.3-views release-1.3-tables clean FORCE
+.PHONY: all synth $(STAGES) eco recover gds picture picture-1.3 views views-check equiv early check model-check result-gate bench-sim bench-lanes power-check power-table path-classes liberty-diff scan-sim xcheck xcheck-netlist ci design-grades signoff signoff-run release-1.1 release-1.2 release-1.3 release-1.1-views release-1.1-tables release-1.2-tables release-1.3-views release-1.3-tables clean FORCE
 all: gds
 
 # Rewrite a stamp only when the hash of its inputs changes, so that dates never trigger a rebuild
@@ -234,30 +234,6 @@ power-table:
 	python3 flow/power_table.py --power $(POWER_SIGNOFF)/power/instances.tsv \
 	  --activity $(POWER_SIGNOFF)/activity/activity.tcl --report $(POWER_SIGNOFF)/report.json \
 	  --netlist $(FINAL)/cpt.v --limits signoff/cpt.limits.toml --title "$(POWER_TABLE_TITLE)" --out $(POWER_TABLE)
-
-# Stand-ins for the sign-off's power and IR checks, on the last whole sign-off run of each configuration listed
-# The sign-off's power check takes the core clock's period over the whole workload run, which the testbench
-# plays at both grades. At 890 ps the run's second part, at 801 ps, is at least as long as the first, so the
-# check cannot judge the power window there; these read the power that it measured in the window and judge
-# the power goals and the static IR drop.
-STAND_IN_CONFIGS ?= signoff/cpt.toml
-power-goals:
-	@mkdir -p $(LOGS)
-	for config in $(STAND_IN_CONFIGS); do \
-	  python3 flow/power_goals.py --config $$config --signoff build/signoff/$$(basename $$config .toml) || exit 1; \
-	done 2>&1 | tee $(LOGS)/power_goals.log
-
-IR_DROP_LIMIT_PCT := $(shell python3 -c 'import tomllib; print(tomllib.load(open("signoff/cpt.limits.toml", "rb"))["limits"]["ir_drop_pct"])')
-ir-check:
-	@mkdir -p $(LOGS)
-	@test -n "$(IR_DROP_LIMIT_PCT)" || { echo "ir-check: no ir_drop_pct in signoff/cpt.limits.toml"; exit 1; }
-	for config in $(STAND_IN_CONFIGS); do \
-	  name=$$(basename $$config .toml); \
-	  IR_DROP_LIMIT_PCT=$(IR_DROP_LIMIT_PCT) STAGE=check STAGE_SCRIPT=flow/ir_drop.tcl IR_POWER_FILE=build/signoff/$$name/power/instances.tsv \
-	    IR_REPORT=$(REPORTS_DIR)/ir_drop_$$name.txt $(call router_check_run,$(LOGS)/ir_drop_$$name.json,$(ROUTER_HOOK)) \
-	    > $(LOGS)/ir_drop_$$name.log 2>&1 || { tail -20 $(LOGS)/ir_drop_$$name.log; exit 1; }; \
-	  grep -E '^(PASS|FAIL):' $(LOGS)/ir_drop_$$name.log | sed "s/^/$$name: /"; \
-	done
 
 # Worst setup path of each class of endpoints at a saved stage, for the run records
 PATH_STAGE ?= final
@@ -453,8 +429,6 @@ signoff-run:
 	$(MAKE) DESIGN_JSON=$(POWER_CHECK_DESIGN) RTL_ROOT=$(POWER_CHECK_ROOT) power-check || failed="$$failed power-check"; \
 	$(MAKE) result-gate || failed="$$failed result-gate"; \
 	$(MAKE) views views-check || failed="$$failed views"; \
-	$(MAKE) power-goals || failed="$$failed power-goals"; \
-	$(MAKE) ir-check || failed="$$failed ir-check"; \
 	echo "$$failed" > $(LOGS)/own_checks.status
 	@! grep -v ' 0$$' $(LOGS)/signoff.status || { echo "signoff: a sign-off run failed"; exit 1; }
 	@test -z "$$(cat $(LOGS)/own_checks.status)" || { echo "signoff: own checks failed:$$(cat $(LOGS)/own_checks.status)"; exit 1; }

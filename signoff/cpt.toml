@@ -32,11 +32,8 @@ figure = "power_outside_srams_mw"
 value = "power_mw - macro_power_mw"
 max = 8.2
 
-# Power from the sustained workload, in its part at 890 ps
-# The bench plays the workload again at 801 ps after this part and prints the time at which the first part
-# ends. The power check takes the clock's period over the whole run, 0.832 ns here, so it fails its
-# period item on every run of this bench (tb/pending).
+# Power from the sustained workload at 890 ps
+# The run plays the workload case, samples valid in 8 of 9 cycles, at this grade alone (+one_grade), so the
+# clock keeps the mode's period over the whole run.
 [power]
-workload = "test=workload,fast_case=four_in_five"
-from_ns = 0
-to_ns = "first_grade_end_ns"
+workload = "+test=workload +one_grade"

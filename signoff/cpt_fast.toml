@@ -1,6 +1,6 @@
 # Odiham-CPT sign-off configuration, 1.248 GHz grade
 # The design file differs from design.json only in the core clock (801 ps), so that every bench run plays
-# 801 ps first and the power window holds the case with samples valid in 4 of 5 cycles.
+# 801 ps first and the power run plays at 801 ps.
 include = "signoff/cpt.common.toml"
 design = "design_fast.json"
 
@@ -46,11 +46,20 @@ max = 9.1
 figure = "bench_sustained_samples_per_cycle"
 min = 0.6808
 
-# Power from the grade's own input, in the run's part at 801 ps
-# The short case and then the four_in_five train at its minimum spacing, samples valid in 4 of 5 cycles,
-# play at 801 ps, and the bench then plays the short case alone at 890 ps. The power check takes the clock's
-# period over the whole run, and this keeps it within 1% of 801 ps (0.807 ns).
+# Fast case's throughput, measured
+# The workload run plays four_in_five after the workload case in its part at 801 ps, and prints its rate and
+# overruns. The specification derives 0.627 samples a cycle for the train at its minimum spacing
+# (Odiham-CPT specification, speed grades).
+[[goal]]
+figure = "bench_fast_samples_per_cycle"
+min = 0.627
+
+[[goal]]
+figure = "bench_fast_overruns"
+max = 0
+
+# Power from the grade's own input at 801 ps
+# The run plays the four_in_five train at its minimum spacing, samples valid in 4 of 5 cycles, at this
+# grade alone (+one_grade).
 [power]
-workload = "+test=short +fast_case=four_in_five"
-from_ns = 0
-to_ns = "first_grade_end_ns"
+workload = "+test=short +case=four_in_five +one_grade"
