@@ -53,7 +53,7 @@ ROUTER_HOOKS := $(ROUTER_HOOK) $(wildcard $(HOOK_DIR)/*.tcl)
 RECOVER_FROM := $(if $(filter 1,$(ECO)),eco,finish)
 LAST := recover
 
-.PHONY: all synth $(STAGES) eco recover gds picture picture-1.3 views views-check equiv early check model-check result-gate bench-sim bench-lanes power-check power-table path-classes liberty-diff scan-sim xcheck xcheck-netlist ci design-grades signoff signoff-run release-1.1 release-1.2 release-1.3 release-1.1-views release-1.1-tables release-1.2-tables release-1.3-views release-1.3-tables clean FORCE
+.PHONY: all synth $(STAGES) eco recover gds picture picture-1.3 views views-check equiv early check model-check result-gate bench-sim bench-lanes power-check power-table path-classes compare-build liberty-diff scan-sim xcheck xcheck-netlist ci design-grades signoff signoff-run release-1.1 release-1.2 release-1.3 release-1.1-views release-1.1-tables release-1.2-tables release-1.3-views release-1.3-tables clean FORCE
 all: gds
 
 # Rewrite a stamp only when the hash of its inputs changes, so that dates never trigger a rebuild
@@ -234,6 +234,16 @@ power-table:
 	python3 flow/power_table.py --power $(POWER_SIGNOFF)/power/instances.tsv \
 	  --activity $(POWER_SIGNOFF)/activity/activity.tcl --report $(POWER_SIGNOFF)/report.json \
 	  --netlist $(FINAL)/cpt.v --limits signoff/cpt.limits.toml --title "$(POWER_TABLE_TITLE)" --out $(POWER_TABLE)
+
+# Final netlists, layout and views of this build against another build of the same commit or release
+# Every file must be equal byte for byte, but the GDS files, whose time stamps differ; those are compared by
+# layout.
+COMPARE_REFERENCE ?=
+compare-build:
+	@test -n "$(COMPARE_REFERENCE)" || { echo "compare-build: set COMPARE_REFERENCE to another build's folder, such as its build/cpt"; exit 1; }
+	@mkdir -p $(LOGS)
+	$${PYTHON_EXE:-python3} tests/rebuild/compare_builds.py --reference $(COMPARE_REFERENCE) --build $(BUILD) \
+	  --grades $(VIEW_GRADES) 2>&1 | tee $(LOGS)/compare_build.log
 
 # Worst setup path of each class of endpoints at a saved stage, for the run records
 PATH_STAGE ?= final
