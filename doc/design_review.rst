@@ -1028,3 +1028,41 @@ bench and the unchanged RTL, where every run passed at both grades.
        not bound. It is not a fault of the sign-off.
      - None. A check would need a bound for ``COMMAND_BUSY`` in the
        interface (testbench notes, crossing figures, planted faults).
+
+Release 1.4 as handed off
+-------------------------
+
+Release 1.4's README, sign-off configurations and pending list were reviewed
+against the statement of work before release 1.5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - The README's table of targets left out three of the statement of
+       work's: about 50,000 placed cells, six SRAM macros, and a 1.3:1
+       outline at 54% starting utilization.
+     - low
+     - The table gives each with its run: 49,872 placed cells, six SRAMs
+       (four register files and two single-port RAMs), and a 1.295:1 die at
+       54.1% utilization at the start and 63.2% after the flow.
+     - README, targets and results. Text only.
+   * - H2
+     - The 890 ps configuration could not be signed off: its power, IR and
+       power-goal rows stood in the pending list with 'tool:' reasons, and
+       the project's own stand-ins judged them. The rows stated the
+       command's behaviour correctly, and its message asked for a workload
+       run at the signed-off period, which the locked testbench could not
+       give.
+     - high
+     - Each configuration's power run plays one grade alone (T1), so the
+       sign-off's power and IR checks and the power goals judge both
+       grades. The pending list is empty, and ``make power-goals`` and
+       ``make ir-check`` are gone.
+     - Sign-off ``power``, ``ir`` and ``goals`` in both configurations.

@@ -4,18 +4,17 @@ Odiham-CPT integration guide
 ``cpt`` is a hard macro for ASAP7, placed three times on the chip, once for
 each receive antenna. Each copy is independent: it has its own clocks, resets,
 AHB-Lite slave and interrupt, and shares nothing with the others. Figures in
-this guide come from runs 32 and 33, the sign-off runs of release 1.4 at
-890 ps and at 801 ps, unless they name another run.
+this guide come from run 37, the sign-off runs of release 1.5 at 801 ps and
+at 890 ps, unless they name another run.
 
-Release 1.4 is the current release. It is a new layout of release 1.3's
-function, closed and signed off at 801 ps (1.248 GHz) and checked at 890 ps
-(1.1232 GHz) as well, so that the same macro serves a chip at either core
-clock. At 890 ps every sign-off check passes but power, IR drop and the power
-goals, which the project's own checks stand in for (Odiham-CPT release notes,
-release 1.4). The
-registers, settings, interrupts and firmware interface are release 1.3's,
-and the outline, pins and pin order are release 1.1's, so a chip floorplan
-made for release 1.1, 1.2 or 1.3 takes release 1.4 unchanged. Every mask is
+Release 1.5 is the current release. It is release 1.4's layout of release
+1.3's function, closed at 801 ps (1.248 GHz) and signed off at 801 ps and at
+890 ps (1.1232 GHz), so that the same macro serves a chip at either core
+clock. Its layout, netlist and views are release 1.4's byte for byte, so a
+chip that took release 1.4 needs no change. The registers, settings,
+interrupts and firmware interface are release 1.3's, and the outline, pins
+and pin order are release 1.1's, so a chip floorplan made for release 1.1,
+1.2 or 1.3 takes release 1.5 unchanged. Against release 1.3 every mask is
 new, and every timing arc moved, so replace the layout, the netlist and the
 views, and time the chip again with the views of its grade (see Port timing).
 
@@ -143,12 +142,11 @@ strap from the chip's grid above. The macro's own grid joins M9 down to the
 rails on M1 and M2 through straps on M5 to M8, and the SRAMs' supply pins on
 M4 connect to the M5 straps that pass over them.
 
-With ideal supplies at every strap, the macro's own static drop in the fast
-grade's power run is 0.21% on ``VDD`` (1.43 mV of 700 mV) and 0.20% on
-``VSS`` (1.38 mV), run 33. At 890 ps it is 0.21% on each rail (``make
-ir-check`` on run 32). The limit of 2% per rail covers the chip grid and the
-macro together, so the chip grid must stay within 1.79% at the straps of
-each copy.
+With ideal supplies at every strap, the macro's own static drop is 0.21%
+at 801 ps on the 4 of 5 train and 0.19% at 890 ps on the 8 of 9 train (run
+37, ``VDD``, the worse rail). The limit of 2% per rail covers the chip grid
+and the macro together, so the chip grid must stay within 1.79% at the
+straps of each copy.
 
 Power
 -----
@@ -156,21 +154,20 @@ Power
 One copy draws, at TT with ``hclk`` at 2.5 ns:
 
 ====================================  ===========  ===============  ===============
-Part (mW)                             Release 1.3  Release 1.4,     Release 1.4,
+Part (mW)                             Release 1.3  Release 1.5,     Release 1.5,
                                       890 ps       890 ps           801 ps
 ====================================  ===========  ===============  ===============
-six SRAMs, views and fixed figures    12.44        12.44            12.43
-everything outside the SRAMs          6.91         6.95             7.45
+six SRAMs, views and fixed figures    12.44        12.44            12.49
+everything outside the SRAMs          6.91         6.95             7.39
 total                                 19.35        19.39            19.88
 ====================================  ===========  ===============  ===============
 
-At 890 ps the workload is the sustained train with samples in 8 of 9 cycles
-(run 32, ``make power-goals``, since the sign-off's power check cannot judge
-that run; see the release notes). At 801 ps it is the fast grade's own input,
-the ``short`` case and a train with samples in 4 of 5 cycles at the minimum
-spacing (run 33). Outside the SRAMs at 801 ps, 3.15 mW are flops, 2.69 mW
-logic and 1.60 mW the clock tree and its gates. Three copies draw about 60 mW
-in the fast grade. Leakage was not measured at the other corners.
+At 890 ps the workload is the sustained train with samples in 8 of 9 cycles,
+and at 801 ps the fast grade's own input, a train with samples in 4 of 5
+cycles at the minimum spacing, each played at its grade alone (run 37).
+Outside the SRAMs at 801 ps, 3.07 mW are flops, 2.73 mW logic and 1.58 mW
+the clock tree and its gates. Three copies draw about 60 mW in the fast
+grade. Leakage was not measured at the other corners.
 
 The SRAM figures rest on the abstract views, which charge every clock edge
 at 1.345 pJ whether the port is used or not. Each SRAM port is clocked only

@@ -1,6 +1,91 @@
 Odiham-CPT release notes
 ========================
 
+Release 1.5
+-----------
+
+Release 1.5 is release 1.4's layout, now signed off by the sign-off command
+at both grades, 801 ps (1.248 GHz) and 890 ps (1.1232 GHz). The RTL, the
+constraints and the flow did not change, and the synthesized netlist, the
+final database, DEF and netlist and every hand-off view of both grades are
+release 1.4's byte for byte; the GDS files differ only in their time stamps
+and are equal by layout comparison (``make compare-build`` against release 1.4's fresh-clone build, run 36). A chip that took release 1.4
+takes release 1.5 without any change to its floorplan, views or timing.
+
+Release 1.4 was signed off at 801 ps only. At 890 ps the sign-off's power
+check takes the core clock's period over the whole workload run, and the
+testbench played every run at 890 ps and then at 801 ps, so no run kept
+890 ps and the power, IR and power-goal rows stood open with the project's
+own checks in their place. The testbench now plays a power run at one grade
+alone, so each grade's figures come from the sign-off command.
+
+Changes in release 1.5
+~~~~~~~~~~~~~~~~~~~~~~
+
+- ``+one_grade`` plays a testbench run at the period of ``+period_ns``
+  alone. The 890 ps configuration takes its power from the sustained 8 of 9
+  train at 890 ps (``+test=workload +one_grade``), and the 801 ps one from the
+  ``four_in_five`` train at its minimum spacing at 801 ps (``+test=short
+  +case=four_in_five +one_grade``). Every other run still plays both grades.
+- The workload run prints the rate and overruns of the ``four_in_five``
+  train at 801 ps. It sustains 0.6274 samples a cycle (783 Msps) with no
+  overrun, which the fast grade's configuration requires as goals (at least
+  the specification's 0.627, and no overrun). Release 1.4 derived this rate
+  from the case's cycles.
+- ``tb/pending`` is empty. ``make power-goals`` and ``make ir-check``, which
+  stood in for the 890 ps power rows, are removed.
+- The ``abort`` run writes ``ARM`` behind an abort in the 128th fragment,
+  and the second arm race of ``ahb_errors`` now catches one more flop on the
+  command request, which release 1.4's bench passed. That flop is a planted
+  fault of both configurations. One more flop on the command acknowledge
+  still passes, since it only lengthens ``COMMAND_BUSY``, which the interface
+  does not bound (design review, release 1.5 testbench).
+- ``make compare-build`` compares a build's netlists, layout and views with
+  another build's.
+
+Figures of release 1.5
+~~~~~~~~~~~~~~~~~~~~~~
+
+These figures come from run 37, the sign-off runs of both configurations
+with ``--record`` on commit ba9c0ea. Each gave ``SIGNOFF PASS``. Every figure
+of release 1.4 that these do not list is unchanged, since the layout is the
+same (Figures of release 1.4).
+
+==========================  ==================  ==================  ========================
+Figure                      801 ps              890 ps              Release 1.4 (stand-ins
+                                                                    at 890 ps)
+==========================  ==================  ==================  ========================
+power run                   4 of 5 train,       8 of 9 train,       short case and 4 of 5
+                            42,125 ns           53,800 ns           train; 8 of 9 train in
+                                                                    the 890 ps part
+mean ``clk`` period of the  0.801 ns            0.89 ns             0.80691 and 0.832 ns
+power run
+power at TT                 19.88 mW            19.39 mW            19.88 and 19.39 mW
+outside the SRAMs           7.39 mW             6.95 mW             7.45 and 6.95 mW
+static IR drop              0.21%               0.19%               0.21% and 0.21%
+throughput                  0.6274 samples a    0.6808 samples a    0.627 derived at 801 ps
+                            cycle in 4 of 5,    cycle in 8 of 9,
+                            no overrun          no overrun
+setup at SS                 +11.7 ps            +100.7 ps           the same
+hold                        +9.65 ps at FF      +9.65 ps at FF      the same
+==========================  ==================  ==================  ========================
+
+Deliverables and limits of release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The deliverables are release 1.4's, from the release 1.5 commit: the RTL,
+the testbench and its model, the constraints, the flow, the two sign-off
+configurations, and the hand-off views of each grade in
+``build/cpt/views/801/`` and ``build/cpt/views/890/``.
+
+Release 1.4's limits below still hold, except two that this release
+closes: the 890 ps power rows are now judged by the sign-off, and the fast
+grade's throughput at 4 of 5 is measured. The fast grade's power now comes
+from the 4 of 5 train alone; the 8 of 9 workload drew 20.17 mW at 801 ps
+(run 31). The bench writes ``ARM`` behind an abort in the 128th fragment at
+one point only, ahead of the record write, and does not catch one more flop
+on the command acknowledge.
+
 Release 1.4
 -----------
 

@@ -687,12 +687,14 @@ samples takes 9,144 cycles at 8 of 9 and 10,160 at 4 of 5, so the nominal
 train's minimum ``SPACING`` rises from 11,941 to 12,957 cycles. At that
 spacing the fast grade sustains 3 × 8,128 samples in 38,863 cycles of the
 ``four_in_five`` case, 0.627 samples a cycle or 783 Msps, against 0.6808 a
-cycle or 765 Msps at 890 ps. The testbench prints the sustained rate of the
-``workload`` case, whose samples come in 8 of 9 cycles. Played at 801 ps that
-case keeps its 0.6808 samples a cycle with no overrun, which shows that the
-cycle behaviour is unchanged. The fast grade's power is measured on its own
-input instead: the ``short`` case and then the ``four_in_five`` train, both
-at 801 ps.
+cycle or 765 Msps at 890 ps. The testbench measures both. The ``workload``
+run prints the rate of its case, whose samples come in 8 of 9 cycles, and at
+801 ps that case keeps its 0.6808 samples a cycle with no overrun, which
+shows that the cycle behaviour is unchanged. The same run then plays the
+``four_in_five`` train at 801 ps and prints its rate, 0.6274 samples a cycle
+with no overrun. Each grade's power is measured on its own input at its own
+period alone: the sustained 8 of 9 train at 890 ps, and the ``four_in_five``
+train at 801 ps.
 
 Clock gates and crossings
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -46,17 +46,18 @@ Run    Lanes  Reached      WNS (ps)    TNS    Hold (ps)   Overflow  DRC      Are
 34     35     ECO 2        +17.2       0      +10.1       0         0        7,954
 35     35     release      +11.7       0      +9.7        0         0        7,961
 36     35     release      +11.7       0      +9.7        0         0        7,961
+37     35     sign-off     +11.7       0      +9.7        0         0        7,961
 =====  =====  ===========  ==========  =====  ==========  ========  =======  ==========
 
 From run 31 on, the layouts of release 1.4 are closed at 801 ps and the
 slack in the table is the 1.248 GHz grade's; at 890 ps the same layouts have
-+100.7 ps. Run 34 rebuilt release 1.3.
++100.7 ps. Run 34 rebuilt release 1.3. Run 37 signed off release 1.4's
+layout again, unchanged, with each grade's power from a one-grade run.
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off run of
 each configuration, which the sign-off command compares with each new run. The
-sign-off command writes it (``--record``); its ``cpt`` rows come from run 32,
-release 1.4's layout at 890 ps, its ``cpt_fast`` rows from run 33, the same
-layout at 801 ps, and its ``cpt_eco1`` and ``cpt_eco2`` rows from the layouts
+sign-off command writes it (``--record``); its ``cpt`` and ``cpt_fast`` rows
+come from run 37, release 1.4's layout at 890 ps and at 801 ps, and its ``cpt_eco1`` and ``cpt_eco2`` rows from the layouts
 of releases 1.1 and 1.3 (runs 13 and 23). ``power_r13.rst`` and ``power_r20.rst`` are the power tables
 of release 1.1 and release 1.2 (``make power-table``), ``liberty_r20.txt`` the
 change of each port arc of release 1.2 against release 1.1's views and
@@ -81,7 +82,8 @@ recorded it at 890 ps, and run 33 recorded it at 801 ps with the fast grade's
 own input in the power window and drew its DRC windows in 48 draws. Run 34
 rebuilt release 1.3 by export from main, run 35 is release 1.4's release run
 at both grades and run 36 its rebuild from a fresh clone of the release
-commit.
+commit. Run 37 signed off the same layout at both grades with the power of
+each from a testbench run at that grade alone, which release 1.5 takes.
 
 Pictures
 --------

@@ -1,5 +1,8 @@
 name,figure,value
-cpt,bench_cycles,173609
+cpt,bench_cycles,173618
+cpt,bench_fast_fragments,4
+cpt,bench_fast_overruns,0
+cpt,bench_fast_samples_per_cycle,0.6274
 cpt,bench_first_grade_end_ns,53800.4
 cpt,bench_lanes,35
 cpt,bench_result_latency_cycles,2625
@@ -15,6 +18,8 @@ cpt,exceptions,18
 cpt,hold_slack_ns,0.009651
 cpt,max_delays_ns,18.03
 cpt,period_ns,0.89
+cpt,power_mw,19.391
+cpt,power_outside_srams_mw,6.95482
 cpt,result_latency_at_40_lanes_cycles,2310.88
 cpt,setup_slack_ns,0.100701
 cpt,stream_latency_spread_cycles,0
@@ -66,8 +71,11 @@ cpt_eco2,stream_latency_spread_cycles,0
 cpt_eco2,synth_cells,41557
 cpt_eco2,timed_endpoints,40053
 cpt_eco2,wire_length_um,275046
-cpt_fast,bench_cycles,173610
-cpt_fast,bench_first_grade_end_ns,90610.4
+cpt_fast,bench_cycles,173623
+cpt_fast,bench_fast_fragments,4
+cpt_fast,bench_fast_overruns,0
+cpt_fast,bench_fast_samples_per_cycle,0.6274
+cpt_fast,bench_first_grade_end_ns,90617.9
 cpt_fast,bench_lanes,35
 cpt_fast,bench_result_latency_cycles,2625
 cpt_fast,bench_stream_latency_cycles,6
@@ -82,8 +90,8 @@ cpt_fast,exceptions,18
 cpt_fast,hold_slack_ns,0.009651
 cpt_fast,max_delays_ns,17.852
 cpt_fast,period_ns,0.801
-cpt_fast,power_mw,19.8847
-cpt_fast,power_outside_srams_mw,7.45078
+cpt_fast,power_mw,19.8795
+cpt_fast,power_outside_srams_mw,7.38551
 cpt_fast,result_latency_at_40_lanes_cycles,2310.88
 cpt_fast,setup_slack_ns,0.011701
 cpt_fast,stream_latency_spread_cycles,0
