@@ -8,9 +8,10 @@ Release 1.5 is release 1.4's layout, now signed off by the sign-off command
 at both grades, 801 ps (1.248 GHz) and 890 ps (1.1232 GHz). The RTL, the
 constraints and the flow did not change, and the synthesized netlist, the
 final database, DEF and netlist and every hand-off view of both grades are
-release 1.4's byte for byte; the GDS files differ only in their time stamps
-and are equal by layout comparison (``make compare-build`` against release 1.4's fresh-clone build, run 36). A chip that took release 1.4
-takes release 1.5 without any change to its floorplan, views or timing.
+release 1.4's byte for byte. The GDS files differ only in their time stamps
+and are equal by layout comparison (``make compare-build`` against run 36's
+build of release 1.4). A chip that took release 1.4 takes release 1.5
+without any change to its floorplan, views or timing.
 
 Release 1.4 was signed off at 801 ps only. At 890 ps the sign-off's power
 check takes the core clock's period over the whole workload run, and the
@@ -266,6 +267,8 @@ Release  Commit   Layout                                        Release run  Reb
                   metal                                                      runs 27 and 30
 1.4      558667a  run 32, a new layout at 801 ps with release   run 35       run 36
                   1.1's outline and pins
+1.5      this     run 37, release 1.4's layout signed off at    run 38       run 39
+         commit   both grades
 =======  =======  ============================================  ===========  ====================
 
 ``make release-1.1``, ``make release-1.2`` and ``make release-1.3`` export

@@ -114,3 +114,4 @@ record of each run that decided something.
 | 1.2 | cca92b7 |
 | 1.3 | f3a2f34 |
 | 1.4 | 558667a |
+| 1.5 | this commit |
