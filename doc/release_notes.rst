@@ -264,11 +264,11 @@ Release  Commit   Layout                                        Release run  Reb
 1.2      cca92b7  run 20, a new layout with release 1.1's       run 21       run 22; from main in
                   outline and pins                                           runs 26, 28 and 29
 1.3      f3a2f34  run 23, release 1.2's layout with ECO 2 in    run 24       run 25; from main in
-                  metal                                                      runs 27 and 30
+                  metal                                                      runs 27, 30, 34, 40
 1.4      558667a  run 32, a new layout at 801 ps with release   run 35       run 36
                   1.1's outline and pins
-1.5      this     run 37, release 1.4's layout signed off at    run 38       run 39
-         commit   both grades
+1.5      1dd9330  run 37, release 1.4's layout signed off at    run 38       runs 39 and 41
+                  both grades
 =======  =======  ============================================  ===========  ====================
 
 ``make release-1.1``, ``make release-1.2`` and ``make release-1.3`` export
@@ -298,6 +298,18 @@ project check passing, and its synthesized netlist, final database, DEF,
 netlist and hand-off views of both grades equal those of runs 32 and 33 byte
 for byte; the GDS differs only in its time stamps. ``make release-1.3`` from
 main's working tree (run 34) still gives release 1.3's ``SIGNOFF PASS``.
+
+Release 1.5's release runs (run 38, on 1dd9330) gave ``SIGNOFF PASS`` for
+both configurations, 30 passed items each, with the lock and the record
+among them and the power check's period item passing at 890 ps as at
+801 ps. ``make signoff SIGNOFF_ARGS=--release`` from a fresh clone of
+1dd9330 gave both verdicts again with every project check passing (run 39;
+its build was lost with the machine before it was compared). Run 41 repeated
+it on a new machine with the same verdicts and figures, and its synthesized
+netlist, final database, DEF, netlist and hand-off views of both grades
+equal those of release 1.4 rebuilt from 558667a on the same machine, byte for
+byte; the GDS files are equal by layout comparison. ``make release-1.3``
+from 1dd9330 (run 40) still gives release 1.3's ``SIGNOFF PASS``.
 
 Each earlier release run gave ``SIGNOFF PASS`` under the release bars: release 1.3's
 (``signoff run signoff/cpt_eco2.toml --release`` on f3a2f34, run 24, 31

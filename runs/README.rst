@@ -47,12 +47,18 @@ Run    Lanes  Reached      WNS (ps)    TNS    Hold (ps)   Overflow  DRC      Are
 35     35     release      +11.7       0      +9.7        0         0        7,961
 36     35     release      +11.7       0      +9.7        0         0        7,961
 37     35     sign-off     +11.7       0      +9.7        0         0        7,961
+38     35     release      +11.7       0      +9.7        0         0        7,961
+39     35     release      n/a         n/a    n/a         n/a       n/a      n/a
+40     35     ECO 2        +17.2       0      +10.1       0         0        7,954
+41     35     release      +11.7       0      +9.7        0         0        7,961
 =====  =====  ===========  ==========  =====  ==========  ========  =======  ==========
 
 From run 31 on, the layouts of release 1.4 are closed at 801 ps and the
 slack in the table is the 1.248 GHz grade's; at 890 ps the same layouts have
 +100.7 ps. Run 34 rebuilt release 1.3. Run 37 signed off release 1.4's
 layout again, unchanged, with each grade's power from a one-grade run.
+Run 39's figures went with the machine that ran it; only its verdicts were
+read (see runs 39 and 41).
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off run of
 each configuration, which the sign-off command compares with each new run. The
@@ -84,6 +90,11 @@ rebuilt release 1.3 by export from main, run 35 is release 1.4's release run
 at both grades and run 36 its rebuild from a fresh clone of the release
 commit. Run 37 signed off the same layout at both grades with the power of
 each from a testbench run at that grade alone, which release 1.5 takes.
+Run 38 is release 1.5's release run at both grades, and run 39 its rebuild
+from a fresh clone of the release commit, whose build was lost with the
+machine before its layout was compared; run 41 repeated it on a new machine
+and found the layout and views equal to release 1.4's. Run 40 rebuilt
+release 1.3 by export from release 1.5's commit.
 
 Pictures
 --------

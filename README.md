@@ -60,6 +60,16 @@ at that grade alone: the 8 of 9 train at 890 ps and the 4 of 5 train at
 801 ps. The layout is release 1.4's, built in run 31 and byte for byte the
 same since.
 
+Release 1.5 is commit 1dd9330. Its release runs gave `SIGNOFF PASS` at both
+grades under the release bars: run 38 in the working tree, and runs 39 and 41,
+`make signoff SIGNOFF_ARGS=--release` from fresh clones, with every project
+check passing. Run 41, on a new machine, found the synthesized netlist, the
+final database, DEF and netlist and every hand-off view equal to those of
+release 1.4 (558667a) built on the same machine, byte for byte and the GDS by
+layout comparison (`make compare-build`). Run 40 rebuilt release 1.3 from
+1dd9330 with `SIGNOFF PASS`. The later commits change records and documents
+only.
+
 Closed: release 1.5, release 1.4's layout signed off at both grades by the
 sign-off command with `tb/pending` empty, and the fast grade's throughput at
 4 of 5 measured by the testbench.
@@ -114,4 +124,4 @@ record of each run that decided something.
 | 1.2 | cca92b7 |
 | 1.3 | f3a2f34 |
 | 1.4 | 558667a |
-| 1.5 | this commit |
+| 1.5 | 1dd9330 |
