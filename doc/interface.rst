@@ -134,19 +134,36 @@ Interrupts
 
 ``irq`` is high while any set bit of ``IRQ_STATUS`` is enabled in
 ``IRQ_ENABLE``. Each status snapshot is compared with the one before it, and
-sets the bits whose event the comparison shows:
+sets the bits whose event the comparison shows. The core flips a train parity
+bit in its snapshots each time it takes an arm, so a snapshot whose parity
+differs from the previous one's is the first of a new train, whose counts
+started at 0 after the previous snapshot was taken. That snapshot is compared
+with counts of zero:
 
-=============  ===============================================================
-Bit            Set when the snapshot shows, against the previous one
-=============  ===============================================================
-0 RECORD       ``RECORD_COUNT`` risen
-1 OVERRUN      ``OVERRUN_COUNT`` risen
-2 SPACING      ``SPACING_COUNT`` risen
-3 SLIP         ``SLIP_COUNT`` risen
-4 TRAIN_END    ``ARMED`` fallen
-5 FULL         bit 7 of ``RECORD_COUNT`` risen, which is the count reaching
-               128, the only count with bit 7 set
-=============  ===============================================================
+=============  ==============================  ==================================
+Bit            Set when a snapshot of the      Set when the first snapshot of a
+               same train shows, against the   new train shows
+               previous one
+=============  ==============================  ==================================
+0 RECORD       ``RECORD_COUNT`` risen          ``RECORD_COUNT`` above 0
+1 OVERRUN      ``OVERRUN_COUNT`` risen         ``OVERRUN_COUNT`` above 0
+2 SPACING      ``SPACING_COUNT`` risen         ``SPACING_COUNT`` above 0
+3 SLIP         ``SLIP_COUNT`` risen            ``SLIP_COUNT`` above 0
+4 TRAIN_END    ``ARMED`` fallen                ``ARMED`` clear (the new train has
+                                               ended), or ``ARMED`` set in the
+                                               previous snapshot (the previous
+                                               train ended before the arm)
+5 FULL         bit 7 of ``RECORD_COUNT``       ``RECORD_COUNT`` at 128
+               risen, which is the count
+               reaching 128, the only count
+               with bit 7 set
+=============  ==============================  ==================================
+
+No snapshot that a core or fabric reset cleared, nor the first one after it,
+counts as the first of a new train. Both are compared as they stand, so the
+first snapshot after a reset is compared with counts of zero. The overrun and
+spacing counts stop at 255, so once a count has reached 255 no later event of
+its train sets ``OVERRUN`` or ``SPACING``.
 
 A write of 1 clears a bit in the write's data phase, and a bit that a snapshot
 sets in that cycle stays set. A bit set in the write's address phase is

@@ -384,7 +384,8 @@ state machines are reset.
 Channel    Direction   Payload
 =========  ==========  ==========================================================
 command    to core     arm with the full settings set, or abort
-status     to fabric   armed, record count and the three event counts
+status     to fabric   armed, record count, the three event counts and the train
+                       parity, which flips at each arm that the core takes
 record     both        record index to the core, 64-bit record back to the fabric
 =========  ==========  ==========================================================
 

@@ -67,7 +67,7 @@ module cpt_cdc (
 );
 
   localparam int SETTINGS_WIDTH = 418;
-  localparam int STATUS_WIDTH = 33;
+  localparam int STATUS_WIDTH = 34;
 
   logic                      command_request;
   logic                      command_request_sync;
@@ -84,11 +84,21 @@ module cpt_cdc (
   logic                      status_ready;
   logic                      status_capture;
   logic [STATUS_WIDTH-1:0]   status_payload;
+  logic                      train_parity;
+  logic                      status_parity;
+  logic                      status_taken;
   logic                      previous_armed;
   logic [7:0]                previous_record_count;
   logic [7:0]                previous_overrun_count;
   logic [7:0]                previous_spacing_count;
   logic [7:0]                previous_slip_count;
+  logic                      previous_parity;
+  logic                      previous_taken;
+  logic                      new_train;
+  logic [7:0]                base_record_count;
+  logic [7:0]                base_overrun_count;
+  logic [7:0]                base_spacing_count;
+  logic [7:0]                base_slip_count;
   logic                      record_request;
   logic                      record_request_sync;
   logic                      record_acknowledge;
@@ -236,6 +246,18 @@ module cpt_cdc (
     end
   end
 
+  // Mark each train
+  // The parity flips at the edge at which the core takes an arm and clears its counts, so every payload
+  // tells the fabric which train its counts belong to. Two arms take at least two command handshakes, more
+  // than one snapshot interval, so one bit is enough.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      train_parity <= 1'b0;
+    end else begin
+      train_parity <= train_parity ^ arm;
+    end
+  end
+
   // Hold the status payload
   // The payload is not loaded during the core reset, because the fabric may
   // still see the request from before the reset and capture it.
@@ -250,7 +272,7 @@ module cpt_cdc (
 
   always_ff @(posedge status_clock) begin
     if (status_load) begin
-      status_payload <= {armed, record_count, overrun_count, spacing_count, slip_count};
+      status_payload <= {train_parity, armed, record_count, overrun_count, spacing_count, slip_count};
     end
   end
 
@@ -273,11 +295,13 @@ module cpt_cdc (
   // Keep the status snapshot
   always_ff @(posedge hclk) begin
     if (!hresetn || core_reset) begin
-      {status_armed, status_record_count, status_overrun_count, status_spacing_count,
+      {status_parity, status_armed, status_record_count, status_overrun_count, status_spacing_count,
        status_slip_count} <= '0;
+      status_taken <= 1'b0;
     end else if (status_capture) begin
-      {status_armed, status_record_count, status_overrun_count, status_spacing_count,
+      {status_parity, status_armed, status_record_count, status_overrun_count, status_spacing_count,
        status_slip_count} <= status_payload;
+      status_taken <= 1'b1;
     end
   end
 
@@ -285,6 +309,8 @@ module cpt_cdc (
   // These registers need no reset, because hresetn stays low for at least two
   // cycles and clears them through the snapshot.
   always_ff @(posedge hclk) begin
+    previous_parity <= status_parity;
+    previous_taken <= status_taken;
     previous_armed <= status_armed;
     previous_record_count <= status_record_count;
     previous_overrun_count <= status_overrun_count;
@@ -292,13 +318,23 @@ module cpt_cdc (
     previous_slip_count <= status_slip_count;
   end
 
-  assign status_events[0] = status_record_count > previous_record_count;
-  assign status_events[1] = status_overrun_count > previous_overrun_count;
-  assign status_events[2] = status_spacing_count > previous_spacing_count;
-  assign status_events[3] = status_slip_count > previous_slip_count;
-  assign status_events[4] = previous_armed & ~status_armed;
+  // Compare a new train's counts with zero
+  // A capture whose parity differs from the previous capture's is the first of a train that the core armed in
+  // between, and the previous train ended before that arm. A cleared snapshot and the first capture after it
+  // are compared as they stand, so a reset starts no train.
+  assign new_train = status_taken & previous_taken & (status_parity ^ previous_parity);
+  assign base_record_count = new_train ? 8'd0 : previous_record_count;
+  assign base_overrun_count = new_train ? 8'd0 : previous_overrun_count;
+  assign base_spacing_count = new_train ? 8'd0 : previous_spacing_count;
+  assign base_slip_count = new_train ? 8'd0 : previous_slip_count;
+
+  assign status_events[0] = status_record_count > base_record_count;
+  assign status_events[1] = status_overrun_count > base_overrun_count;
+  assign status_events[2] = status_spacing_count > base_spacing_count;
+  assign status_events[3] = status_slip_count > base_slip_count;
+  assign status_events[4] = new_train ? previous_armed | ~status_armed : previous_armed & ~status_armed;
   // The record space is full once the count reaches 128, the only count with bit 7 set.
-  assign status_events[5] = status_record_count[7] & ~previous_record_count[7];
+  assign status_events[5] = status_record_count[7] & ~base_record_count[7];
 
   // Request the record
   assign record_launch = record_wait & ~record_request & ~record_acknowledge_sync & ~core_reset;

@@ -148,7 +148,7 @@ fails = "bench"
 
 [[fault]]
 name = "full_without_previous_snapshot"
-build = "sed -i '/status_events.5. =/s/ & ~previous_record_count.7.;/;/' rtl/cpt_cdc.sv"
+build = "sed -i '/status_events.5. =/s/ & ~base_record_count.7.;/;/' rtl/cpt_cdc.sv"
 fails = "bench"
 
 [[fault]]
@@ -164,6 +164,19 @@ fails = "bench"
 [[fault]]
 name = "full_enable_not_written"
 build = "sed -i 's/irq_enable_next = write_data.5:0.;/irq_enable_next = write_data[4:0];/' rtl/cpt_regs.sv"
+fails = "bench"
+
+# Faults of the first snapshot of a train
+# Without the train parity an overrun that the new train takes before its first snapshot sets no OVERRUN,
+# since the count lies below the previous train's.
+[[fault]]
+name = "overrun_compared_across_arm"
+build = "sed -i 's/assign base_overrun_count = new_train ? 8.d0 : /assign base_overrun_count = /' rtl/cpt_cdc.sv"
+fails = "bench"
+
+[[fault]]
+name = "train_parity_not_sent"
+build = "sed -i 's/status_payload <= {train_parity, /status_payload <= {1'\\''b0, /' rtl/cpt_cdc.sv"
 fails = "bench"
 
 # Faults of the command crossing
