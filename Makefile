@@ -368,7 +368,7 @@ bench-lanes:
 	  python3 tests/bench_sim/run.py --design $(DESIGN_JSON) --work $(BUILD)/bench_lanes --label bench-lanes --lanes $(BENCH_LANES) \
 	    --run "+test=boundary +case=lanes{lanes}" 2>&1 | tee $(LOGS)/bench_lanes.log
 
-# SRAM clock gates and lockstep with release 1.1 with the FULL interrupt, over the testbench runs in the
+# SRAM clock gates and lockstep with release 1.1 with the FULL interrupt and the train parity, over the testbench runs in the
 # four-state simulator
 power-check:
 	@mkdir -p $(LOGS)
