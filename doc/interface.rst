@@ -56,8 +56,9 @@ Result port
 -----------
 
 ``res_valid`` rises with word 0 of a fragment, and each word stays on
-``res_data`` until a cycle with ``res_ready`` high. Words follow with no gap
-while ``res_ready`` stays high. ``res_last`` is high with word 161 alone.
+``res_data`` until a cycle with ``res_ready`` high. ``res_valid`` stays high
+from word 0 until word 161 is transferred, so words follow with no gap while
+``res_ready`` stays high. ``res_last`` is high with word 161 alone.
 ``res_ready`` may be low for any time, and the core then holds the word. The
 result words are listed in the specification (result port).
 
@@ -68,7 +69,8 @@ The slave takes 32-bit word transfers. Register reads and writes have no wait
 state, except a write of ``CTRL``, which has one because its write data
 decides the response. A read of the record window inserts wait states until
 the record arrives from the core, as many as the table of Clock crossings
-gives for the ``clk`` period. ``ahb_hreadyout`` is high during reset.
+gives for the ``clk`` period. ``ahb_hreadyout`` is low only in the wait states
+and the first ERROR cycle of a transfer to this slave, and high during reset.
 
 These transfers end with a two-cycle ERROR response and change nothing:
 
@@ -112,7 +114,8 @@ Offset   Name                 Kind  Fields
 0x044    SEARCH_BACK          RW    5:0 taps, 0 to 32 (reset 16)
 0x048    GAINS                RW    7:0 PHASE, 15:8 FREQ, 20:16 SHIFT (reset 0)
 0x04C    SLIP_THRESHOLD       RW    15:0 (reset 0x4000)
-0x080    CODE0 .. CODE7       RW    chip c at CODE(c / 16), bits 2(c mod 16) + 1 : 2(c mod 16)
+0x080    CODE0 .. CODE7       RW    chip c at CODE(c / 16), bits 2(c mod 16) + 1 : 2(c mod 16),
+                                    chips 0 to 126; bits 31:30 of ``CODE7`` are unused
 0x400    RECORD window        R     record r at 0x400 + 8r (bits 31:0) and + 4 (bits 63:32)
 =======  ===================  ====  ======================================================
 
@@ -165,8 +168,9 @@ first snapshot after a reset is compared with counts of zero. The overrun and
 spacing counts stop at 255, so once a count has reached 255 no later event of
 its train sets ``OVERRUN`` or ``SPACING``.
 
-A write of 1 clears a bit in the write's data phase, and a bit that a snapshot
-sets in that cycle stays set. A bit set in the write's address phase is
+A read of ``IRQ_STATUS`` returns the bits as they are after the edge that ends
+its address phase. A write of 1 clears a bit in the write's data phase, and a
+bit that a snapshot sets in that cycle stays set. A bit set in the write's address phase is
 cleared with it, so write 1 only to bits that you have read as set.
 
 ``FULL`` is new in release 1.3. In release 1.2 bit 5 of ``IRQ_ENABLE`` and
@@ -229,7 +233,9 @@ snapshot only shows a count that the core already had.
 
 ``RECORD_COUNT`` reaches the fabric in the status snapshots, which land at the
 snapshot interval of Clock crossings. Within a train the count only rises, by
-one for each record written. It is 0 from a fabric reset until the first
+one for each record written. ``SLIP_COUNT`` rises before ``RECORD_COUNT`` for
+the same fragment, so a snapshot can show the slip one snapshot before its
+record. The count is 0 from a fabric reset until the first
 snapshot after it. ``STATUS.CORE_RESET`` does not come with the snapshots and
 follows the core reset register through a synchronizer (see Resets). The
 fabric clears the snapshot at the edge that ends the first cycle in which
@@ -333,6 +339,10 @@ ABORT during a fragment                       ``ARMED`` falls at once, the fragm
 two record reads                              the second waits until the first is done
 ============================================  ===============================================
 
+The core is idle when it is disarmed and ready (Odiham-CPT specification,
+fragment control), with word 161 of the last fragment transferred and the phase
+additions of its overruns made.
+
 Clock crossings
 ---------------
 
@@ -371,7 +381,7 @@ bound leaves against a multiple of Th:
 Leg bound                               Used for    Margin at    Margin at
                                                     890 ps       801 ps
 ======================================  ==========  ===========  ===========
-3 Tc, status legs and release leg       n(3 Tc)     2.33 ns      0.097 ns
+3 Tc, status, command and release legs  n(3 Tc)     2.33 ns      0.097 ns
 4 Tc, command leg to ``ARMED``          n(4 Tc)     1.44 ns      1.80 ns
 8 Tc, record leg with a tracker write   n(8 Tc)     0.38 ns      1.09 ns
 2 Tc, status legs at least              n(2 Tc)     1.78 ns      1.60 ns
@@ -391,7 +401,8 @@ reach one ``hclk`` edge later than RTL simulation shows, and the figures that
 contain such a leg can each be one ``hclk`` cycle longer than the table's 801
 ps column gives: record read wait states 5 to 8, the end of a record read
 9 cycles after its address phase, snapshot intervals 6 to 7, the first
-snapshot after an arm within 10 cycles and ``ARMED`` shown by the 11th edge.
+snapshot after an arm within 10 cycles, ``ARMED`` shown by the 11th edge and
+``COMMAND_BUSY`` set for 4 to 5 cycles after a command.
 The first snapshot after ``hresetn`` can come later than 9.9 ns by those
 delays, about 0.15 ns at SS. A record read with the handshake idle keeps 5
 to 6 wait states, because its legs keep more than 1 ns of margin. The 890 ps
@@ -413,6 +424,14 @@ acknowledge through the second stage,       ``hclk``     2 cycles after the firs
                                                          at the next edge
 request of the previous read seen low,      ``clk``      more than 2 and at most 3 cycles
 acknowledge dropped
+command request seen, command taken,        ``clk``      more than 2 and at most 3 cycles,
+acknowledge raised                                       from when the core is idle for an
+                                                         ``ARM`` that waits
+acknowledge seen, command request dropped   ``hclk``     more than 2 and at most 3 cycles
+command request seen low, acknowledge       ``clk``      more than 2 and at most 3 cycles
+dropped
+acknowledge seen low, ``COMMAND_BUSY``      ``hclk``     more than 1 and at most 2 cycles
+cleared
 status request seen, snapshot captured,     ``hclk``     more than 2 and at most 3 cycles
 acknowledge raised
 acknowledge seen, request dropped or        ``clk``      more than 2 and at most 3 cycles
@@ -441,9 +460,13 @@ one interval and 3 cycles after the arm. The request of an ``ARM`` to an idle
 core, or of an ``ABORT``, rises one edge before its data phase ends, and the
 core changes ``ARMED`` within 4 Tc of that. A ``STATUS`` read therefore shows
 the change by the (n(4 Tc) + 2 + longest interval)-th ``hclk`` edge after the
-data phase. After a fabric reset alone of 3 ``hclk`` cycles or more, the
-first snapshot lands more than 2 Tc + 2 Th and at most 3 Tc + 3 Th after
-``hresetn`` rises.
+data phase. ``COMMAND_BUSY`` stays set for 2 + n(x) + n(y) cycles after the
+data phase of an accepted ``ARM`` to an idle core or ``ABORT``, where x and y
+are the two ``clk`` legs of the command handshake, each more than 2 Tc and at
+most 3 Tc. An ``ARM`` that waits for the core to become idle keeps it set for
+the wait as well. After a fabric reset alone, of any length from the shortest
+of 2 ``hclk`` cycles, the first snapshot lands more than 2 Tc + 2 Th and at
+most 3 Tc + 3 Th after ``hresetn`` rises.
 
 =========================================  ================================  ========  ========
 Figure                                     Bound                             890 ps    801 ps
@@ -461,6 +484,9 @@ arm, ``hclk`` cycles, at most
 ``ARMED`` changed after an ``ARM`` to an   interval
 idle core or an ``ABORT``, ``hclk`` edges
 after its data phase, at most
+``COMMAND_BUSY`` after the data phase of   2 + n(x) + n(y) over every phase  4 to 5    4
+an ``ARM`` to an idle core or an
+``ABORT``, ``hclk`` cycles
 ``STATUS.CORE_RESET`` after the core       3, whatever Tc                    3         3
 enters or leaves reset, ``hclk`` cycles,
 at most
@@ -518,6 +544,11 @@ fabric reset, arm in flight       the core ignores a request that it sees during
                                   record reads end with ERROR until it lands, more than
                                   2 Tc + 2 Th and at most 3 Tc + 3 Th after the rise
                                   (see Clock crossings)
+fabric reset of L ``hclk``        the core drops its acknowledge once it sees the request
+cycles, command in flight         low, and ``COMMAND_BUSY`` stays set until the fabric sees
+                                  that, for up to n(3 Tc) + 2 − L cycles after ``hresetn``
+                                  rises (2 at 890 ps and 1 at 801 ps after a reset of 2
+                                  cycles); ``ARM`` and ``ABORT`` are refused meanwhile
 ================================  ===========================================================
 
 A reset never changes the SRAMs' contents.

@@ -282,7 +282,8 @@ second cycle after the overrun at the earliest, one addition a cycle, and only
 from the cycle after the record of the fragment in progress is written. So with
 word 161 transferred in cycle c, an overrun in cycle c + 1 is added in cycle
 c + 3, markers up to cycle c + 4 are overruns too, and the core is ready again
-in cycle c + 5.
+in cycle c + 5. The tracker writes a fragment's record in the fourth cycle
+before its word 0 is valid.
 
 The spacing of accepted markers is checked against ``SPACING`` (T, at least
 17). A cycle counter runs from 0 to T − 1 and restarts at 0 at every accepted
@@ -290,7 +291,9 @@ marker, so at the next accepted marker of the same train it holds the
 distance between the two markers mod T. That value D must satisfy D ≤ 8 or
 D ≥ T − 8, else a spacing error is counted. The fragment is processed normally
 either way. The sample of an ignored marker is an ordinary sample of the
-fragment in progress.
+fragment in progress. Every fragment of a train must carry its marker. A marker
+a whole number of spacings late passes the spacing check, and the phase loaded
+at it is predicted for one spacing.
 
 The core disarms when it writes the 128th record of a train. A marker up to the
 third cycle before word 0 of that fragment is valid is counted as an overrun,
