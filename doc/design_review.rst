@@ -1029,6 +1029,84 @@ bench and the unchanged RTL, where every run passed at both grades.
      - None. A check would need a bound for ``COMMAND_BUSY`` in the
        interface (testbench notes, crossing figures, planted faults).
 
+Train parity
+------------
+
+Each status snapshot set the count bits of ``IRQ_STATUS`` only where a count
+rose against the previous snapshot, and an arm clears the counts. A new
+train's first overrun that came before the first snapshot after the arm
+showed a count below the previous train's, so ``OVERRUN`` was lost. The core
+now flips a parity bit at each arm that it takes and sends it in the status
+payload, and the fabric compares the first snapshot of a new train with counts
+of zero (Odiham-CPT interface, interrupts). The rows below list what the
+change was checked against and what no run drives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - An overrun that a new train takes before its first snapshot set no
+       ``OVERRUN`` where the previous train had more overruns, in 5 or 6 of
+       8 trials at each grade.
+     - high
+     - The train parity above.
+     - Bench run ``events``, eight trials at each grade (testbench notes,
+       overruns after an arm); the planted faults
+       ``overrun_compared_across_arm`` and ``train_parity_not_sent`` fail it.
+   * - P2
+     - ``RECORD``, ``SPACING``, ``SLIP`` and ``FULL`` had the same cause, and
+       escaped it only because their first rise in a train needs at least
+       176 ``clk`` cycles, longer than the first snapshot after an arm takes
+       (10 ``hclk`` cycles at most).
+     - medium
+     - The same compare with zero serves every count, and ``FULL`` is set
+       by a first snapshot that shows 128.
+     - Not driven with a count above 0, since no input reaches it within
+       the first snapshot. The branch is shared with ``OVERRUN`` (P1).
+   * - P3
+     - ``TRAIN_END`` was lost where an abort and the next arm both fell
+       between two snapshots.
+     - low
+     - The first snapshot of a new train sets ``TRAIN_END`` where the
+       previous snapshot showed ``ARMED`` or this one shows it clear.
+     - Not driven. The fastest ``ARM`` behind an ``ABORT`` is taken about
+       7 ``hclk`` cycles after it, against snapshot intervals of 6 to 7, and
+       whether the two can fall between two captures was not worked out.
+       The bench checks that no trial of P1 sets ``TRAIN_END``.
+   * - P4
+     - One bit tells two trains apart only if two arms never fall between
+       two captures.
+     - low
+     - None needed. A second arm needs ``ABORT`` and ``ARM`` written after
+       the first, each after ``COMMAND_BUSY`` of the one before has
+       cleared, at least 12 ``hclk`` cycles in all against the longest
+       snapshot interval of 7.
+     - Reasoned from the interface's crossing figures, not proved.
+   * - P5
+     - A core or fabric reset clears the snapshot and returns the core's
+       parity to 0, which could read as a new train.
+     - medium
+     - A cleared snapshot and the first capture after it are compared as
+       they stand, so a reset starts no train. The first attempt compared
+       the cleared snapshot too, and set ``TRAIN_END`` at a core reset of a
+       disarmed core.
+     - Bench run ``records`` (core reset over a full train), which failed
+       on the first attempt, and every reset run.
+   * - P6
+     - The interface now bounds ``COMMAND_BUSY`` (4 to 5 ``hclk`` cycles
+       after a command's data phase at 890 ps, 4 at 801 ps), so one more
+       flop on the command acknowledge (T5) breaks a stated figure.
+     - low
+     - None in the RTL, which keeps the bound.
+     - Not checked: no run measures ``COMMAND_BUSY`` against the bound, so
+       that flop still passes every run.
+
 Release 1.4 as handed off
 -------------------------
 

@@ -51,6 +51,7 @@ Run    Lanes  Reached      WNS (ps)    TNS    Hold (ps)   Overflow  DRC      Are
 39     35     release      n/a         n/a    n/a         n/a       n/a      n/a
 40     35     ECO 2        +17.2       0      +10.1       0         0        7,954
 41     35     release      +11.7       0      +9.7        0         0        7,961
+42     35     sign-off     +10.3       0      +10.6       0         0        7,972
 =====  =====  ===========  ==========  =====  ==========  ========  =======  ==========
 
 From run 31 on, the layouts of release 1.4 are closed at 801 ps and the
@@ -63,15 +64,15 @@ read (see runs 39 and 41).
 ``signoff.csv`` holds the main figures of the last recorded sign-off run of
 each configuration, which the sign-off command compares with each new run. The
 sign-off command writes it (``--record``); its ``cpt`` and ``cpt_fast`` rows
-come from run 37, release 1.4's layout at 890 ps and at 801 ps, and its ``cpt_eco1`` and ``cpt_eco2`` rows from the layouts
+come from run 42, the layout with the train parity at 890 ps and at 801 ps, and its ``cpt_eco1`` and ``cpt_eco2`` rows from the layouts
 of releases 1.1 and 1.3 (runs 13 and 23). ``power_r13.rst`` and ``power_r20.rst`` are the power tables
 of release 1.1 and release 1.2 (``make power-table``), ``liberty_r20.txt`` the
 change of each port arc of release 1.2 against release 1.1's views and
 ``liberty_r23.txt`` that of release 1.3 against release 1.2's and 1.1's,
 ``liberty_r33.txt`` that of release 1.4's views of both grades against
-release 1.3's and 1.1's (``make liberty-diff``), ``clone_record.csv`` run 32's
-clone record, ``spare_cells_r32.csv`` the spare cells that run 32's spares
-stage placed (written by that stage), and ``spare_cells.csv`` those of
+release 1.3's and 1.1's (``make liberty-diff``), ``clone_record.csv`` run 42's
+clone record, ``spare_cells_r32.csv`` and ``spare_cells_r42.csv`` the spare
+cells that the spares stage placed in runs 32 and 42 (written by that stage), and ``spare_cells.csv`` those of
 release 1.2's layout, with the function that ECO 2 gave each one it took,
 written by ``flow/spare_record.py`` in ``make eco2``, a target of release
 1.3's commit. Run 17 measured release 1.1's power,
@@ -94,12 +95,13 @@ Run 38 is release 1.5's release run at both grades, and run 39 its rebuild
 from a fresh clone of the release commit, whose build was lost with the
 machine before its layout was compared; run 41 repeated it on a new machine
 and found the layout and views equal to release 1.4's. Run 40 rebuilt
-release 1.3 by export from release 1.5's commit.
+release 1.3 by export from release 1.5's commit. Run 42 is the new layout
+with the train parity of the status snapshots, signed off at both grades.
 
 Pictures
 --------
 
-``layout.png`` is run 31's final layout (149.7 × 115.6 um) with every wire,
+``layout.png`` is run 42's final layout (149.7 × 115.6 um) with every wire,
 and ``units.png`` its placed cells coloured by unit, with the spare cells
 ringed in black and the SRAM and register clock gates in red, under a legend
 sized to its titles. Both were drawn by ``make picture``, which draws

@@ -10,22 +10,22 @@ cpt,bench_stream_latency_cycles,6
 cpt,bench_sustained_fragments,5
 cpt,bench_sustained_overruns,0
 cpt,bench_sustained_samples_per_cycle,0.6808
-cpt,cell_area_um2,7961.22
+cpt,cell_area_um2,7971.92
 cpt,core_area_um2,16170.7
 cpt,die_area_um2,17297.9
-cpt,excepted_endpoints,2024
+cpt,excepted_endpoints,2040
 cpt,exceptions,18
-cpt,hold_slack_ns,0.009651
+cpt,hold_slack_ns,0.010649
 cpt,max_delays_ns,18.03
 cpt,period_ns,0.89
-cpt,power_mw,19.391
-cpt,power_outside_srams_mw,6.95482
+cpt,power_mw,19.3548
+cpt,power_outside_srams_mw,6.91694
 cpt,result_latency_at_40_lanes_cycles,2310.88
-cpt,setup_slack_ns,0.100701
+cpt,setup_slack_ns,0.099283
 cpt,stream_latency_spread_cycles,0
-cpt,synth_cells,41974
-cpt,timed_endpoints,39973
-cpt,wire_length_um,271579
+cpt,synth_cells,42699
+cpt,timed_endpoints,40129
+cpt,wire_length_um,264604
 cpt_eco1,bench_cycles,60450
 cpt_eco1,bench_lanes,35
 cpt_eco1,bench_result_latency_cycles,2625
@@ -82,19 +82,19 @@ cpt_fast,bench_stream_latency_cycles,6
 cpt_fast,bench_sustained_fragments,5
 cpt_fast,bench_sustained_overruns,0
 cpt_fast,bench_sustained_samples_per_cycle,0.6808
-cpt_fast,cell_area_um2,7961.22
+cpt_fast,cell_area_um2,7971.92
 cpt_fast,core_area_um2,16170.7
 cpt_fast,die_area_um2,17297.9
-cpt_fast,excepted_endpoints,2024
+cpt_fast,excepted_endpoints,2040
 cpt_fast,exceptions,18
-cpt_fast,hold_slack_ns,0.009651
+cpt_fast,hold_slack_ns,0.010649
 cpt_fast,max_delays_ns,17.852
 cpt_fast,period_ns,0.801
-cpt_fast,power_mw,19.8795
-cpt_fast,power_outside_srams_mw,7.38551
+cpt_fast,power_mw,19.8353
+cpt_fast,power_outside_srams_mw,7.33971
 cpt_fast,result_latency_at_40_lanes_cycles,2310.88
-cpt_fast,setup_slack_ns,0.011701
+cpt_fast,setup_slack_ns,0.010283
 cpt_fast,stream_latency_spread_cycles,0
-cpt_fast,synth_cells,41974
-cpt_fast,timed_endpoints,39973
-cpt_fast,wire_length_um,271579
+cpt_fast,synth_cells,42699
+cpt_fast,timed_endpoints,40129
+cpt_fast,wire_length_um,264604
