@@ -4,18 +4,19 @@ Odiham-CPT integration guide
 ``cpt`` is a hard macro for ASAP7, placed three times on the chip, once for
 each receive antenna. Each copy is independent: it has its own clocks, resets,
 AHB-Lite slave and interrupt, and shares nothing with the others. Figures in
-this guide come from run 37, the sign-off runs of release 1.5 at 801 ps and
-at 890 ps, unless they name another run.
+this guide come from run 42, the sign-off runs of release 1.5.1 at 801 ps
+and at 890 ps, unless they name another run.
 
-Release 1.5 is the current release. It is release 1.4's layout of release
-1.3's function, closed at 801 ps (1.248 GHz) and signed off at 801 ps and at
-890 ps (1.1232 GHz), so that the same macro serves a chip at either core
-clock. Its layout, netlist and views are release 1.4's byte for byte, so a
-chip that took release 1.4 needs no change. The registers, settings,
-interrupts and firmware interface are release 1.3's, and the outline, pins
-and pin order are release 1.1's, so a chip floorplan made for release 1.1,
-1.2 or 1.3 takes release 1.5 unchanged. Against release 1.3 every mask is
-new, and every timing arc moved, so replace the layout, the netlist and the
+Release 1.5.1 is the current release. It is a new layout, closed at 801 ps
+(1.248 GHz) and signed off at 801 ps and at 890 ps (1.1232 GHz), so that the
+same macro serves a chip at either core clock. Its status snapshots carry a
+train parity, so that the first snapshot of a new train is compared with
+counts of zero and an overrun that the train takes before that snapshot sets
+``IRQ_STATUS.OVERRUN`` (Odiham-CPT interface, interrupts). The registers,
+settings and firmware interface are otherwise release 1.3's, and the outline,
+pins and pin order are release 1.1's, so a chip floorplan made for any
+earlier release takes release 1.5.1 unchanged. Against release 1.5 every mask
+is new and the timing arcs moved, so replace the layout, the netlist and the
 views, and time the chip again with the views of its grade (see Port timing).
 
 =======  ==========  ======  ===============================  ==============
@@ -35,8 +36,9 @@ base grade, because a fragment's samples take more cycles at 4 of 5. The
 cross-clock figures of the interface, such as the record read's wait states,
 are given for each grade (Odiham-CPT interface, clock crossings).
 
-Release 1.3 was release 1.2's layout with the ``FULL`` interrupt added in the
-metal layers (see Interrupts). Release 1.2 was a new layout with release
+Release 1.5 was release 1.4's layout, the first closed at 801 ps, signed off
+at both grades. Release 1.3 was release 1.2's layout with the ``FULL``
+interrupt added in the metal layers (see Interrupts). Release 1.2 was a new layout with release
 1.1's function at less than half the power, and it brought the spare cells.
 Release 1.1 differed from release 1.0 by one function: a read of a record
 that the current train has not written ends with an AHB ERROR (Odiham-CPT
@@ -45,7 +47,7 @@ interface, record reads).
 Hand-off views
 --------------
 
-``make views`` writes release 1.4's views from the final database into one
+``make views`` writes the views from the final database into one
 folder for each grade, ``build/cpt/views/801/`` and ``build/cpt/views/890/``,
 and ``make signoff`` runs it. The layout views (LEF, GDS, netlist, SPEF, pin
 order and clone record) are the same file in both folders. The Liberty views
@@ -86,7 +88,7 @@ views carry no driver on the clock ports, so no arc counts a driving cell.
 The SRAM cells in ``cpt.gds`` are empty, as the platform ships them. Merge the
 SRAMs' own layout at the chip, where the foundry provides it.
 
-Every file is new in release 1.4. ``cpt.lef`` keeps release 1.1's size, pins
+Every file is new in release 1.5.1. ``cpt.lef`` keeps release 1.1's size, pins
 and pin shapes, and ``clone_record.csv`` lists this layout's clones.
 
 Outline and pins
@@ -107,8 +109,8 @@ south      22    M5     ``clk``, ``hclk``, ``rst_n``, ``hresetn``, scan ports
 ``cpt_pins.csv`` gives every pin's edge, its place along the edge, its layer
 and its position in um. ``make views-check`` reads that file, the LEF and the
 final DEF and compares them pin by pin in name, layer, edge, order along the
-edge and position (to 1 nm), and on the views of both grades (run 33) all
-216 pins agreed. It also compares the LEF's size, every signal pin's shapes
+edge and position (to 1 nm), and on the views of both grades all 216 pins
+agreed. It also compares the LEF's size, every signal pin's shapes
 and the pin order with release 1.1's, which the floorplan copies pin by pin.
 On the views of each grade the whole check passed, 38 of 38 items, against
 release 1.1's views. It also reads ``cpt.sdc`` alone, from an empty folder with only the views and
@@ -142,31 +144,31 @@ strap from the chip's grid above. The macro's own grid joins M9 down to the
 rails on M1 and M2 through straps on M5 to M8, and the SRAMs' supply pins on
 M4 connect to the M5 straps that pass over them.
 
-With ideal supplies at every strap, the macro's own static drop is 0.21%
-at 801 ps on the 4 of 5 train and 0.19% at 890 ps on the 8 of 9 train (run
-37, ``VDD``, the worse rail). The limit of 2% per rail covers the chip grid
-and the macro together, so the chip grid must stay within 1.79% at the
-straps of each copy.
+With ideal supplies at every strap, the macro's own static drop is 0.18%
+at 801 ps on the 4 of 5 train and 0.17% at 890 ps on the 8 of 9 train
+(``VDD``, the worse rail). The limit of 2% per rail covers the chip grid and
+the macro together, so the chip grid must stay within 1.81% at the straps of
+each copy.
 
 Power
 -----
 
 One copy draws, at TT with ``hclk`` at 2.5 ns:
 
-====================================  ===========  ===============  ===============
-Part (mW)                             Release 1.3  Release 1.5,     Release 1.5,
-                                      890 ps       890 ps           801 ps
-====================================  ===========  ===============  ===============
-six SRAMs, views and fixed figures    12.44        12.44            12.49
-everything outside the SRAMs          6.91         6.95             7.39
-total                                 19.35        19.39            19.88
-====================================  ===========  ===============  ===============
+====================================  ===============  ===============  ===============
+Part (mW)                             Release 1.5,     Release 1.5.1,   Release 1.5.1,
+                                      890 ps (run 37)  890 ps           801 ps
+====================================  ===============  ===============  ===============
+six SRAMs, views and fixed figures    12.44            12.44            12.50
+everything outside the SRAMs          6.95             6.92             7.34
+total                                 19.39            19.35            19.84
+====================================  ===============  ===============  ===============
 
 At 890 ps the workload is the sustained train with samples in 8 of 9 cycles,
 and at 801 ps the fast grade's own input, a train with samples in 4 of 5
-cycles at the minimum spacing, each played at its grade alone (run 37).
-Outside the SRAMs at 801 ps, 3.07 mW are flops, 2.73 mW logic and 1.58 mW
-the clock tree and its gates. Three copies draw about 60 mW in the fast
+cycles at the minimum spacing, each played at its grade alone. Outside the
+SRAMs at 801 ps, 3.13 mW are flops, 2.72 mW logic and 1.49 mW the clock tree
+and its gates (``make power-table``). Three copies draw about 60 mW in the fast
 grade. Leakage was not measured at the other corners.
 
 The SRAM figures rest on the abstract views, which charge every clock edge
@@ -187,14 +189,13 @@ through a synchronizer. Declare them asynchronous at the chip
 Clock       Period           Insertion delay
                              SS / TT / FF (ps)
 ==========  ===============  ====================
-``clk``     801 or 890 ps    237 / 172 / 135
-``hclk``    2.5 ns           200 / 147 / 116
+``clk``     801 or 890 ps    230 / 168 / 133
+``hclk``    2.5 ns           171 / 125 / 98
 ==========  ===============  ====================
 
-The insertion delays are those of the layout and do not depend on the grade.
-Against release 1.3, ``clk`` arrives 2 ps earlier at SS and ``hclk`` 27 ps
-later. The sign-off run reads a clock skew of 22.3 ps and a worst clock slew
-of 25.6 ps. Inside the macro, 50 clock gates stop the clocks of idle register
+The insertion delays are the mean clock arrivals at the port registers. They
+are those of the layout and do not depend on the grade. The sign-off run
+reads a clock skew of 19.6 ps and a worst clock slew of 26.7 ps. Inside the macro, 50 clock gates stop the clocks of idle register
 groups and SRAM ports. They need nothing from the chip, and in shift
 ``scan_en`` opens every one of them.
 
@@ -253,6 +254,14 @@ fill the record space too, and ``FULL`` then comes with ``TRAIN_END`` or
 after it. In release 1.2 bit 5 reads as 0, so a driver that runs on both
 releases still needs ``STATUS.RECORD_COUNT`` there.
 
+In release 1.5.1 the first snapshot of a new train is compared with counts of
+zero, so a driver learns of every train's first overrun, spacing error, slip
+and record, however soon after the arm it comes. In earlier releases a train
+whose first overrun came before that snapshot set no ``OVERRUN`` where the
+previous train had more overruns, so a driver for them must read
+``EVENTS.OVERRUN_COUNT`` after every arm. Within a train, ``OVERRUN`` and
+``SPACING`` are not set again once their count has stopped at 255.
+
 Port timing
 -----------
 
@@ -272,38 +281,25 @@ Every input goes straight into a register and every output comes straight
 from one, except the marker accept path from ``rx_valid`` and ``rx_frag``.
 
 The Liberty views were compared with the block's flat timing on its SPEF, port
-by port, at each corner, for each grade (the views check on the views of run
-33). Setup, hold and clock-to-output arcs agree within 0.8 ps at every corner
-in both grades. The clock-to-output arcs carry no derate, while the flat
+by port, at each corner, for each grade (the views check). Setup, hold and
+clock-to-output arcs agree within 0.5 ps at every corner in both grades. The clock-to-output arcs carry no derate, while the flat
 timing applies the block's 5% derate on cells and wires, so apply the chip's
-own derate to the views as well: without it the views read up to 23.4 ps
-optimistic at SS, 16.2 ps at TT and 12.1 ps at FF.
+own derate to the views as well: without it the views read up to 22.9 ps
+optimistic at SS, 15.9 ps at TT and 12.2 ps at FF.
 
-Release 1.4 is a new layout, so against release 1.3's views nearly every arc
-moved: 196 of the 213 pins with arcs by 5 ps or more at SS, 187 at TT and 176
-at FF. The views of the two grades have the same arcs, since no arc depends on
-the core clock's period. The changes that make the chip's timing harder are
-these, evaluated at a 20 ps edge into 10 fF:
-
-=====================  ======  ======  ======  ===============
-Pin                    SS      TT      FF      Arc
-=====================  ======  ======  ======  ===============
-``ahb_hreadyout``      +69.7   +45.8   +34.5   clock to output
-``ahb_hrdata[28]``     +60.4   +40.6   +29.7   clock to output
-``scan_out[7]``        +45.0   +30.5   +22.1   clock to output
-``irq``                +40.0   +28.1   +21.3   clock to output
-``rst_n``              +36.1   +23.3   +19.6   setup
-``ahb_hsize[2]``       +32.6   +20.7   +14.3   setup
-``rx_q[6]``            +24.0   +13.9   +8.2    setup
-``ahb_hresp``          +11.4   +8.0    +7.8    clock to output
-=====================  ======  ======  ======  ===============
-
-A positive change (ps) is a later output or a longer setup requirement. Most
-other groups moved the other way, up to −201.1 ps of setup at ``hresetn``,
-−151.4 ps at ``ahb_hwdata[8]`` and −110.7 ps of clock to output at
-``str_i[9]`` at SS. ``runs/liberty_r33.txt``, written by ``make
+Release 1.5.1 is a new layout, so against release 1.5's views nearly every
+arc moved: 211 of the 213 pins with arcs by 5 ps or more at SS, 189 at TT and
+148 at FF. The views of the two grades have the same arcs, since no arc
+depends on the core clock's period. The changes that make the chip's timing
+harder are largest at the AHB inputs, whose setup requirement grew by up to
+143.8 ps at SS (``ahb_hwdata[2]``), 94.7 ps at TT and 71.7 ps at FF, and by up
+to 132.1 ps at ``ahb_haddr[10]`` at SS. Among the outputs the largest later
+arcs at SS are ``ahb_hresp`` (+39.1 ps), ``res_last`` (+25.0 ps) and
+``str_frag`` (+21.3 ps). Other groups moved the other way, up to −169.8 ps
+of setup at ``ahb_hwdata[17]`` and −93.0 ps of clock to output at
+``scan_out[4]`` at SS. ``runs/liberty_r42.txt``, written by ``make
 liberty-diff``, gives the largest change in each port group at each corner
-against release 1.3 and release 1.1. Every arc stays within the budgets
+against release 1.5 and release 1.1. Every arc stays within the budgets
 above, since the sign-off runs time the block against them at both grades.
 
 Stream path
@@ -311,19 +307,19 @@ Stream path
 
 The stream path has six register stages from ``rx_i`` and ``rx_q`` to
 ``str_i`` and ``str_q``, at a fixed latency of 6 cycles at both grades. Its
-worst slack hop by hop at SS and 801 ps, on the sign-off run's parasitics
-(run 33), from the sample registers and from every register of the stage, is:
+worst slack hop by hop at SS and 801 ps, on the sign-off run's parasitics,
+from the sample registers and from every register of the stage, is:
 
 =================================  =========  ===========  ==========
 Hop                                Registers  Sample (ps)  Stage (ps)
 =================================  =========  ===========  ==========
-``rx_i``, ``rx_q`` to stage 1      89         240.7        20.7
-stage 1 to stage 2                 41         577.8        23.4
-stage 2 to stage 3                 79         21.7         21.7
-stage 3 to stage 4                 40         41.8         22.2
-stage 4 to stage 5                 20         107.0        107.0
-stage 5 to stage 6                 20         191.0        191.0
-stage 6 to ``str_i``, ``str_q``    20         97.7         97.7
+``rx_i``, ``rx_q`` to stage 1      89         268.1        30.1
+stage 1 to stage 2                 40         591.6        21.0
+stage 2 to stage 3                 79         18.7         18.7
+stage 3 to stage 4                 40         50.5         15.7
+stage 4 to stage 5                 20         113.7        113.7
+stage 5 to stage 6                 20         288.8        288.8
+stage 6 to ``str_i``, ``str_q``    20         102.8        102.8
 =================================  =========  ===========  ==========
 
 The input and output hops count the port budgets above. At 890 ps the same
@@ -357,7 +353,7 @@ Clone record
 
 ``clone_record.csv`` lists the registers that were cloned after global
 placement because they drove more than 16 loads, one row per original
-register (83 rows, written in run 32). The columns are:
+register (112 rows, written in run 42). The columns are:
 
 ========================  ===============================================================
 Column                    Meaning
@@ -375,18 +371,18 @@ Column                    Meaning
 Spare cells
 -----------
 
-Release 1.4's layout carries 484 spare cells in 44 groups, none of them used,
-so that a fix can be made in the metal layers alone. Every kind lies within
-18.7 um of every point of the standard-cell rows (16.9 um for the scan flops
-and 17.3 um for the inverters). ``runs/spare_cells_r32.csv`` lists each spare
-with its cell, kind, group and place.
+Release 1.5.1's layout carries 484 spare cells in 44 groups, none of them
+used, so that a fix can be made in the metal layers alone. Every kind lies
+within 18.5 um of every point of the standard-cell rows (17.5 um for the scan
+flops and 17.6 um for the inverters). ``runs/spare_cells_r42.csv`` lists each
+spare with its cell, kind, group and place.
 
 Caveats
 -------
 
 The SRAMs have only a typical abstract timing view. Paths into and out of
 them are timed at every corner with that view and a 10% derate, so the slack
-on those paths, the SRAM power (12.43 mW of the 19.88 mW at 801 ps) and the
+on those paths, the SRAM power (12.50 mW of the 19.84 mW at 801 ps) and the
 IR drop are estimates. Read data leaves an SRAM about 240 ps after its clock with the
 derate. Recheck these paths and the power once characterized SRAM views are
 available.

@@ -1,6 +1,88 @@
 Odiham-CPT release notes
 ========================
 
+Release 1.5.1
+-------------
+
+Release 1.5.1 mends a lost interrupt of release 1.5 and is a new layout,
+closed at 801 ps within release 1.1's outline and pins and signed off by the
+sign-off command at both grades. In release 1.5 an overrun that a new train
+took before the first status snapshot after its arm set no
+``IRQ_STATUS.OVERRUN`` where the previous train had more overruns, since the
+fabric compared each snapshot's count only with the one before. The status
+snapshots now carry a train parity, and the first snapshot of a new train is
+compared with counts of zero (Odiham-CPT interface, interrupts).
+
+Changes in release 1.5.1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The core flips a train parity at each arm that it takes and sends it in the
+  status payload (34 bits). A snapshot whose parity differs from the previous
+  one's sets ``RECORD``, ``OVERRUN``, ``SPACING`` and ``SLIP`` for each count
+  above 0, ``FULL`` for a count of 128, and ``TRAIN_END`` where the previous
+  snapshot showed ``ARMED`` or this one shows it clear. A reset starts no
+  train.
+- The ``events`` run plays the lost interrupt in eight trials at each grade,
+  and two planted faults take the parity out of the compare and out of the
+  payload. Release 1.5's RTL fails 5 to 6 of the 8 trials at each grade.
+- The power check's reference, release 1.1's RTL with release 1.3's change,
+  takes the parity as well.
+- The interface and the specification close ten open points: the marker that
+  every fragment must carry, the unused chip 127, when an ``IRQ_STATUS`` read
+  samples, the length of ``COMMAND_BUSY``, the core's idle state, the order of
+  the slip and record counts, the cycle of the record write, the result port's
+  ``res_valid``, ``ahb_hreadyout`` outside this slave's transfers, and the
+  first snapshot after the shortest fabric reset.
+- The locked limits bound the die area from above only.
+
+Figures of release 1.5.1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+These figures come from run 42, the sign-off runs of both configurations
+with ``--record`` on commit 221bbee. Each gave ``SIGNOFF PASS``.
+
+==========================  ==================  ==================  ==================
+Figure                      801 ps              890 ps              Release 1.5
+                                                                    (run 37)
+==========================  ==================  ==================  ==================
+setup at SS                 +10.3 ps            +99.3 ps            +11.7 and +100.7 ps
+hold                        +10.65 ps at FF,    the same            +9.65 ps at FF
+                            +26.1 ps at SS
+setup in shift              +1,554.1 ps         the same            +1,600.7 ps
+power at TT                 19.84 mW            19.35 mW            19.88 and 19.39 mW
+outside the SRAMs           7.34 mW             6.92 mW             7.39 and 6.95 mW
+static IR drop              0.18%               0.17%               0.21% and 0.19%
+throughput                  0.6274 samples a    0.6808 samples a    the same
+                            cycle in 4 of 5,    cycle in 8 of 9,
+                            no overrun          no overrun
+cells                       49,915 placed       the same layout     49,872
+                            standard cells and
+                            572 spare and tie
+                            cells; 7,972 um2
+utilization                 54.6% at the        the same            54.1% and 63.2%
+                            start, 63.2% after
+                            the flow
+registers cloned            112                 the same            83
+scan                        8 chains of 1,214   the same            1,209 or 1,210
+                            flops                                   flops
+==========================  ==================  ==================  ==================
+
+Deliverables and limits of release 1.5.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The deliverables are those of release 1.5 from the release 1.5.1 commit, with
+the hand-off views of each grade in ``build/cpt/views/801/`` and
+``build/cpt/views/890/``. ``runs/clone_record.csv`` and
+``runs/spare_cells_r42.csv`` are the layout's clone record and spare list.
+No metal ECO was made on release 1.5's layout. ECO 1 and ECO 2 of releases 1.1
+and 1.3 run at their own commits (Rebuilding a release).
+
+Release 1.5's limits still hold, except that the interface now bounds
+``COMMAND_BUSY``. No run checks that bound, so one more flop on the command
+acknowledge still passes the testbench. No run drives a new train's first
+snapshot with a ``RECORD``, ``SPACING``, ``SLIP`` or ``FULL`` count above 0,
+nor either new-train term of ``TRAIN_END`` (design review, train parity).
+
 Release 1.5
 -----------
 
@@ -269,6 +351,8 @@ Release  Commit   Layout                                        Release run  Reb
                   1.1's outline and pins
 1.5      1dd9330  run 37, release 1.4's layout signed off at    run 38       runs 39 and 41
                   both grades
+1.5.1    5d070e1  run 42, a new layout at 801 ps with the       run 43       run 43
+                  train parity
 =======  =======  ============================================  ===========  ====================
 
 ``make release-1.1``, ``make release-1.2`` and ``make release-1.3`` export
@@ -310,6 +394,13 @@ netlist, final database, DEF, netlist and hand-off views of both grades
 equal those of release 1.4 rebuilt from 558667a on the same machine, byte for
 byte; the GDS files are equal by layout comparison. ``make release-1.3``
 from 1dd9330 (run 40) still gives release 1.3's ``SIGNOFF PASS``.
+
+Release 1.5.1's release run (run 43) was ``make signoff
+SIGNOFF_ARGS=--release`` from a fresh clone of 5d070e1. Both configurations
+gave ``SIGNOFF PASS``, 30 passed items each with the lock and the record among
+them, and every project check passed. Its synthesized netlist, final
+database, DEF, netlist and hand-off views of both grades equal run 42's byte
+for byte, and the GDS files are equal by layout comparison.
 
 Each earlier release run gave ``SIGNOFF PASS`` under the release bars: release 1.3's
 (``signoff run signoff/cpt_eco2.toml --release`` on f3a2f34, run 24, 31

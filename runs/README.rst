@@ -52,6 +52,7 @@ Run    Lanes  Reached      WNS (ps)    TNS    Hold (ps)   Overflow  DRC      Are
 40     35     ECO 2        +17.2       0      +10.1       0         0        7,954
 41     35     release      +11.7       0      +9.7        0         0        7,961
 42     35     sign-off     +10.3       0      +10.6       0         0        7,972
+43     35     release      +10.3       0      +10.6       0         0        7,972
 =====  =====  ===========  ==========  =====  ==========  ========  =======  ==========
 
 From run 31 on, the layouts of release 1.4 are closed at 801 ps and the
@@ -70,7 +71,8 @@ of release 1.1 and release 1.2 (``make power-table``), ``liberty_r20.txt`` the
 change of each port arc of release 1.2 against release 1.1's views and
 ``liberty_r23.txt`` that of release 1.3 against release 1.2's and 1.1's,
 ``liberty_r33.txt`` that of release 1.4's views of both grades against
-release 1.3's and 1.1's (``make liberty-diff``), ``clone_record.csv`` run 42's
+release 1.3's and 1.1's, ``liberty_r42.txt`` that of release 1.5.1's views
+against release 1.5's and 1.1's (``make liberty-diff``), ``clone_record.csv`` run 42's
 clone record, ``spare_cells_r32.csv`` and ``spare_cells_r42.csv`` the spare
 cells that the spares stage placed in runs 32 and 42 (written by that stage), and ``spare_cells.csv`` those of
 release 1.2's layout, with the function that ECO 2 gave each one it took,
@@ -97,6 +99,8 @@ machine before its layout was compared; run 41 repeated it on a new machine
 and found the layout and views equal to release 1.4's. Run 40 rebuilt
 release 1.3 by export from release 1.5's commit. Run 42 is the new layout
 with the train parity of the status snapshots, signed off at both grades.
+Run 43 is release 1.5.1's release run at both grades, from a fresh clone of the
+release commit, whose build equals run 42's.
 
 Pictures
 --------
