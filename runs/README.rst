@@ -129,5 +129,6 @@ runs seeded draws of the final layout, ``signoff run
 default, each on ``DRC_JOBS`` cores; run several with ``make -j``), and
 ``make drc-coverage`` maps the windows that the default and the seeded draws
 checked and lists the windows with changed wires or standard-cell rows that
-stay undrawn. Run 27 made these 48 draws on release 1.3's layout, and run 33
-on release 1.4's (``DRC_CONFIG``, ``signoff/cpt_fast.toml`` by default).
+stay undrawn. Run 27 made these 48 draws on release 1.3's layout, run 33
+on release 1.4's and run 42 on release 1.5.1's (``DRC_CONFIG``,
+``signoff/cpt_fast.toml`` by default).

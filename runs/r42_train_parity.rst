@@ -92,5 +92,20 @@ differences in all twelve runs. ``make bench-sim``, ``bench-lanes``,
 
 Not checked: the new-train compare of ``RECORD``, ``SPACING``, ``SLIP`` and
 ``FULL`` with a count above 0 and both new-train terms of ``TRAIN_END`` are
-not driven by any run (design review, train parity). The DRC windows were not
-drawn again beyond the sign-off's own 36 of 180.
+not driven by any run (design review, train parity).
+
+DRC draws
+---------
+
+``make drc-draws`` then drew the final layout with seeds 1 to 47, three draws
+side by side at 4 cores each, and ``make drc-coverage`` mapped them with the
+default draw of the sign-off run. Every draw passed with 0 markers beyond a
+stock block's, and together they covered 166 of the 180 windows::
+
+    build/signoff/cpt_fast_drc_seed47/drc: 36 windows, 0 new, 166 of 180 covered; drc pass, 0 markers beyond stock, 45277 stock markers
+    windows not drawn: 14
+    windows over standard cells: 166, of them not drawn: 1
+      column 2, row 3: x 20.0 to 30.0, y 28.89 to 38.52 um, 10.7 um2 of rows
+
+The other 13 windows hold only SRAMs and margins. The window at column 2,
+row 3 was never drawn, as in run 33, so its 10.7 um2 of rows are unchecked.
